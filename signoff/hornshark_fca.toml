@@ -1,0 +1,49 @@
+# hornshark-fca sign-off configuration
+include = "signoff/hornshark_fca.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/hornshark_fca/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/hornshark_fca/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/hornshark_fca/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["flow/hornshark_fca.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/hornshark_fca_shift.sdc"]
+
+# Gray time: each bit is one step from its previous sample
+[[crossing]]
+scheme = "synchroniser"
+from = ["ts_gray", "u_timebase.ts_sample*"]
+reason = "Gray count, at most one bit changes between clk_cap samples"
+modes = ["func"]
+
+# register port handshake levels
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request*", "u_reg_port.done*"]
+reason = "four-phase request and done levels of the register port"
+modes = ["func"]
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_cap_n", "rst_reg_n"]
+reason = "asserted asynchronously, released through two-stage synchronizers"
+modes = ["func"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
