@@ -211,7 +211,11 @@ raises a request level that crosses to clk_cap through a synchronizer. The
 clk_cap side performs the access once per request, captures the read data in
 registers that have no reset and load only for that access, and raises a done
 level that crosses back. Only the two handshake levels and the clk_reg state
-are reset. A reset of either side therefore never changes the address, data
+are reset. The clk_reg side also sees whether clk_cap is out of reset,
+through a reset synchronizer on clk_reg that the synchronized ``rst_cap_n``
+clears at once. It acknowledges only while that is set, so an access that
+was performed just before ``rst_cap_n`` fell is not acknowledged from the
+reset logic's stale done level but performed again. A reset of either side therefore never changes the address, data
 or read data of a transfer that the other side is still using.
 
 ``reg_rdata`` returns the register's value before the access, for a write
@@ -294,7 +298,10 @@ Reset alone                 Effect
 
 Minimum lengths: ``rst_cap_n`` low for 16 clk_cap cycles, ``rst_reg_n`` low
 for 3 clk_reg cycles. Sixteen cycles cover both synchronizers, the divider's
-last high phase and four clk_drn cycles of reset for the output stage. After
+last high phase and the register-port qualifier on clk_reg. The clk_drn
+registers are reset asynchronously, because clk_drn is stopped for the whole
+of their reset; the reset asserts while clk_drn is low and releases a full
+clk_cap period before its first rising edge. After
 ``rst_cap_n`` rises, fails sampled at the first two clk_cap edges are
 ignored, and those from the fourth edge on are captured. After ``rst_reg_n``
 rises, a request may be raised at once and is acknowledged when the block is

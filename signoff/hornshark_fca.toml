@@ -35,6 +35,36 @@ from = ["u_reg_port.request*", "u_reg_port.done*"]
 reason = "four-phase request and done levels of the register port"
 modes = ["func"]
 
+# register port command, held from the start of a transfer until its access
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.access_addr*", "u_reg_port.access_write*", "u_reg_port.access_wdata*"]
+reason = "held in clk_reg registers for the whole transfer; clk_cap reads them only on the access that follows the synchronized request"
+modes = ["func"]
+
+# register port read data, held from the access until the next one
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.read_data*"]
+reason = "loaded at the access and read in clk_reg only after the synchronized done level"
+modes = ["func"]
+
+# divider run level: both edges of rst_cap_n synchronized, no asynchronous clear
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_cap_n"]
+to = ["u_clocks.u_run_sync*"]
+reason = "stops and starts the clk_drn divider on clk_cap edges only"
+modes = ["func"]
+
+# clk_cap reset state seen from clk_reg
+[[crossing]]
+scheme = "reset"
+from = ["u_clocks.u_cap_reset*"]
+to = ["u_reg_port.u_cap_ready*"]
+reason = "the register port acknowledges only while clk_cap is out of reset"
+modes = ["func"]
+
 # resets
 [[crossing]]
 scheme = "reset"

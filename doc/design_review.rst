@@ -1,0 +1,180 @@
+Design review
+=============
+
+The plan was reviewed twice by readers who had only the requirements and the
+plan. Each worked concrete cases through it and reported the faults that it
+could show. The table keeps every fault that held, with its fix and the test
+or run that covers it. Cases R1 to R12 come from the first round and S1 to S5
+from the second, which read the plan after the first fixes.
+
+Severity is high where records are lost or corrupted or the block cannot
+meet a target, and medium where a corner case or a budget is wrong.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - From empty, k sites fail on every vector. The writes take banks wp to
+       wp+k-1 and the drain may read only bank r mod 8 when it is free. The
+       port gives 850 to 0 permille for k = 5 to 8 while the ring holds
+       records.
+     - high
+     - Every bank reads ahead into its own read register when it is not
+       written, the drain merges the eight read registers in sequence order,
+       and below a drain FIFO mark the allocator grants at most seven a cycle.
+       At eight records a cycle the cap gives way to S3, so the drain waits
+       until the ring fills and nothing is lost.
+     - Bench run ``bursts`` (k = 5 to 8), ``workload`` (drain_permille);
+       pipeline model progress check.
+   * - R2
+     - Sites 0 to 8 fail on two of every three vectors. Granting only from the
+       oldest epoch gives 8, 1, 8, 1 and loses 81 of 360 records at depth 2
+       with the ring 80% empty.
+     - high
+     - Grant up to eight from the two oldest epochs, the oldest first, leaving
+       out sites already granted in that cycle.
+     - Bench run ``epochs``; both models check order.
+   * - R3
+     - Site 5 fails on every vector alone. With a two-cycle loop, depth 1
+       drops every other fail, and a quota of 100 stops the site with 50
+       records.
+     - high
+     - The FIFO pushes at the edge at which it pops, the loop latency is
+       stated, and the depth is chosen only among depths at which this case
+       loses nothing.
+     - Bench run ``single``.
+   * - R4
+     - With horizontal north banks, a 95.5 um corridor beside the notch has
+       about 277 north-south tracks for at least 556 bank wires.
+     - high
+     - Banks 4 to 7 turned R90 and R270 as two facing pairs with channels
+       running straight into the hub.
+     - First global route congestion map of the north arm; CI floorplan check
+       of macro orientation.
+   * - R5
+     - With the first arrangement no box reaches 52% utilization.
+     - high
+     - Turned north banks, a narrow west strip, the FIFO macros on a south
+       row, and the box derived from the cell area and both arm stacks.
+     - Utilization figure of the placed and routed design; outline fixed at
+       RTL freeze.
+   * - R6
+     - With the ring full, a dropped fail at site 3 is pushed with its epoch,
+       and serving it writes a stale record or takes a later one early.
+     - medium
+     - The epoch mask holds only records written into an ingress FIFO.
+     - Bench run ``overflow``; message model.
+   * - R7
+     - The drain FIFO returns data a cycle after its read. With one read in
+       flight, drn_ready low for two cycles overwrites a record behind a
+       single skid register.
+     - medium
+     - The output stage registers drn_ready and holds three records, and
+       issues a read only where it has room for the data.
+     - Bench run ``ready``.
+   * - R8
+     - At depth 1, all 16 sites failing in two consecutive cycles lose 8 of
+       32 records, against none at depth 2.
+     - medium
+     - The specification states which bursts lose fails at the chosen depth.
+     - Bench run ``epochs`` against the reference model's loss figures.
+   * - R9
+     - A reset of the clk_ts domain clears many Gray bits at once, and the
+       synchronizers can see a mix of old and new halves.
+     - medium
+     - The clk_ts domain has no reset, and its sampling register only ever
+       holds values one Gray step apart.
+     - Bench checks that stamped times never go backwards, through both
+       resets; sign-off crossings.
+   * - R10
+     - rst_cap_n falls 0.1 ns after the divider rises, and an asynchronous
+       reset gives a 0.1 ns clk_drn pulse.
+     - medium
+     - The divider is reset synchronously and stops after a full high phase.
+       S2 tightens this further.
+     - Bench run ``resets``: assertion on every clk_drn phase with rst_cap_n
+       falling in each phase.
+   * - R11
+     - The locked ceiling of 62,000 cells lets a 93,000-cell netlist pass the
+       size check.
+     - medium
+     - None. The ceiling is twice the estimate because synthesis settings
+       alone move the count by half, and the design is held to 31,000 by the
+       sizing rule.
+     - Cell count by unit at every synthesis, in runs/.
+   * - R12
+     - The first budget left out 0.7 ns of scan flop clock to output and
+       setup, and 0.2 ns of derate on unshared clock paths.
+     - medium
+     - 7.0 ns within a region and 6.85 ns across the L.
+     - Placed timing at the slow corner with scan flops, clock gates, OCV and
+       uncertainty.
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A count of slots freed by bank reads is not in sequence order. With
+       bank 0 unable to read record 8 while the other banks read ahead, the
+       allocator counts 40 free slots when only 39 are usable in sequence, and
+       record 2,056 overwrites the unread record 8.
+     - high
+     - The allocator counts slots free from the drain count, which advances
+       strictly in sequence order. A record that the drain has moved has been
+       read from its bank.
+     - Pipeline model (a lagging bank); bench run ``overflow``.
+   * - S2
+     - The reset that stops the divider asserts asynchronously. If it falls
+       inside the divider's setup window, the divider can go metastable and
+       send a short pulse on clk_drn. Simulation and static timing do not see
+       it.
+     - medium
+     - The divider and the clk_drn registers are reset from a plain two-stage
+       synchronizer of rst_cap_n with no asynchronous clear, so both edges of
+       the reset are synchronized to clk_cap.
+     - Bench run ``resets`` (clk_drn phases); the sign-off crossing check
+       holds rst_cap_n to synchronizer structure.
+   * - S3
+     - From an idle block the drain FIFO is below its mark, and the cap of
+       seven grants lets the backlog of an eight-site burst grow by one record
+       a cycle until fails are lost, with nearly 2,000 slots free.
+     - high
+     - The cap gives way to eight whenever a site is at risk, that is when its
+       ungranted records plus its next fail would fill its FIFO.
+     - Bench run ``bursts`` with eight sites on every vector: no loss while
+       the ring has room.
+   * - S4
+     - rst_reg_n alone clears the held address and data of a transfer whose
+       request has already crossed, so clk_cap can write 0 or a partial value.
+       rst_cap_n can likewise clear read data that clk_reg is about to return.
+     - high
+     - Address, direction, write data and read data are held in registers
+       without reset that load only for a new transfer. Only the handshake
+       control is reset.
+     - Bench run ``resets``: each reset in each cycle of a register transfer.
+   * - S5
+     - Clearing a stop, or writing a quota below the count, has several
+       readings, and each changes the records and fail_stop.
+     - medium
+     - The specification settles it: a clear zeroes the counts and the stop, a
+       fail stops the site when the new count is at least a nonzero quota, and
+       a register write takes effect before a fail decided at the same edge.
+     - Bench run ``registers``; reference model.
