@@ -35,7 +35,9 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=bursts_small", "+test=bursts_large", "+test=single_site",
+                  "+test=overflow", "+test=ready_random +seed=3", "+test=registers", "+test=reset_drn +seed=5",
+                  "+test=reset_alone +seed=7", "+test=reset_min +seed=11", "+test=reset_transfer +seed=13"]
   },
   "spec": "doc/plan.rst",
   "model": "model/fca_ref.py",
