@@ -97,7 +97,9 @@ the ingress FIFOs can hold ungranted, so it never overflows. Each cycle:
   at the next edge, reach ``INGRESS_DEPTH``. Holding back a grant from such a
   site could drop a fail two edges later, so the cap gives way.
 * The oldest epoch's remaining sites are granted first, in round-robin
-  order from a pointer that moves past the last site granted from it.
+  order from a pointer. The pointer is a register: both epochs are scanned
+  from its value at the start of the cycle, and it moves past the last site
+  granted from the oldest epoch.
 * Only when the oldest epoch is finished with budget to spare, the next
   epoch's sites are granted in the same way, leaving out any site already
   granted in that cycle. A site is granted at most once a cycle.
@@ -139,8 +141,8 @@ overwrites a record when ``drn_ready`` falls.
 Losses
 ~~~~~~
 
-A fail is lost when it arrives at a site whose FIFO already holds
-``INGRESS_DEPTH`` records that are not granted. A lost fail is counted in
+A fail is lost when it arrives at an edge at which its site's FIFO is full
+and no record leaves it. A lost fail is counted in
 the site's lost count and still counts against its quota. Losses come from
 two causes:
 
