@@ -61,8 +61,9 @@ We number the clk_cap edges of one fail from the edge that samples the pins
 6. Each bank reads ahead on its own. Its read register holds the bank's
    oldest record that the drain has not taken. A read is issued at an edge at
    which the bank is not written, the slot was written at an earlier edge,
-   and the read register is empty or is emptied at that edge. The read data
-   is registered one edge later.
+   and neither a held record nor a read in flight occupies the read register
+   (a held record that the drain takes at that edge does not count). The
+   read data is registered one edge later.
 7. ``fca_drain`` takes records from the eight read registers in sequence
    order, at most one per clk_cap cycle, into the drain FIFO. It never
    compares time stamps: sequence order is capture order.
