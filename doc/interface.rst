@@ -135,10 +135,11 @@ fail that reaches the quota is captured like any other.
 The ingress FIFO holds ``INGRESS_DEPTH`` records (2 in this release) and
 takes a new record at the edge at which one leaves. A record leaves its FIFO
 two cycles after it is written, or later while the allocator is busy or the
-ring is full. A fail is lost when the FIFO is full and no record leaves at
-that edge. So one site failing on every vector never loses a record, and a
-full ring loses fails once the FIFOs are full. For every other site the
-missing records equal LOST exactly.
+ring is full. A fail is lost when it arrives at an edge at which its site's
+FIFO is full and no record leaves it. A fail arrives at its edge 2, where it
+is decided. One site failing on every vector therefore never loses a record,
+and a full ring loses fails once the FIFOs are full. At every site the
+records that are never delivered equal LOST exactly.
 
 ``fail_stop[s]`` rises after the third edge of the fail that stops site s,
 which is within the four that the sequencer allows. A clear lowers it with
@@ -150,32 +151,37 @@ Bursts
 Which site loses a fail depends on the round-robin pointer. The pointer is
 a register, so both epochs of a cycle are scanned from its value at the
 start of the cycle, and only grants from the oldest epoch move it. With nine
-sites failing on every vector this puts the losses on three sites.
+sites failing on every vector this puts the losses on three sites. A fail
+at site 15 that is granted alone leaves the pointer at 0, and cycles without
+a grant leave it there, so a burst that follows loses a known number of
+fails at each site.
 
 The reference model gives the losses of a burst from an empty ring at
 depth 2. It runs the ingress and grant rules cycle by cycle. The cap of
 seven grants a cycle depends on the drain FIFO level, and the pointer at the
 start of a burst depends on earlier traffic, so the model runs every choice
-of both. The totals below are the same for all of them, and the testbench
-holds each site's LOST within the model's range.
+of both. The totals below are the same for all of them unless a range is
+given, and the testbench holds each site's LOST within the model's range.
 
-=============================================  =======  ====
-Burst                                          Offered  Lost
-=============================================  =======  ====
-5 sites on every vector, 150 cycles            750      0
-6 sites on every vector, 150 cycles            900      0
-7 sites on every vector, 150 cycles            1050     0
-8 sites on every vector, 150 cycles            1200     0
-sites 0 to 8 on two of every three vectors     720      0
-12 sites on two of every three vectors         720      0
-15 sites on two of every three vectors         900      174
-16 sites on two consecutive vectors            32       0
-16 sites on two of every three vectors         640      152
-12 sites on three of every four vectors        900      100
-9 sites on every vector, 100 cycles            900      98
-16 sites on every vector, 50 cycles            800      384
-one site on every vector, 1,000 cycles         1000     0
-=============================================  =======  ====
+==========================================================================  =======  ==========
+Burst                                                                       Offered  Lost
+==========================================================================  =======  ==========
+5 sites on every vector, 150 cycles                                         750      0
+6 sites on every vector, 150 cycles                                         900      0
+7 sites on every vector, 150 cycles                                         1050     0
+8 sites on every vector, 150 cycles                                         1200     0
+sites 0 to 8 on two of every three vectors                                  720      0
+12 sites on two of every three vectors                                      720      0
+15 sites on two of every three vectors                                      900      174
+16 sites on two consecutive vectors                                         32       0
+16 sites on two of every three vectors                                      640      152
+12 sites on three of every four vectors                                     900      100
+9 sites on every vector, 100 cycles                                         900      98
+16 sites on every vector, 50 cycles                                         800      384
+site 15 alone, 6 idle vectors, then 9 sites on every vector for 100 cycles  901      98
+four epochs queued, then two finished in one cycle (six short sequences)    628      138 to 142
+one site on every vector, 1,000 cycles                                      1000     0
+==========================================================================  =======  ==========
 
 Where requests meet
 -------------------
@@ -244,6 +250,19 @@ already presented may still move, and it is one captured before the reset.
 After the reset clk_drn restarts with a full high phase. There is never a
 runt pulse.
 
+Test mode
+---------
+
+With ``test_mode`` high and ``scan_en`` low the block captures and drains as
+in functional mode, except that clk_drn and the clk_ts and clk_reg roots
+follow clk_cap, and ``rst_cap_n`` and ``rst_reg_n`` reach the registers
+without their synchronizers. The drain port then moves up to one record per
+clk_cap cycle. A ``rst_cap_n`` pulse that falls and rises between two
+clk_cap edges empties the block and clears every quota, count and stop at
+once. ``drn_valid`` and ``fail_stop`` are low while the pin is low, fails
+sampled from the next edge on are captured, and no record from before the
+pulse is delivered after it.
+
 Checking
 --------
 
@@ -260,7 +279,8 @@ Run               What it covers
 workload          random fails well beyond the drain rate for 24,000 cycles with ``drn_ready`` high,
                   register reads alongside, time wrapping at 0xFFFF_FFFF, ``FIGURE drain_permille``
 bursts_small      5 to 8 sites on every vector from an empty ring: no loss, no idle drain cycle for 5 to 7
-bursts_large      9 to 16 sites on two of three vectors and similar, losses against the model
+bursts_large      9 to 16 sites on two of three vectors and similar, losses against the model, a burst
+                  after a lone fail at site 15 that fixes the pointer, and sequences that queue four epochs
 single_site       one site on every vector for 1,000 cycles, quotas 0, 1, 3 and 65,535, stop timing, clear,
                   COUNT saturating after 65,540 fails
 overflow          ring and drain FIFO full with ``drn_ready`` low and two sites stopping, then release;
@@ -269,7 +289,9 @@ ready_random      ``drn_ready`` random with low runs of one to four cycles
 registers         every address after reset, written and read back; quota write, clear, clear against a
                   stop and status reads, each at the edge of a fail
 reset_drn         ``rst_cap_n`` asserted in high and low phases of clk_drn at several offsets
-reset_alone       each reset alone in traffic, a write held over ``rst_cap_n``, first access after each
+reset_alone       each reset alone in traffic, a write held over ``rst_cap_n``, first access after each,
+                  then ``rst_cap_n`` pulses between two clk_cap edges with ``test_mode`` high, with the
+                  ring full and in traffic
 reset_min         both resets at their minimum lengths, alone and together, from random traffic
 reset_transfer    each reset in each clk_reg cycle of a write and of a read
 ================  ======================================================================================

@@ -310,6 +310,33 @@ def periodic(sites, on, period, repeats):
     return [mask if (i % period) < on else 0 for i in range(period * repeats)]
 
 
+# A lone grant to site 15 sets the pointer to 0 whatever traffic came before, and
+# the idle vectors after it must leave the pointer there, so the losses of the
+# burst that follows are exact per site.
+def pointer_then(sites, idle, cycles):
+    return [1 << 15] + [0] * idle + every_vector(sites, cycles)
+
+
+# Short sequences that queue four epochs and then finish two of them in one
+# cycle, for every pointer start and cap. They were found by a random search of
+# this model and are kept as they were found.
+BACKLOG_SEQUENCES = [
+    "ffff da81 ffff 30bd 0840 ffff ffff 2e75 4cd4 36fc",
+    "4008 ffff 82b7 ffff 0040 ffff ffff ffff ff61 0820 8100 00a0",
+    "0010 0001 fca4 ffff 8001 ffff ffff ffff d70c 43a5 1002 2002",
+    "0100 ffff ffff 4d5f 0208 ffff ffff 0afe b1b4 ffff",
+    "8000 ffff 8bab 1800 ffff ed5c 0280 0361 ffff 0420",
+    "0100 ffff 4040 ffff 72a7 0808 ffff ffff ffff ffff ffff 2200",
+]
+
+
+def backlog_sequences(idle):
+    pattern = []
+    for sequence in BACKLOG_SEQUENCES:
+        pattern += [int(word, 16) for word in sequence.split()] + [0] * idle
+    return pattern
+
+
 FLAG_NO_IDLE = 1
 
 
@@ -328,6 +355,8 @@ def case_sets():
         ("12 sites on three of every four vectors", periodic(SPREAD[:12], 3, 4, 25), 0),
         ("9 sites on every vector", every_vector(SPREAD[:9], 100), 0),
         ("16 sites on every vector", every_vector(range(16), 50), 0),
+        ("site 15 alone, six idle vectors, then 9 sites on every vector", pointer_then(SPREAD[:9], 6, 100), 0),
+        ("four epochs queued, then two finished in one cycle", backlog_sequences(5), 0),
     ]
 
     single = [("site 5 on every vector for 1000 cycles", every_vector([5], 1000), 0)]

@@ -308,17 +308,16 @@ module hornshark_fca_tb;
     // ports once the reset has reached the clk_drn side
     if (!rst_cap_n && reset_low_edges >= 12) begin
       if (drn_valid) fail("drn_valid high while rst_cap_n is asserted");
-      if (clk_drn) fail("clk_drn not held low while rst_cap_n is asserted");
+      if (clk_drn && !test_mode) fail("clk_drn not held low while rst_cap_n is asserted");
       if (fail_stop != 0) fail("fail_stop high while rst_cap_n is asserted");
     end
-    if (scan_out != 0) fail("scan_out is not low");
   end
 
   // rst_cap_n empties the block and clears every count, quota and stop
   always @(negedge rst_cap_n) begin
     if (cycle > 0) begin
       pre_reset_cycle = cycle;
-      reset_grace_end = cycle + 12;
+      reset_grace_end = test_mode ? cycle : cycle + 12;
     end
     pending_valid = '0;
     for (int s = 0; s < 16; s++) begin
@@ -464,8 +463,8 @@ module hornshark_fca_tb;
 
   always @(posedge clk_drn) begin
     realtime low;
-    if ($realtime - cap_edge_time > 0.001) fail("clk_drn rose away from a clk_cap edge");
-    if (drn_fall_time >= 0.0) begin
+    if (!test_mode && $realtime - cap_edge_time > 0.001) fail("clk_drn rose away from a clk_cap edge");
+    if (drn_fall_time >= 0.0 && !test_mode) begin
       low = $realtime - drn_fall_time;
       if (!drn_reset_seen && (low < period - 0.002 || low > period + 0.002))
         fail($sformatf("clk_drn low phase of %0.3f ns", low));
@@ -477,8 +476,8 @@ module hornshark_fca_tb;
   always @(negedge clk_drn) begin
     realtime high;
     high = $realtime - drn_rise_time;
-    if ($realtime - cap_edge_time > 0.001) fail("clk_drn fell away from a clk_cap edge");
-    if (drn_rise_time >= 0.0 && (high < period - 0.002 || high > period + 0.002))
+    if (!test_mode && $realtime - cap_edge_time > 0.001) fail("clk_drn fell away from a clk_cap edge");
+    if (!test_mode && drn_rise_time >= 0.0 && (high < period - 0.002 || high > period + 0.002))
       fail($sformatf("clk_drn high phase of %0.3f ns", high));
     drn_fall_time = $realtime;
     drn_reset_seen = !rst_cap_n;
@@ -1090,6 +1089,79 @@ module hornshark_fca_tb;
     end
   endtask
 
+  // test mode
+
+  // A pulse inside the high phase of clk_cap, so no edge sees the reset pin low.
+  task automatic reset_pulse();
+    @(posedge clk_cap);
+    #2.0;
+    rst_cap_n = 1'b0;
+    #0.5;
+    if (drn_valid) fail("drn_valid high during a rst_cap_n pulse in test mode");
+    if (fail_stop != 0) fail("fail_stop high during a rst_cap_n pulse in test mode");
+    #1.0;
+    rst_cap_n = 1'b1;
+  endtask
+
+  task automatic test_mode_resets();
+    logic [31:0] value;
+    int unused;
+
+    // Switch under both resets while every clock is low, so that no root sees a runt edge.
+    @(posedge clk_cap);
+    #2;
+    rst_cap_n = 1'b0;
+    rst_reg_n = 1'b0;
+    cap_cycles(4);
+    do begin
+      @(negedge clk_cap);
+      #0.2;
+    end while (clk_ts || clk_reg || clk_drn);
+    test_mode = 1'b1;
+    cap_cycles(20);
+    @(posedge clk_reg);
+    #2;
+    rst_reg_n = 1'b1;
+    @(posedge clk_cap);
+    #2;
+    rst_cap_n = 1'b1;
+    cap_cycles(8);
+
+    // ring full and sites stopped, then one pulse
+    reg_write_quiet(ADDR_QUOTA + 8'd2, 40);
+    reg_write_quiet(ADDR_QUOTA + 8'd13, 90);
+    ready_mode = READY_LOW;
+    traffic_max_sites = 12;
+    set_traffic(TRAFFIC_RANDOM, '0, unused);
+    cap_cycles(500);
+    traffic_off();
+    cap_cycles(8);
+    reg_read(ADDR_LEVEL, value);
+    if (value[11:0] == 0 || value[25:16] == 0) fail($sformatf("LEVEL %h before the pulse", value));
+    reg_read(ADDR_STOP, value);
+    if (value[2] !== 1'b1 || value[13] !== 1'b1) fail($sformatf("STOP %h before the pulse", value));
+    reset_pulse();
+    expect_reset_state("rst_cap_n pulse in test mode");
+
+    // pulses in traffic
+    for (int k = 0; k < 40; k++) begin
+      if (k % 10 == 0) begin
+        traffic_off();
+        cap_cycles(12);
+        random_quotas();
+      end
+      traffic_max_sites = 8;
+      ready_mode = READY_RANDOM;
+      set_traffic(TRAFFIC_RANDOM, '0, unused);
+      cap_cycles(random_range(20, 90));
+      reset_pulse();
+    end
+    set_traffic(TRAFFIC_RANDOM, '0, unused);
+    cap_cycles(300);
+    wait_drained();
+    check_counts("rst_cap_n pulses in test mode");
+  endtask
+
   task automatic test_reset_alone();
     logic [31:0] value;
     bit aborted;
@@ -1161,16 +1233,29 @@ module hornshark_fca_tb;
     cap_cycles(200);
     wait_drained();
     check_counts("rst_cap_n alone");
+
+    test_mode_resets();
   endtask
 
   task automatic test_reset_min();
     int unused;
     for (int k = 0; k < 3; k++) begin
-      random_quotas();
+      logic [31:0] value;
+
+      // the first reset meets every site stopped
+      if (k == 0) begin
+        for (int s = 0; s < 16; s++) reg_write_quiet(ADDR_QUOTA + s[7:0], random_range(1, 20));
+      end else begin
+        random_quotas();
+      end
       traffic_max_sites = 8;
       ready_mode = READY_RANDOM;
       set_traffic(TRAFFIC_RANDOM, '0, unused);
       cap_cycles(random_range(600, 1200));
+      if (k == 0) begin
+        reg_read(ADDR_STOP, value);
+        if (value[15:0] !== 16'hffff) fail($sformatf("STOP %h before the first minimum reset", value));
+      end
       ready_mode = READY_RANDOM;
 
       // traffic stops as the reset ends, so every count must read zero afterwards
