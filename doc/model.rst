@@ -99,7 +99,7 @@ empty then. The second read then lands on the first record in the cycle
 that the drain takes it, the take clears the register, and the drain waits
 for ever on a record that is gone. The model stopped with "pipeline
 stalled while holding records" after six cycles; the trace is kept in
-``tests/cases/model_read_in_flight.txt``. The rule is therefore: a bank
+``model/read_in_flight.trace``. The rule is therefore: a bank
 reads at an edge at which it is not written, its write count differs from
 its read count, and neither a record nor a read in flight occupies the read
 register, unless a take is high in that cycle.

@@ -271,6 +271,8 @@ In the shift mode ``test_mode`` is high, the scan clock enters on port
 ``clk_cap`` at 25 MHz (SDC clock ``clk_scan``), and ``fca_clock_mux`` switches
 the clk_drn, clk_ts and clk_reg roots to it. ``test_mode`` also bypasses the
 reset synchronizers, so that the reset pins control the scan flops directly.
+With ``test_mode`` high and ``scan_en`` low the block captures and drains as
+in the functional mode, only with every clock taken from ``clk_cap``.
 
 Resets
 ------
