@@ -24,11 +24,16 @@ module fca_reg_port (
 );
 
   logic        request;
+  logic [7:0]  command_addr;
+  logic        command_write;
+  logic [31:0] command_wdata;
   logic        reg_done;
   logic        cap_ready;
   logic        start;
   logic        finish;
   logic        cap_request;
+  logic        load;
+  logic        apply;
   logic        done;
   logic [31:0] read_data;
 
@@ -59,9 +64,9 @@ module fca_reg_port (
   // perform.
   always_ff @(posedge clk_reg) begin
     if (start) begin
-      access_addr <= reg_addr;
-      access_write <= reg_write;
-      access_wdata <= reg_wdata;
+      command_addr <= reg_addr;
+      command_write <= reg_write;
+      command_wdata <= reg_wdata;
     end
   end
 
@@ -92,13 +97,21 @@ module fca_reg_port (
     .q   (cap_request)
   );
 
+  // The command is copied into clk_cap one edge ahead of the access, and the
+  // register file decodes it one edge ahead of the edge at which the write
+  // lands and the read data is taken, so that both paths start at clk_cap
+  // registers.
   always_ff @(posedge clk_cap or negedge rst_cap_n) begin
     if (!rst_cap_n) begin
+      load <= 1'b0;
       access <= 1'b0;
+      apply <= 1'b0;
       done <= 1'b0;
     end else begin
-      access <= cap_request & ~done & ~access;
-      if (access) begin
+      load <= cap_request & ~done & ~load & ~access & ~apply;
+      access <= load;
+      apply <= access;
+      if (apply) begin
         done <= 1'b1;
       end else if (!cap_request) begin
         done <= 1'b0;
@@ -107,7 +120,15 @@ module fca_reg_port (
   end
 
   always_ff @(posedge clk_cap) begin
-    if (access) begin
+    if (load) begin
+      access_addr <= command_addr;
+      access_write <= command_write;
+      access_wdata <= command_wdata;
+    end
+  end
+
+  always_ff @(posedge clk_cap) begin
+    if (apply) begin
       read_data <= access_rdata;
     end
   end

@@ -30,16 +30,41 @@ module fca_regfile
   logic                                write_access;
   logic [3:0]                          site;
   logic [SITES-1:0][COUNT_WIDTH-1:0]   quota;
+  logic [SITES-1:0]                    quota_write_q;
+  logic [COUNT_WIDTH-1:0]              quota_data_q;
+  logic [SITES-1:0]                    clear_q;
   logic [SEQ_WIDTH-1:0]                ring_level;
 
   assign write_access = access & write;
   assign site = addr[3:0];
 
+  // write strobes
+  // A write is decoded in the access cycle and lands one edge later, at the
+  // edge at which the register port also takes the read data. The quota and
+  // clear paths into the ingress then start at registers.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quota_write_q <= '0;
+      clear_q <= '0;
+    end else begin
+      for (int s = 0; s < SITES; s++) begin
+        quota_write_q[s] <= write_access && addr == {PAGE_QUOTA, 4'(s)};
+      end
+      clear_q <= (write_access && addr == ADDR_CLEAR) ? wdata[SITES-1:0] : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_access) begin
+      quota_data_q <= wdata[COUNT_WIDTH-1:0];
+    end
+  end
+
   // quotas
-  // A quota written at this edge already drives quota_value, so a fail
+  // A quota applied at this edge already drives quota_value, so a fail
   // decided at the same edge is compared with the new quota.
   for (genvar s = 0; s < SITES; s++) begin : g_quota
-    assign quota_value[s] = (write_access && addr == {PAGE_QUOTA, 4'(s)}) ? wdata[COUNT_WIDTH-1:0] : quota[s];
+    assign quota_value[s] = quota_write_q[s] ? quota_data_q : quota[s];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -50,8 +75,7 @@ module fca_regfile
     end
   end
 
-  // clear strobes
-  assign clear = (write_access && addr == ADDR_CLEAR) ? wdata[SITES-1:0] : '0;
+  assign clear = clear_q;
 
   // status read
   assign ring_level = write_count - drain_count;

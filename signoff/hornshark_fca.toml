@@ -38,7 +38,7 @@ modes = ["func"]
 # register port command, held from the start of a transfer until its access
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_port.access_addr*", "u_reg_port.access_write*", "u_reg_port.access_wdata*"]
+from = ["u_reg_port.command_addr*", "u_reg_port.command_write*", "u_reg_port.command_wdata*"]
 reason = "held in clk_reg registers for the whole transfer; clk_cap reads them only on the access that follows the synchronized request"
 modes = ["func"]
 
