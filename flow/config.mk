@@ -1,0 +1,83 @@
+# hornshark-fca flow settings for OpenROAD-flow-scripts
+
+export DESIGN_NAME = hornshark_fca
+export DESIGN_NICKNAME = hornshark_fca
+export PLATFORM = ihp-sg13g2
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR := $(PROJECT_DIR)/flow
+
+# Sources
+DESIGN_FILES := $(shell /usr/bin/python3 -c \
+  "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))")
+export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(DESIGN_FILES))
+export SDC_FILE = $(FLOW_DIR)/hornshark_fca.sdc
+
+# Macros
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+
+# Corners
+# The SRAM fast view is characterized at -55 C against the cells' -40 C.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_LIBS)
+
+# Synthesis
+# Hierarchy is kept through mapping so that every cell carries its unit's
+# instance name, and the netlist is flattened at the end.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_HIER_SEPARATOR = .
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# Floorplan
+# The die is an L: the box with its north-east quarter cut away.
+export FLOORPLAN_BOX ?= 1900
+export FLOORPLAN_MARGIN := 10
+HALF := $(shell awk 'BEGIN { print $(FLOORPLAN_BOX) / 2 }')
+INNER := $(shell awk 'BEGIN { print $(FLOORPLAN_BOX) / 2 - $(FLOORPLAN_MARGIN) }')
+OUTER := $(shell awk 'BEGIN { print $(FLOORPLAN_BOX) - $(FLOORPLAN_MARGIN) }')
+export DIE_AREA := 0 0 $(FLOORPLAN_BOX) 0 $(FLOORPLAN_BOX) $(HALF) $(HALF) $(HALF) \
+  $(HALF) $(FLOORPLAN_BOX) 0 $(FLOORPLAN_BOX)
+export CORE_AREA := $(FLOORPLAN_MARGIN) $(FLOORPLAN_MARGIN) $(OUTER) $(FLOORPLAN_MARGIN) \
+  $(OUTER) $(INNER) $(INNER) $(INNER) $(INNER) $(OUTER) $(FLOORPLAN_MARGIN) $(OUTER)
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
+
+# Macro and pin placement
+export MACRO_HALO = 10
+export WEST_STRIP = 40
+export EAST_STRIP = 60
+export DRAIN_GAP = 160
+export DRAIN_CHANNEL = 40
+export NORTH_CHANNEL = 120
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+
+# Power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/repair.tcl
+export SKIP_REPORT_METRICS = 1
+
+# Routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,62 @@
+#!/bin/bash
+# checks run at every landing: lock, bench and mutants, flow to global placement,
+# early sign-off on the placed database, floorplan targets, own checks' fault tests
+set -u
+cd "$(dirname "$0")/.."
+
+CONFIG=signoff/hornshark_fca.toml
+OUT=build/ci
+mkdir -p "$OUT"
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" >"$OUT/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ok $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAILED $name ($((SECONDS - start)) s), last lines of $OUT/$name.log:"
+    tail -n 30 "$OUT/$name.log"
+  fi
+}
+
+# signoff exits 1 on FAIL and 2 on ERROR; PARTIAL and OPEN exit 0
+signoff_run() {
+  local out=$1
+  shift
+  signoff run "$CONFIG" "$@" --out "$out"
+}
+
+step lock signoff lock
+step model_selftest python3 model/fca_ref.py --selftest
+
+# bench with mutants and the flow side by side
+signoff_run "$OUT/bench" -j 6 --only lock,design,bench,mutants >"$OUT/bench.log" 2>&1 &
+bench_pid=$!
+step flow make flow-ci
+wait $bench_pid
+bench_status=$?
+if [ $bench_status -eq 0 ]; then
+  passed=$((passed + 1))
+  echo "ok bench"
+else
+  failed=$((failed + 1))
+  failures+=("bench")
+  echo "FAILED bench, last lines of $OUT/bench.log:"
+  tail -n 40 "$OUT/bench.log"
+fi
+
+step early signoff_run "$OUT/early" --early build/flow/results/ihp-sg13g2/hornshark_fca/base/3_3_place_gp.odb
+step floorplan_fault make flow-check-test
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
