@@ -28,6 +28,7 @@ ci:
 
 include model/models.mk
 include flow/flow.mk
+include scripts/signoff_own.mk
 
 clean:
 	rm -rf $(BUILD)/signoff $(BUILD)/flow $(BUILD)/model $(BUILD)/ci

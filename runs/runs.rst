@@ -1,0 +1,41 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner in
+the func mode unless the row says otherwise; hold is the worst of the slow and
+fast corners with ideal clocks before the tree. Area is the standard-cell area
+of the run's last stage. Runs are on 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synth-depth
+     - 676a2e8
+     - synthesis at depths 1, 2 and 3
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `synth-depth <synth-depth.rst>`_
+   * - place-1
+     - e1c8d3e
+     - detailed placement
+     - -4.037
+     - -1989.5
+     - -0.737
+     - \-
+     - \-
+     - 804,051
+     - `place-1 <place-1.rst>`_

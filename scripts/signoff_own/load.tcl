@@ -1,0 +1,98 @@
+# One mode at one corner: libraries, database, constraints, parasitics, clocks
+
+foreach name {CHECK_ODB CHECK_MODE CHECK_CORNER CHECK_SDC} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "$name is not set"
+  }
+}
+set odb_file $::env(CHECK_ODB)
+set mode $::env(CHECK_MODE)
+set corner $::env(CHECK_CORNER)
+set sdc_file $::env(CHECK_SDC)
+set tag $mode.$corner
+
+proc check {name passed figure limit} {
+  puts [format "CHECK %s.%s %s %s %s" $::tag $name [expr {$passed ? "PASS" : "FAIL"}] $figure $limit]
+}
+
+proc note {text} {
+  puts "NOTE $::tag $text"
+}
+
+# Libraries
+set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+switch $corner {
+  slow {
+    set cell_view slow_1p08V_125C
+    set sram_view slow_1p08V_125C
+  }
+  fast {
+    set cell_view fast_1p32V_m40C
+    set sram_view fast_1p32V_m55C
+  }
+  default {
+    error "unknown corner $corner"
+  }
+}
+set libraries [list $platform_lib/sg13g2_stdcell_$cell_view.lib]
+foreach sram {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+  lappend libraries $sram_lib/${sram}_$sram_view.lib
+}
+foreach file [concat $libraries [list $odb_file $sdc_file]] {
+  if {![file readable $file]} {
+    error "missing input $file"
+  }
+}
+foreach file $libraries {
+  read_liberty $file
+}
+read_db $odb_file
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Constraints
+# Every clock-path transition limit of the SDC is kept, so that the clock
+# slew check can hold the tree to the tightest of them.
+set clock_slew_limits {}
+rename set_max_transition sdc_set_max_transition
+proc set_max_transition {args} {
+  if {"-clock_path" in $args} {
+    foreach word $args {
+      if {[string is double -strict $word]} {
+        lappend ::clock_slew_limits $word
+        break
+      }
+    }
+  }
+  sdc_set_max_transition {*}$args
+}
+read_sdc $sdc_file
+rename set_max_transition {}
+rename sdc_set_max_transition set_max_transition
+
+# Parasitics
+# A per-corner SPEF wins over the single one that the stock final report
+# writes, and estimates from placement stand in only before routing.
+set stem [file rootname $odb_file]
+if {[file readable ${stem}_$corner.spef]} {
+  read_spef ${stem}_$corner.spef
+  set parasitics "extracted from [file tail ${stem}_$corner.spef]"
+} elseif {[file readable $stem.spef]} {
+  read_spef $stem.spef
+  set parasitics "extracted from [file tail $stem.spef], one SPEF for every corner"
+} else {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "estimated from placement, no SPEF beside the database"
+}
+note "parasitics $parasitics"
+
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+note "database [file tail $odb_file], [expr {$routed ? "routed" : "not routed"}]"
