@@ -1,8 +1,9 @@
 // Epoch queue and grant of up to eight records a cycle.
-// Every capture cycle pushes the mask of sites that wrote a record. The
-// oldest epoch is granted first, in rotated order from a pointer, and the
-// next epoch only once the oldest is finished, leaving out the sites just
-// granted. The k-th grant of a cycle goes to bank (write_count + k) mod 8.
+// The two oldest epochs sit in their own registers with the rest of the
+// queue as a FIFO behind them. Their sites are laid out in grant order (oldest
+// from the pointer, oldest below it, next from the pointer, next below it),
+// and saturating counts over that list in thermometer code give each site its
+// rank, so the k-th grant of a cycle goes to bank (write_count + k) mod 8.
 module fca_allocator
   import fca_pkg::*;
 (
@@ -18,198 +19,332 @@ module fca_allocator
   output logic [SEQ_WIDTH-1:0]              write_count
 );
 
-  localparam int INDEX_WIDTH = 6;
-  localparam int RANK_WIDTH = 5;
+  localparam int BACKLOG = EPOCHS - 2;
+  localparam int INDEX_WIDTH = width_of(BACKLOG - 1);
+  localparam int QUEUE_WIDTH = width_of(EPOCHS);
+  localparam int SPAN = 4 * SITES;
+  localparam int GROUP = 4;
+  localparam int GROUPS = SPAN / GROUP;
+  localparam int LEVELS = width_of(GROUPS - 1);
+  localparam int TALLY = BANKS + 1;
 
-  logic [EPOCHS-1:0][SITES-1:0]  queue_mask;
-  logic [INDEX_WIDTH-1:0]        head;
-  logic [INDEX_WIDTH-1:0]        queued;
-  logic [SITE_WIDTH-1:0]         pointer;
+  // bit k of a tally is set when the count is above k
+  typedef logic [TALLY-1:0] tally_t;
 
-  logic [INDEX_WIDTH-1:0]        next_index;
-  logic [INDEX_WIDTH-1:0]        tail_index;
-  logic [SITES-1:0]              oldest;
-  logic [SITES-1:0]              next;
-  logic [SEQ_WIDTH-1:0]          ring_used;
+  logic [SITES-1:0]              oldest_mask;
+  logic [SITES-1:0]              next_mask;
+  logic [SITES-1:0]              pointer_mask;
+  logic [QUEUE_WIDTH-1:0]        queued;
+  logic [BACKLOG-1:0][SITES-1:0] backlog;
+  logic [INDEX_WIDTH-1:0]        backlog_head;
+  logic [INDEX_WIDTH-1:0]        backlog_tail;
+
   logic [SEQ_WIDTH-1:0]          free_slots;
   logic                          cap_seven;
-  logic [3:0]                    budget;
+  tally_t                        budget;
 
-  logic [SITES-1:0]              oldest_rotated;
-  logic [SITES-1:0]              next_rotated;
-  logic [SITES-1:0][RANK_WIDTH-1:0] oldest_prefix;
-  logic [SITES-1:0][RANK_WIDTH-1:0] next_prefix;
-  logic [RANK_WIDTH-1:0]         oldest_total;
-  logic [SITES-1:0]              first_rotated;
-  logic [SITES-1:0]              second_rotated;
-  logic [SITES-1:0][2:0]         target_bank;
-  logic [SITES-1:0]              grant_first;
-  logic [SITES-1:0]              grant_second;
-  logic [SITES-1:0]              grant;
+  logic [SITES-1:0]              next_open;
+  logic [SPAN-1:0]               listed;
+  tally_t [LEVELS:0][GROUPS-1:0] stage;
+  tally_t [GROUPS-1:0]           running_total;
+  tally_t                        oldest_total;
+  tally_t                        list_total;
+  tally_t                        oldest_granted;
+
+  logic [SPAN-1:0]               granted;
+  logic [2*SITES-1:0]            last_granted;
+  logic [SITES-1:0]              grant_oldest;
+  logic [SITES-1:0]              grant_next;
+  logic [SITES-1:0]              last_oldest;
+  logic [SITES-1:0]              after_last;
+  logic [BANKS-1:0][SPAN-1:0]    rank_at;
+  logic [BANKS-1:0][SITE_WIDTH-1:0] rank_site;
+  logic [BANKS-1:0]              rank_valid;
   logic [BANKS-1:0]              bank_valid;
   logic [BANKS-1:0][SITE_WIDTH-1:0] bank_site;
+  tally_t                        grant_count;
   logic [3:0]                    grant_total;
-  logic [SITE_WIDTH-1:0]         last_first;
-  logic [SITES-1:0]              oldest_left;
-  logic [SITES-1:0]              next_left;
+  logic [3:0]                    write_low;
+  logic [SEQ_WIDTH-4:0]          write_high;
+
   logic                          oldest_done;
   logic                          next_done;
   logic [1:0]                    pops;
   logic                          pushing;
+  logic [SITES-1:0]              oldest_left;
+  logic [SITES-1:0]              next_left;
+  logic [SITES-1:0]              third;
+  logic [SITES-1:0]              fourth;
+  logic [QUEUE_WIDTH-1:0]        queued_in;
+  logic [2:0][QUEUE_WIDTH-1:0]   queued_after;
+  logic [2:0][INDEX_WIDTH-1:0]   head_after;
+  logic [2:0]                    backlog_push;
+  logic [1:0]                    backlog_pops;
 
-  // queue positions, wrapping at EPOCHS
+  function automatic int width_of(input int value);
+    int width;
+    width = 1;
+    while ((value >> width) != 0) begin
+      width++;
+    end
+    return width;
+  endfunction
+
   function automatic logic [INDEX_WIDTH-1:0] wrap(input logic [INDEX_WIDTH:0] index);
-    if (index >= (INDEX_WIDTH+1)'(EPOCHS)) begin
-      return INDEX_WIDTH'(index - (INDEX_WIDTH+1)'(EPOCHS));
+    if (index >= (INDEX_WIDTH+1)'(BACKLOG)) begin
+      return INDEX_WIDTH'(index - (INDEX_WIDTH+1)'(BACKLOG));
     end
     return index[INDEX_WIDTH-1:0];
   endfunction
 
-  // inclusive prefix counts in four adder levels
-  function automatic logic [SITES-1:0][RANK_WIDTH-1:0] prefix_count(input logic [SITES-1:0] bits);
-    logic [SITES-1:0][RANK_WIDTH-1:0] level;
-    level = '0;
-    for (int i = 0; i < SITES; i++) begin
-      level[i] = RANK_WIDTH'(bits[i]);
-    end
-    for (int span = 1; span < SITES; span = span * 2) begin
-      for (int i = SITES - 1; i >= span; i--) begin
-        level[i] = level[i] + level[i - span];
+  function automatic tally_t tally_sum(input tally_t a, input tally_t b);
+    tally_t sum;
+    sum = a | b;
+    for (int k = 1; k < TALLY; k++) begin
+      for (int i = 0; i < k; i++) begin
+        sum[k] = sum[k] | (a[i] & b[k-1-i]);
       end
     end
-    return level;
+    return sum;
   endfunction
 
-  assign next_index = wrap({1'b0, head} + 7'd1);
-  assign tail_index = wrap({1'b0, head} + {1'b0, queued});
-  assign oldest = (queued != '0) ? queue_mask[head] : '0;
-  assign next = (queued > INDEX_WIDTH'(1)) ? queue_mask[next_index] : '0;
-  assign pushing = |push;
+  // what is left of a after taking b, not below zero
+  function automatic tally_t tally_minus(input tally_t a, input tally_t b);
+    tally_t rest;
+    for (int r = 0; r < TALLY; r++) begin
+      rest[r] = a[r] && !b[0];
+      for (int m = 1; m + r < TALLY; m++) begin
+        rest[r] = rest[r] | (b[m-1] && !(m < TALLY && b[m]) && a[m+r]);
+      end
+    end
+    return rest;
+  endfunction
+
+  function automatic tally_t tally_pair(input logic [1:0] bits);
+    return TALLY'({bits[1] & bits[0], bits[1] | bits[0]});
+  endfunction
+
+  function automatic tally_t tally_count(input logic [GROUP-1:0] bits);
+    return tally_sum(tally_pair(bits[1:0]), tally_pair(bits[3:2]));
+  endfunction
+
+  function automatic tally_t tally_sites(input logic [SITES-1:0] bits);
+    tally_t low;
+    tally_t high;
+    low = tally_sum(tally_count(bits[3:0]), tally_count(bits[7:4]));
+    high = tally_sum(tally_count(bits[11:8]), tally_count(bits[15:12]));
+    return tally_sum(low, high);
+  endfunction
 
   // budget: eight, free slots, cap
-  assign ring_used = write_count - drain_count;
-  assign free_slots = SEQ_WIDTH'(RING_SLOTS) - ring_used;
+  assign free_slots = drain_count - write_count + SEQ_WIDTH'(RING_SLOTS);
   assign cap_seven = (drain_level < LEVEL_WIDTH'(DRAIN_LOW_MARK)) && !(|at_risk);
 
   always_comb begin
-    budget = cap_seven ? 4'd7 : 4'd8;
-    if (free_slots < SEQ_WIDTH'(budget)) begin
-      budget = free_slots[3:0];
+    for (int k = 0; k < TALLY; k++) begin
+      budget[k] = free_slots > SEQ_WIDTH'(k);
     end
+    budget[BANKS-1] = budget[BANKS-1] && !cap_seven;
+    budget[BANKS] = 1'b0;
   end
 
-  // rotate so that the pointer site comes first
-  always_comb begin
-    for (int i = 0; i < SITES; i++) begin
-      oldest_rotated[i] = oldest[SITE_WIDTH'(pointer + SITE_WIDTH'(i))];
-      next_rotated[i] = next[SITE_WIDTH'(pointer + SITE_WIDTH'(i))] && !oldest[SITE_WIDTH'(pointer + SITE_WIDTH'(i))];
-    end
+  // totals straight from the epoch registers, ahead of the ranks
+  assign oldest_total = tally_sites(oldest_mask);
+  assign list_total = tally_sites(oldest_mask | next_mask);
+  assign oldest_granted = budget & oldest_total;
+  assign grant_count = budget & list_total;
+
+  // grant order: oldest from the pointer, oldest below it, then the same for next
+  assign next_open = next_mask & ~oldest_mask;
+  assign listed = {next_open & ~pointer_mask, next_open & pointer_mask, oldest_mask & ~pointer_mask, oldest_mask & pointer_mask};
+
+  // running totals over groups of four list positions
+  for (genvar g = 0; g < GROUPS; g++) begin : g_total
+    assign stage[0][g] = tally_count(listed[GROUP*g +: GROUP]);
   end
 
-  assign oldest_prefix = prefix_count(oldest_rotated);
-  assign next_prefix = prefix_count(next_rotated);
-  assign oldest_total = oldest_prefix[SITES-1];
-
-  // grants and their banks
-  always_comb begin
-    for (int i = 0; i < SITES; i++) begin
-      first_rotated[i] = oldest_rotated[i] && (oldest_prefix[i] <= RANK_WIDTH'(budget));
-      second_rotated[i] = next_rotated[i] && (oldest_total + next_prefix[i] <= RANK_WIDTH'(budget));
-      if (oldest_rotated[i]) begin
-        target_bank[i] = write_count[2:0] + 3'(oldest_prefix[i] - RANK_WIDTH'(1));
-      end else begin
-        target_bank[i] = write_count[2:0] + 3'(oldest_total + next_prefix[i] - RANK_WIDTH'(1));
+  for (genvar level = 0; level < LEVELS; level++) begin : g_level
+    for (genvar g = 0; g < GROUPS; g++) begin : g_sum
+      if (g >= (1 << level)) begin : g_add
+        assign stage[level+1][g] = tally_sum(stage[level][g], stage[level][g - (1 << level)]);
+      end else begin : g_keep
+        assign stage[level+1][g] = stage[level][g];
       end
     end
   end
+
+  assign running_total = stage[LEVELS];
+
+  // grants and ranks within each group
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    tally_t base;
+    tally_t room;
+
+    if (g == 0) begin : g_first
+      assign base = '0;
+    end else begin : g_later
+      assign base = running_total[g-1];
+    end
+
+    // budget left for this group
+    assign room = tally_minus(budget, base);
+
+    for (genvar i = 0; i < GROUP; i++) begin : g_position
+      localparam int J = GROUP * g + i;
+      tally_t local_count;
+      tally_t local_rank;
+      tally_t ahead;
+
+      // local_rank is one-hot, the count of earlier members of the group
+      assign local_count = tally_count(listed[GROUP*g +: GROUP] & GROUP'((1 << i) - 1));
+      assign local_rank = ~local_count & {local_count[TALLY-2:0], 1'b1};
+      assign ahead = tally_sum(base, local_count);
+      assign granted[J] = listed[J] && |(room & local_rank);
+
+      // the last oldest grant, where the oldest grants left for this group match its rank
+      if (g < GROUPS / 2) begin : g_oldest
+        tally_t last_room;
+
+        assign last_room = tally_minus(oldest_granted, base);
+        assign last_granted[J] = listed[J] && |(last_room & ~(last_room >> 1) & local_rank);
+      end
+
+      assign rank_at[0][J] = listed[J] && !ahead[0];
+
+      for (genvar k = 1; k < BANKS; k++) begin : g_rank
+        assign rank_at[k][J] = listed[J] && ahead[k-1] && !ahead[k];
+      end
+    end
+  end
+
+  assign grant_oldest = granted[SITES-1:0] | granted[2*SITES-1:SITES];
+  assign grant_next = granted[3*SITES-1:2*SITES] | granted[4*SITES-1:3*SITES];
+
+  // sites by rank, then banks from the write count
+  always_comb begin
+    for (int k = 0; k < BANKS; k++) begin
+      rank_site[k] = '0;
+      for (int j = 0; j < SPAN; j++) begin
+        rank_site[k] = rank_site[k] | ({SITE_WIDTH{rank_at[k][j]}} & SITE_WIDTH'(j));
+      end
+    end
+  end
+
+  assign rank_valid = grant_count[BANKS-1:0];
 
   always_comb begin
     bank_valid = '0;
     bank_site = '0;
     for (int b = 0; b < BANKS; b++) begin
-      for (int i = 0; i < SITES; i++) begin
-        if ((first_rotated[i] || second_rotated[i]) && target_bank[i] == 3'(b)) begin
-          bank_valid[b] = 1'b1;
-          bank_site[b] = bank_site[b] | SITE_WIDTH'(pointer + SITE_WIDTH'(i));
+      for (int k = 0; k < BANKS; k++) begin
+        if (3'(write_count[2:0] + 3'(k)) == 3'(b)) begin
+          bank_valid[b] = rank_valid[k];
+          bank_site[b] = {SITE_WIDTH{rank_valid[k]}} & rank_site[k];
         end
       end
     end
   end
 
+  // write count, with the carry into the upper bits selected late
   always_comb begin
-    grant_first = '0;
-    grant_second = '0;
-    for (int i = 0; i < SITES; i++) begin
-      grant_first[SITE_WIDTH'(pointer + SITE_WIDTH'(i))] = first_rotated[i];
-      grant_second[SITE_WIDTH'(pointer + SITE_WIDTH'(i))] = second_rotated[i];
-    end
-  end
-
-  assign grant = grant_first | grant_second;
-
-  always_comb begin
-    if (oldest_total >= RANK_WIDTH'(budget)) begin
-      grant_total = budget;
-    end else if (oldest_total + next_prefix[SITES-1] >= RANK_WIDTH'(budget)) begin
-      grant_total = budget;
-    end else begin
-      grant_total = 4'(oldest_total + next_prefix[SITES-1]);
-    end
-  end
-
-  // pointer moves past the last site granted from the oldest epoch
-  always_comb begin
-    last_first = '0;
-    for (int i = 0; i < SITES; i++) begin
-      if (first_rotated[i]) begin
-        last_first = SITE_WIDTH'(i);
+    grant_total = '0;
+    for (int k = 0; k < TALLY; k++) begin
+      if (grant_count[k] && (k == TALLY - 1 || !grant_count[k+1])) begin
+        grant_total = grant_total | 4'(k + 1);
       end
     end
   end
 
+  assign write_low = {1'b0, write_count[2:0]} + grant_total;
+  assign write_high = write_count[SEQ_WIDTH-1:3] + (SEQ_WIDTH-3)'(1);
+
+  // pointer moves past the last site granted from the oldest epoch
+  assign last_oldest = last_granted[SITES-1:0] | last_granted[2*SITES-1:SITES];
+
+  always_comb begin
+    for (int s = 0; s < SITES; s++) begin
+      after_last[s] = last_oldest[SITES-1] | (|(last_oldest & ((SITES'(1) << s) - SITES'(1))));
+    end
+  end
+
   // epochs left after this cycle
-  assign oldest_left = oldest & ~grant_first;
-  assign next_left = next & ~grant_second;
-  assign oldest_done = (queued != '0) && (oldest_left == '0);
-  assign next_done = oldest_done && (queued > INDEX_WIDTH'(1)) && (next_left == '0);
+  assign oldest_left = oldest_mask & ~grant_oldest;
+  assign next_left = next_mask & ~grant_next;
+  assign oldest_done = (queued != '0) && !(|(oldest_total & ~budget));
+  assign next_done = oldest_done && (queued > QUEUE_WIDTH'(1)) && !(|(next_mask & oldest_mask)) && !(|(list_total & ~budget));
   assign pops = {1'b0, oldest_done} + {1'b0, next_done};
+  assign pushing = |push;
+
+  // refill from the backlog, or from this cycle's push while the backlog is short
+  assign third = (queued > QUEUE_WIDTH'(2)) ? backlog[backlog_head] : push;
+  assign fourth = (queued > QUEUE_WIDTH'(3)) ? backlog[head_after[1]] : ((queued == QUEUE_WIDTH'(3)) ? push : '0);
+
+  // queue and backlog pointers for each number of pops
+  assign queued_in = queued + QUEUE_WIDTH'(pushing);
+
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      queued_after[p] = queued_in - QUEUE_WIDTH'(p);
+      head_after[p] = wrap({1'b0, backlog_head} + (INDEX_WIDTH+1)'(p));
+      backlog_push[p] = pushing && (queued > QUEUE_WIDTH'(p + 1));
+    end
+    backlog_pops = '0;
+    if (queued > QUEUE_WIDTH'(2)) begin
+      backlog_pops = (pops == 2'd2 && queued > QUEUE_WIDTH'(3)) ? 2'd2 : {1'b0, pops != 2'd0};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head <= '0;
+      oldest_mask <= '0;
+      next_mask <= '0;
+      pointer_mask <= '1;
       queued <= '0;
-      pointer <= '0;
+      backlog_head <= '0;
+      backlog_tail <= '0;
       grant_q <= '0;
       bank_valid_q <= '0;
       bank_site_q <= '0;
       write_count <= '0;
     end else begin
-      head <= wrap({1'b0, head} + 7'(pops));
-      queued <= queued - INDEX_WIDTH'(pops) + INDEX_WIDTH'(pushing);
-      if (|first_rotated) begin
-        pointer <= pointer + last_first + SITE_WIDTH'(1);
+      case (pops)
+        2'd0: begin
+          oldest_mask <= oldest_left | ((queued == '0) ? push : '0);
+          next_mask <= next_left | ((queued == QUEUE_WIDTH'(1)) ? push : '0);
+        end
+        2'd1: begin
+          oldest_mask <= next_left | ((queued == QUEUE_WIDTH'(1)) ? push : '0);
+          next_mask <= (queued > QUEUE_WIDTH'(1)) ? third : '0;
+        end
+        default: begin
+          oldest_mask <= third;
+          next_mask <= fourth;
+        end
+      endcase
+      if (|oldest_granted) begin
+        pointer_mask <= after_last;
       end
-      grant_q <= grant;
+      queued <= queued_after[pops];
+      backlog_head <= head_after[backlog_pops];
+      if (backlog_push[pops]) begin
+        backlog_tail <= wrap({1'b0, backlog_tail} + (INDEX_WIDTH+1)'(1));
+      end
+      grant_q <= grant_oldest | grant_next;
       bank_valid_q <= bank_valid;
       bank_site_q <= bank_site;
-      write_count <= write_count + SEQ_WIDTH'(grant_total);
+      write_count <= {write_low[3] ? write_high : write_count[SEQ_WIDTH-1:3], write_low[2:0]};
     end
   end
 
-  // queue entries have no reset, since queued marks the live ones
+  // A push is written at the tail even when it goes straight to the epoch
+  // registers. The slot is outside the backlog then, so nothing reads it.
   always_ff @(posedge clk) begin
-    if (queued != '0) begin
-      queue_mask[head] <= oldest_left;
-    end
-    if (queued > INDEX_WIDTH'(1)) begin
-      queue_mask[next_index] <= next_left;
-    end
     if (pushing) begin
-      queue_mask[tail_index] <= push;
+      backlog[backlog_tail] <= push;
     end
   end
 
   // the ingress FIFOs hold at most EPOCHS ungranted records
-  assert property (@(posedge clk) !pushing || queued - INDEX_WIDTH'(pops) < INDEX_WIDTH'(EPOCHS));
+  assert property (@(posedge clk) !pushing || queued_after[pops] <= QUEUE_WIDTH'(EPOCHS));
 
 endmodule
