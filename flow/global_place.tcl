@@ -1,5 +1,5 @@
-# Supplies of the buffers that timing-driven placement has added
-global_connect
-
 # Scan chains in placement order
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Supplies of the buffers that timing-driven placement and stitching added
+global_connect
