@@ -150,9 +150,12 @@ two causes:
 * a burst that offers more records than eight a cycle for long enough, and
 * a full ring, where nothing is granted until the drain frees slots.
 
-The burst losses at the chosen depth are tabulated under Sizes and margins.
-They come from the reference model, which repeats the ingress and allocator
-cycle by cycle.
+At depth 2 a burst of up to eight records a cycle loses nothing while the
+ring has room, and neither do 16 sites failing on two consecutive vectors.
+Nine sites failing on every vector for 100 cycles lose 98 of 900 fails, and
+all 16 for 50 cycles lose 384 of 800. The reference model, which repeats the
+ingress and allocator cycle by cycle, gives these figures, and the interface
+description tabulates every burst that the testbench checks.
 
 Quota, counts and stop
 ~~~~~~~~~~~~~~~~~~~~~~
