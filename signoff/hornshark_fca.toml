@@ -77,3 +77,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# the ordering model's counterexample, kept as a test of the bench
+[[fault]]
+patch = "tests/faults/read_in_flight.patch"
+fails = "bench"
