@@ -102,7 +102,9 @@ stalled while holding records" after six cycles; the trace is kept in
 ``model/read_in_flight.trace``. The rule is therefore: a bank
 reads at an edge at which it is not written, its write count differs from
 its read count, and neither a record nor a read in flight occupies the read
-register, unless a take is high in that cycle.
+register, unless a take is high in that cycle. The counterexample is also a
+planted fault of the sign-off configuration (``tests/faults/read_in_flight.patch``):
+with the literal rule in a copy of the RTL, every testbench run fails.
 
 With this rule the read-ahead also covers a lagging bank. A bank that is
 written in every cycle falls behind the others, but the allocator counts
