@@ -42,7 +42,7 @@ export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
 # The die is an L: the box with its north-east quarter cut away.
-export FLOORPLAN_BOX ?= 1900
+export FLOORPLAN_BOX ?= 1940
 export FLOORPLAN_MARGIN := 10
 HALF := $(shell awk 'BEGIN { print $(FLOORPLAN_BOX) / 2 }')
 INNER := $(shell awk 'BEGIN { print $(FLOORPLAN_BOX) / 2 - $(FLOORPLAN_MARGIN) }')

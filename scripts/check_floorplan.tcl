@@ -1,4 +1,4 @@
-# Floorplan, macro, pin and supply check of a placed hornshark-fca database
+# Placed hornshark-fca database against the floorplan and scan plan
 
 if {[info exists ::env(CHECK_ODB)]} {
   read_db $::env(CHECK_ODB)
@@ -6,9 +6,9 @@ if {[info exists ::env(CHECK_ODB)]} {
   read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
 }
 set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set box [expr {[[$block getDieArea] dx] / double($dbu)}]
-set half [expr {$box / 2.0}]
 set failures 0
 
 proc fail {message} {
@@ -16,21 +16,68 @@ proc fail {message} {
   incr ::failures
 }
 
+# One failure for a whole list, naming the first few
+proc fail_list {items message} {
+  if {[llength $items] == 0} return
+  set shown [join [lrange $items 0 4] ", "]
+  if {[llength $items] > 5} {
+    append shown ", ..."
+  }
+  fail "[llength $items] $message: $shown"
+}
+
 proc um {value} {
   return [expr {$value / double($::dbu)}]
 }
 
+proc overlaps {a b} {
+  expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}
+}
+
 # Die outline
-# The rows carry the L: the die box is square and no row enters the notch.
+# The die polygon is the L. Its one corner strictly inside the die box is the
+# inner corner, and the notch runs from there to the box's north-east corner.
 set die [$block getDieArea]
 if {[$die xMin] != 0 || [$die yMin] != 0 || [$die dx] != [$die dy]} {
   fail "die box [um [$die dx]] by [um [$die dy]] um is not square at the origin"
 }
+set points [[$block getDieAreaPolygon] getPoints]
+set corners {}
+for {set i 0} {$i < [$points size]} {incr i} {
+  set point [$points get $i]
+  lappend corners [list [$point getX] [$point getY]]
+}
+set corners [lsort -unique $corners]
+set inner {}
+foreach corner $corners {
+  lassign $corner x y
+  if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
+    lappend inner $corner
+  }
+}
+if {[llength $corners] != 6 || [llength $inner] != 1 || [list [$die xMax] [$die yMax]] in $corners
+    || [lindex $inner 0] ne [list [expr {[$die xMax] / 2}] [expr {[$die yMax] / 2}]]} {
+  fail "die polygon of [llength $corners] corners is not the box with its north-east quarter cut away"
+  set inner [list [list [$die xMax] [$die yMax]]]
+}
+lassign [lindex $inner 0] notch_x notch_y
+set notch [odb::Rect]
+$notch init $notch_x $notch_y [$die xMax] [$die yMax]
+
+proc in_notch {rect} {
+  overlaps $rect $::notch
+}
+
+# L area by the shoelace sum over the die polygon
+set twice_area 0.0
+for {set i 0} {$i < [$points size]} {incr i} {
+  set a [$points get $i]
+  set b [$points get [expr {($i + 1) % [$points size]}]]
+  set twice_area [expr {$twice_area + [um [$a getX]] * [um [$b getY]] - [um [$b getX]] * [um [$a getY]]}]
+}
+set outline_area [expr {abs($twice_area) / 2.0}]
 
 # Nothing in the notch
-proc in_notch {rect} {
-  expr {[um [$rect xMax]] > $::half + 0.001 && [um [$rect yMax]] > $::half + 0.001}
-}
 foreach row [$block getRows] {
   if {[in_notch [$row getBBox]]} {
     fail "row [$row getName] reaches into the notch"
@@ -127,12 +174,130 @@ foreach {prefix orient side} $plan {
 }
 for {set i 0} {$i < [llength $macros]} {incr i} {
   for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
-    set a [[lindex $macros $i] getBBox]
-    set b [[lindex $macros $j] getBBox]
-    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+    if {[overlaps [[lindex $macros $i] getBBox] [[lindex $macros $j] getBBox]]} {
       fail "[[lindex $macros $i] getName] overlaps [[lindex $macros $j] getName]"
     }
   }
+}
+
+# Macro halos
+if {![info exists ::env(MACRO_HALO)] || ![string is double -strict $::env(MACRO_HALO)]} {
+  fail "MACRO_HALO is not set, so the halos are taken as empty"
+  set ::env(MACRO_HALO) 0
+}
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set keepouts {}
+foreach inst $macros {
+  set bbox [$inst getBBox]
+  set keepout [odb::Rect]
+  $keepout init [expr {[$bbox xMin] - $halo}] [expr {[$bbox yMin] - $halo}] \
+    [expr {[$bbox xMax] + $halo}] [expr {[$bbox yMax] + $halo}]
+  lappend keepouts $keepout
+}
+
+# Keep-outs
+# Global placement does not see the halos and leaves a few hundred cells
+# across them, which legalization clears because no row enters a halo.
+# Before legalization only fixed cells fail and the movable ones are
+# counted. Once every cell stands on a row, every cell in a halo fails.
+set row_y {}
+foreach row [$block getRows] {
+  dict set row_y [lindex [$row getOrigin] 1] 1
+  foreach keepout $keepouts {
+    if {[overlaps [$row getBBox] $keepout]} {
+      fail "row [$row getName] reaches into a macro halo"
+      break
+    }
+  }
+}
+set legalized 1
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst isPlaced] && ![dict exists $row_y [[$inst getBBox] yMin]]} {
+    set legalized 0
+    break
+  }
+}
+set intruders {}
+set waiting 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  set bbox [$inst getBBox]
+  foreach keepout $keepouts {
+    if {![overlaps $bbox $keepout]} continue
+    if {$legalized || [$inst isFixed]} {
+      lappend intruders [$inst getName]
+    } else {
+      incr waiting
+    }
+    break
+  }
+}
+if {$legalized} {
+  puts [format "keep-outs: halo %.1f um, legalized placement" [um $halo]]
+} else {
+  puts [format "keep-outs: halo %.1f um, global placement, %d movable cells in halos wait for legalization" \
+    [um $halo] $waiting]
+}
+fail_list $intruders "standard cells in macro halos"
+
+# Utilization
+# Keep-out area inside the L, as the union of the halo boxes swept in
+# vertical slabs between their edges and the notch.
+set edges [list $notch_x]
+foreach keepout $keepouts {
+  lappend edges [expr {max([$keepout xMin], [$die xMin])}] [expr {min([$keepout xMax], [$die xMax])}]
+}
+set edges [lsort -integer -unique $edges]
+set keepout_area 0.0
+foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+  set ceiling [expr {$left >= $notch_x ? $notch_y : [$die yMax]}]
+  set spans {}
+  foreach keepout $keepouts {
+    if {[$keepout xMin] <= $left && [$keepout xMax] >= $right} {
+      lappend spans [list [expr {max([$keepout yMin], [$die yMin])}] [expr {min([$keepout yMax], $ceiling)}]]
+    }
+  }
+  set covered 0
+  set reach [$die yMin]
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span bottom top
+    set bottom [expr {max($bottom, $reach)}]
+    if {$top > $bottom} {
+      incr covered [expr {$top - $bottom}]
+      set reach $top
+    }
+  }
+  set keepout_area [expr {$keepout_area + [um [expr {$right - $left}]] * [um $covered]}]
+}
+set free_area [expr {$outline_area - $keepout_area}]
+
+set cell_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$inst isPlaced]} continue
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match ENDCAP* [$master getType]]
+      || [regexp {fill|decap|tap} [$master getName]]} continue
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  incr cells
+}
+
+# The box side at the limit keeps the halo area as it is and the L's share
+# of its box.
+if {[info exists ::env(LIMIT_UTILIZATION_PCT)]} {
+  set limit $::env(LIMIT_UTILIZATION_PCT)
+} else {
+  set limit 52
+}
+set utilization [expr {100.0 * $cell_area / $free_area}]
+set share [expr {$outline_area / ($box * $box)}]
+set limit_side [expr {sqrt(($cell_area * 100.0 / $limit + $keepout_area) / $share)}]
+puts [format "utilization: %d cells, %.0f um2 over %.0f um2 free of the %.0f um2 L, %.2f%%" \
+  $cells $cell_area $free_area $outline_area $utilization]
+puts [format "utilization: box side %.1f um, %.1f um at %s%%" $box $limit_side $limit]
+if {$cells == 0 || $utilization > $limit} {
+  fail [format "utilization %.2f%% of the free L is above %s%%, box side %.1f um would meet it" \
+    $utilization $limit $limit_side]
 }
 
 # Pins by edge
@@ -156,6 +321,7 @@ proc edge_of {x y} {
   return inside
 }
 
+set half [expr {$box / 2.0}]
 set pin_rules {
   {^(fail_.*|clk_cap|rst_cap_n)$} west  all
   {^(drn_.*|clk_drn)$}            south all
@@ -237,10 +403,327 @@ foreach net [$block getNets] {
   }
 }
 
-# Flow settings
-if {[info exists ::env(MAX_ROUTING_LAYER)] && $::env(MAX_ROUTING_LAYER) ne "Metal5"} {
-  fail "signals route up to $::env(MAX_ROUTING_LAYER)"
+# Scan chains
+proc scan_flop {inst} {
+  string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]
 }
+
+proc lockup_latch {inst} {
+  string equal sg13g2_dllrq_1 [[$inst getMaster] getName]
+}
+
+proc buffer {inst} {
+  string match sg13g2_buf_* [[$inst getMaster] getName]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Next elements and output ports behind a net, through buffers
+proc chain_next {net} {
+  set elements {}
+  set ports {}
+  set work [list $net]
+  while {[llength $work]} {
+    set work [lassign $work net]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend ports [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {[scan_flop $inst] && $pin eq "SCD"} {
+        lappend elements $inst
+      } elseif {[lockup_latch $inst] && $pin eq "D"} {
+        lappend elements $inst
+      } elseif {[buffer $inst] && $pin eq "A"} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend work $output
+        }
+      }
+    }
+  }
+  return [list $elements $ports]
+}
+
+# Clock tree by its functional root
+# A root mux is followed through A0, its functional input, which is a clock
+# port or the clk_drn divider register.
+proc clock_tree {net} {
+  set key [$net getName]
+  if {[info exists ::tree_of($key)]} {
+    return $::tree_of($key)
+  }
+  set tree unknown
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set port ""
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set port [$bterm getName]
+      }
+    }
+    if {$port ne ""} {
+      set tree $port
+      break
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match *slgcp* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match *mux2* $master]} {
+      set net [[$inst findITerm A0] getNet]
+    } elseif {[[$inst getMaster] isSequential]} {
+      set tree clk_drn
+      break
+    } elseif {[regexp {_(buf|inv|clkbuf|clkinv)_} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  set ::tree_of($key) $tree
+  return $tree
+}
+
+proc element_tree {inst} {
+  set pin [expr {[scan_flop $inst] ? "CLK" : "GATE_N"}]
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    return unknown
+  }
+  return [clock_tree $net]
+}
+
+# Synchronizer first stages
+# They are found by the register name that fca_sync and fca_reset_sync give
+# them (stage1), because the netlist keeps no wrapper boundary.
+set scan_flops {}
+set first_stages 0
+foreach inst [$block getInsts] {
+  if {![scan_flop $inst]} continue
+  lappend scan_flops $inst
+  if {[regexp {\.stage1(\\?\[\d+\\?\])?\$} [$inst getName]]} {
+    set first_stage([$inst getName]) 1
+    incr first_stages
+  }
+}
+if {$first_stages == 0} {
+  fail "no synchronizer first stage found by name"
+}
+
+set unstitched {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set in_port [$block findBTerm "scan_in\[$chain\]"]
+  if {$in_port eq "NULL" || [$in_port getNet] eq "NULL"} {
+    fail "scan_in\[$chain\] is missing or unconnected"
+    continue
+  }
+  set net [$in_port getNet]
+  set elements {}
+  set ports {}
+  while {1} {
+    lassign [chain_next $net] next ports
+    if {[llength $next] != 1} break
+    if {[lsearch -glob $ports scan_out*] >= 0} {
+      fail "chain $chain forks to $ports ahead of [[lindex $next 0] getName]"
+    }
+    set inst [lindex $next 0]
+    if {[info exists chain_of([$inst getName])]} {
+      fail "chain $chain reaches [$inst getName] again, which is in chain $chain_of([$inst getName])"
+      set next {}
+      break
+    }
+    set chain_of([$inst getName]) $chain
+    lappend elements $inst
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} {
+      set next {}
+      set ports {}
+      break
+    }
+  }
+  if {[llength $elements] == 0 && [llength $next] == 0} {
+    lappend unstitched "scan_in\[$chain\]"
+    continue
+  }
+  set last [expr {[llength $elements] ? [[lindex $elements end] getName] : "scan_in\[$chain\]"}]
+  if {[llength $next] > 1} {
+    fail "chain $chain forks after $last into [llength $next] elements"
+  } elseif {"scan_out\[$chain\]" ni $ports} {
+    fail "chain $chain ends at $last after [llength $elements] elements without reaching scan_out\[$chain\]"
+  }
+
+  # clock trees, lockups and the last register
+  set flops 0
+  set latches 0
+  set trees {}
+  set misplaced {}
+  set previous_tree ""
+  set latch_tree ""
+  set tail ""
+  foreach inst $elements {
+    set tree [element_tree $inst]
+    if {[lockup_latch $inst]} {
+      incr latches
+      set latch_tree $tree
+      continue
+    }
+    incr flops
+    set tail [$inst getName]
+    if {$tree ni $trees} {
+      lappend trees $tree
+    }
+    if {$tree ni {clk_cap clk_drn clk_ts clk_reg} || ($chain < 7) != ($tree eq "clk_cap")} {
+      lappend misplaced "[$inst getName] ($tree)"
+    }
+    if {$previous_tree ne "" && $tree ne $previous_tree} {
+      if {$latch_tree eq ""} {
+        fail "chain $chain passes from $previous_tree to $tree at [$inst getName] without a lockup latch"
+      } elseif {$latch_tree ne $previous_tree} {
+        fail "chain $chain has a lockup latch on $latch_tree ahead of [$inst getName], launched from $previous_tree"
+      }
+    }
+    set previous_tree $tree
+    set latch_tree ""
+  }
+  fail_list $misplaced "registers off the clock trees of chain $chain"
+  if {[info exists first_stage($tail)]} {
+    fail "chain $chain ends on the synchronizer first stage $tail"
+  }
+  puts [format "chain %d: %d scan flops, %d lockup latches, %s" $chain $flops $latches [join $trees ,]]
+}
+
+if {[llength $unstitched] == 8} {
+  fail "no stitched scan chains: no scan_in port reaches a scan flop"
+} else {
+  fail_list $unstitched "scan inputs that reach no scan flop"
+  set unchained {}
+  foreach inst $scan_flops {
+    if {![info exists chain_of([$inst getName])]} {
+      lappend unchained [$inst getName]
+    }
+  }
+  fail_list $unchained "scan flops in no chain"
+  puts "scan: [llength $scan_flops] scan flops, $first_stages synchronizer first stages"
+}
+
+# Scan enable on flops and clock gates
+proc from_scan_enable {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_en"} {
+        return 1
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![buffer [$driver getInst]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+set stray {}
+foreach inst [$block getInsts] {
+  set enable [$inst findITerm SCE]
+  if {$enable eq "NULL"} continue
+  set net [$enable getNet]
+  if {$net eq "NULL"} {
+    lappend stray "[$inst getName]/SCE"
+    continue
+  }
+  set key [$net getName]
+  if {![info exists enabled($key)]} {
+    set enabled($key) [from_scan_enable $net]
+  }
+  if {!$enabled($key)} {
+    lappend stray "[$inst getName]/SCE"
+  }
+}
+fail_list $stray "SCE pins not driven from scan_en"
+
+# Routing layers
+set top_level [[$tech findLayer Metal5] getRoutingLevel]
+set settings_read 1
+foreach setting {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+  if {![info exists ::env($setting)] || [$tech findLayer $::env($setting)] eq "NULL"} {
+    fail "$setting is not set to a layer of the kit"
+    set settings_read 0
+  } else {
+    set level($setting) [[$tech findLayer $::env($setting)] getRoutingLevel]
+  }
+}
+if {$settings_read && $level(MAX_ROUTING_LAYER) != $top_level} {
+  fail "MAX_ROUTING_LAYER is $::env(MAX_ROUTING_LAYER), planned Metal5"
+}
+if {$settings_read && ($level(MIN_ROUTING_LAYER) < 1 || $level(MIN_ROUTING_LAYER) > $level(MAX_ROUTING_LAYER))} {
+  fail "MIN_ROUTING_LAYER $::env(MIN_ROUTING_LAYER) is not a signal layer below MAX_ROUTING_LAYER"
+}
+
+set above {}
+set outside {}
+set supply_top {}
+proc check_pin_layer {name layer supply} {
+  set layer_level [$layer getRoutingLevel]
+  if {$supply} {
+    if {[$layer getName] eq "TopMetal2"} {
+      lappend ::supply_top $name
+    }
+  } elseif {$layer_level > $::top_level} {
+    lappend ::above "$name ([$layer getName])"
+  } elseif {$::settings_read && $layer_level > 0
+            && ($layer_level < $::level(MIN_ROUTING_LAYER) || $layer_level > $::level(MAX_ROUTING_LAYER))} {
+    lappend ::outside "$name ([$layer getName])"
+  }
+}
+
+foreach bterm [$block getBTerms] {
+  set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+  set layers {}
+  foreach bpin [$bterm getBPins] {
+    foreach shape [$bpin getBoxes] {
+      if {[$shape getTechLayer] ne "NULL"} {
+        dict set layers [[$shape getTechLayer] getName] [$shape getTechLayer]
+      }
+    }
+  }
+  dict for {name layer} $layers {
+    check_pin_layer [$bterm getName] $layer $supply
+  }
+}
+set masters {}
+foreach inst $macros {
+  dict set masters [[$inst getMaster] getName] [$inst getMaster]
+}
+dict for {name master} $masters {
+  foreach mterm [$master getMTerms] {
+    set layers {}
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] ne "NULL"} {
+          dict set layers [[$shape getTechLayer] getName] [$shape getTechLayer]
+        }
+      }
+    }
+    dict for {layer_name layer} $layers {
+      check_pin_layer $name/[$mterm getName] $layer [expr {[$mterm getSigType] in {POWER GROUND}}]
+    }
+  }
+}
+fail_list $above "signal pins with shapes above Metal5"
+fail_list $supply_top "supply pins with TopMetal2 shapes"
+fail_list $outside "signal pins outside the routing layers"
 
 if {$failures} {
   puts "floorplan check failed: $failures"
