@@ -39,3 +39,13 @@ of the run's last stage. Runs are on 8 threads.
      - \-
      - 804,051
      - `place-1 <place-1.rst>`_
+   * - place-2
+     - fd6aac9
+     - detailed placement
+     - -5.664
+     - -280.7
+     - -0.675
+     - \-
+     - \-
+     - 806,688
+     - `place-2 <place-2.rst>`_
