@@ -39,7 +39,9 @@ module fca_allocator
   logic [INDEX_WIDTH-1:0]        backlog_head;
   logic [INDEX_WIDTH-1:0]        backlog_tail;
 
-  logic [SEQ_WIDTH-1:0]          free_slots;
+  logic [SEQ_WIDTH-1:0]          write_next;
+  logic [SEQ_WIDTH-1:0]          free_next;
+  tally_t                        free_q;
   logic                          cap_seven;
   tally_t                        budget;
 
@@ -137,14 +139,14 @@ module fca_allocator
   endfunction
 
   // budget: eight, free slots, cap
-  assign free_slots = drain_count - write_count + SEQ_WIDTH'(RING_SLOTS);
+  // The free-slot tally is registered from this cycle's grants and drain
+  // count, so the budget starts at a register. The drain count reaches it a
+  // cycle later than before, which only ever holds a grant back.
   assign cap_seven = (drain_level < LEVEL_WIDTH'(DRAIN_LOW_MARK)) && !(|at_risk);
 
   always_comb begin
-    for (int k = 0; k < TALLY; k++) begin
-      budget[k] = free_slots > SEQ_WIDTH'(k);
-    end
-    budget[BANKS-1] = budget[BANKS-1] && !cap_seven;
+    budget = free_q;
+    budget[BANKS-1] = free_q[BANKS-1] && !cap_seven;
     budget[BANKS] = 1'b0;
   end
 
@@ -257,6 +259,8 @@ module fca_allocator
 
   assign write_low = {1'b0, write_count[2:0]} + grant_total;
   assign write_high = write_count[SEQ_WIDTH-1:3] + (SEQ_WIDTH-3)'(1);
+  assign write_next = {write_low[3] ? write_high : write_count[SEQ_WIDTH-1:3], write_low[2:0]};
+  assign free_next = drain_count - write_next + SEQ_WIDTH'(RING_SLOTS);
 
   // pointer moves past the last site granted from the oldest epoch
   assign last_oldest = last_granted[SITES-1:0] | last_granted[2*SITES-1:SITES];
@@ -306,6 +310,7 @@ module fca_allocator
       bank_valid_q <= '0;
       bank_site_q <= '0;
       write_count <= '0;
+      free_q <= '1;
     end else begin
       case (pops)
         2'd0: begin
@@ -332,7 +337,10 @@ module fca_allocator
       grant_q <= grant_oldest | grant_next;
       bank_valid_q <= bank_valid;
       bank_site_q <= bank_site;
-      write_count <= {write_low[3] ? write_high : write_count[SEQ_WIDTH-1:3], write_low[2:0]};
+      write_count <= write_next;
+      for (int k = 0; k < TALLY; k++) begin
+        free_q[k] <= free_next > SEQ_WIDTH'(k);
+      end
     end
   end
 
