@@ -33,8 +33,8 @@ First round
        and below a drain FIFO mark the allocator grants at most seven a cycle.
        At eight records a cycle the cap gives way to S3, so the drain waits
        until the ring fills and nothing is lost.
-     - Bench run ``bursts`` (k = 5 to 8), ``workload`` (drain_permille);
-       pipeline model progress check.
+     - Bench runs ``bursts_small`` (k = 5 to 8) and ``workload``
+       (drain_permille); pipeline model progress check.
    * - R2
      - Sites 0 to 8 fail on two of every three vectors. Granting only from the
        oldest epoch gives 8, 1, 8, 1 and loses 81 of 360 records at depth 2
@@ -42,7 +42,7 @@ First round
      - high
      - Grant up to eight from the two oldest epochs, the oldest first, leaving
        out sites already granted in that cycle.
-     - Bench run ``epochs``; both models check order.
+     - Bench run ``bursts_large``; both models check order.
    * - R3
      - Site 5 fails on every vector alone. With a two-cycle loop, depth 1
        drops every other fail, and a quota of 100 stops the site with 50
@@ -51,7 +51,7 @@ First round
      - The FIFO pushes at the edge at which it pops, the loop latency is
        stated, and the depth is chosen only among depths at which this case
        loses nothing.
-     - Bench run ``single``.
+     - Bench run ``single_site``.
    * - R4
      - With horizontal north banks, a 95.5 um corridor beside the notch has
        about 277 north-south tracks for at least 556 bank wires.
@@ -80,28 +80,30 @@ First round
      - medium
      - The output stage registers drn_ready and holds three records, and
        issues a read only where it has room for the data.
-     - Bench run ``ready``.
+     - Bench run ``ready_random``.
    * - R8
      - At depth 1, all 16 sites failing in two consecutive cycles lose 8 of
        32 records, against none at depth 2.
      - medium
      - The specification states which bursts lose fails at the chosen depth.
-     - Bench run ``epochs`` against the reference model's loss figures.
+     - Bench run ``bursts_large`` against the reference model's loss
+       figures. With the specification's two-cycle loop the model gives 16
+       of 32 lost at depth 1, and none at the chosen depth 2.
    * - R9
      - A reset of the clk_ts domain clears many Gray bits at once, and the
        synchronizers can see a mix of old and new halves.
      - medium
      - The clk_ts domain has no reset, and its sampling register only ever
        holds values one Gray step apart.
-     - Bench checks that stamped times never go backwards, through both
-       resets; sign-off crossings.
+     - Every bench run checks each record's time window and that stamped
+       times never go backwards, across both resets; sign-off crossings.
    * - R10
      - rst_cap_n falls 0.1 ns after the divider rises, and an asynchronous
        reset gives a 0.1 ns clk_drn pulse.
      - medium
      - The divider is reset synchronously and stops after a full high phase.
        S2 tightens this further.
-     - Bench run ``resets``: assertion on every clk_drn phase with rst_cap_n
+     - Bench run ``reset_drn``: every clk_drn phase checked with rst_cap_n
        falling in each phase.
    * - R11
      - The locked ceiling of 62,000 cells lets a 93,000-cell netlist pass the
@@ -150,8 +152,9 @@ Second round
      - The divider and the clk_drn registers are reset from a plain two-stage
        synchronizer of rst_cap_n with no asynchronous clear, so both edges of
        the reset are synchronized to clk_cap.
-     - Bench run ``resets`` (clk_drn phases); the sign-off crossing check
-       holds rst_cap_n to synchronizer structure.
+     - Bench run ``reset_drn`` (clk_drn phases); the sign-off crossing check
+       holds the divider's run level to synchronizer structure. Simulation
+       cannot show metastability, so the structure is the real cover.
    * - S3
      - From an idle block the drain FIFO is below its mark, and the cap of
        seven grants lets the backlog of an eight-site burst grow by one record
@@ -159,8 +162,8 @@ Second round
      - high
      - The cap gives way to eight whenever a site is at risk, that is when its
        ungranted records plus its next fail would fill its FIFO.
-     - Bench run ``bursts`` with eight sites on every vector: no loss while
-       the ring has room.
+     - Bench run ``bursts_small`` with eight sites on every vector: no loss
+       while the ring has room.
    * - S4
      - rst_reg_n alone clears the held address and data of a transfer whose
        request has already crossed, so clk_cap can write 0 or a partial value.
@@ -169,7 +172,8 @@ Second round
      - Address, direction, write data and read data are held in registers
        without reset that load only for a new transfer. Only the handshake
        control is reset.
-     - Bench run ``resets``: each reset in each cycle of a register transfer.
+     - Bench run ``reset_transfer``: each reset in each cycle of a register
+       transfer.
    * - S5
      - Clearing a stop, or writing a quota below the count, has several
        readings, and each changes the records and fail_stop.
