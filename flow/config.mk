@@ -78,6 +78,34 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/repair.tcl
 export SKIP_REPORT_METRICS = 1
 
+# Clock tree
+# Leaves and root both obey the kit's fanout limit of eight. Timing repair
+# runs in POST_CTS_TCL once the port budgets follow the tree, and the SDC
+# path is kept under a name of its own because SDC_FILE is unset by then.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_sinks.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_taps.tcl
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 200
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.03
+export FLOW_SDC_FILE := $(SDC_FILE)
+
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Global route
+# Repair after global routing fixes the worst fifth of the setup endpoints,
+# because each pass there reroutes incrementally and the rest is left to
+# the RTL. Antennas are repaired here, before detailed routing.
+export TNS_END_PERCENT = 20
+export SKIP_LAST_GASP = 1
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+# Detailed route
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Fill and GDS
+# Plain fill only, because the decap cells break Metal1 spacing (M1.b).
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

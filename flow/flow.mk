@@ -1,6 +1,7 @@
-# Physical flow through placement, on OpenROAD-flow-scripts
+# Physical flow on OpenROAD-flow-scripts
 
-FLOW_WORK := $(abspath $(BUILD)/flow)
+WORK_HOME ?= $(BUILD)/flow
+FLOW_WORK := $(abspath $(WORK_HOME))
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/hornshark_fca/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/hornshark_fca/base
 FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/hornshark_fca/base
@@ -8,7 +9,8 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) NUM_CORES=8
 FLOW_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: synth floorplan place flow-ci flow-report flow-early flow-check-test
+.PHONY: synth floorplan place cts route finish flow-ci flow-report flow-early flow-check-test \
+  stage-report route-report
 
 # Stages
 synth:
@@ -22,6 +24,50 @@ floorplan: synth
 place: floorplan
 	$(ORFS) place
 	$(MAKE) flow-report
+
+# Clock trees, with the macro pins and the clk_drn divider on chosen taps,
+# and timing repair against the tree
+cts: | $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) do-cts
+	$(MAKE) stage-report STAGE=4_cts
+
+# Global route with antenna repair, judged before detailed routing
+route: | $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+	$(MAKE) stage-report route-report STAGE=5_1_grt
+	$(ORFS) do-5_2_route
+
+# Fill cells, the final database and the GDS
+finish: | $(FLOW_RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	QT_QPA_PLATFORM=offscreen STAGE=6_final $(call FLOW_RUN,flow/image_route.tcl,6_image)
+
+$(FLOW_RESULTS)/3_place.odb:
+	$(MAKE) place
+
+$(FLOW_RESULTS)/4_cts.odb:
+	$(MAKE) cts
+
+$(FLOW_RESULTS)/5_2_route.odb:
+	$(MAKE) route
+
+# Slack, clock arrivals and hold buffers of one stage in each mode and corner
+stage-report:
+	for mode in func shift; do \
+	  sdc=$(CURDIR)/flow/hornshark_fca.sdc; \
+	  [ $$mode = func ] || sdc=$(CURDIR)/flow/hornshark_fca_$$mode.sdc; \
+	  for corner in slow fast; do \
+	    STAGE=$(STAGE) MODE=$$mode CORNER=$$corner MODE_SDC=$$sdc \
+	      $(call FLOW_RUN,flow/report_stage.tcl,$(STAGE)_report_$${mode}_$$corner); \
+	  done; \
+	done
+
+# Overflow by layer from the router's own table, and pictures of the
+# congestion and the global route
+route-report:
+	sed -n '/Final congestion report/,/^Total/p' $(FLOW_LOGS)/5_1_grt.log > $(FLOW_REPORTS)/5_1_grt_overflow.txt
+	cat $(FLOW_REPORTS)/5_1_grt_overflow.txt
+	QT_QPA_PLATFORM=offscreen STAGE=5_1_grt $(call FLOW_RUN,flow/image_route.tcl,5_image)
 
 # Slack per mode and corner, utilization and a picture of the placement
 flow-report:

@@ -103,6 +103,22 @@ set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_cap]
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_cap] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_cap] -to [get_clocks clk_reg]
 
+# Scan enable
+# scan_en is held low through the whole of functional operation and changes
+# only in test, so it is bounded like the asynchronous inputs instead of
+# taking a clk_cap budget into the clk_ts and clk_drn registers.
+set_max_delay 8.333 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
+
+# Scan paths between trees
+# The lockup steps of chain 7 (clk_reg, then clk_drn, then clk_ts, as
+# stitched) are timed in this mode as crossings. They carry no data here and
+# get the same bound as the other crossings.
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_drn] -to [get_clocks clk_ts]
+set_false_path -hold -from [get_clocks clk_drn] -to [get_clocks clk_ts]
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_drn]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_drn]
+
 # Resets
 # Both resets are asserted asynchronously and released through two-stage
 # synchronizers, so the pins need only a bound of one clk_cap period.

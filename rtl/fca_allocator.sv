@@ -39,8 +39,8 @@ module fca_allocator
   logic [INDEX_WIDTH-1:0]        backlog_head;
   logic [INDEX_WIDTH-1:0]        backlog_tail;
 
-  logic [SEQ_WIDTH-1:0]          write_next;
-  logic [SEQ_WIDTH-1:0]          free_next;
+  logic [SEQ_WIDTH-1:0]          free_now;
+  logic [2*TALLY-1:0]            free_above;
   tally_t                        free_q;
   logic                          cap_seven;
   tally_t                        budget;
@@ -139,9 +139,19 @@ module fca_allocator
   endfunction
 
   // budget: eight, free slots, cap
-  // The free-slot tally is registered from this cycle's grants and drain
-  // count, so the budget starts at a register. The drain count reaches it a
-  // cycle later than before, which only ever holds a grant back.
+  // The free-slot tally is registered, so the budget starts at a register.
+  // Its next value compares this cycle's free slots with every possible
+  // grant count ahead of the grants, and the grant count only selects. The
+  // drain count reaches it a cycle later than before, which only ever holds
+  // a grant back.
+  assign free_now = drain_count - write_count + SEQ_WIDTH'(RING_SLOTS);
+
+  always_comb begin
+    for (int j = 0; j < 2 * TALLY; j++) begin
+      free_above[j] = free_now > SEQ_WIDTH'(j);
+    end
+  end
+
   assign cap_seven = (drain_level < LEVEL_WIDTH'(DRAIN_LOW_MARK)) && !(|at_risk);
 
   always_comb begin
@@ -259,8 +269,6 @@ module fca_allocator
 
   assign write_low = {1'b0, write_count[2:0]} + grant_total;
   assign write_high = write_count[SEQ_WIDTH-1:3] + (SEQ_WIDTH-3)'(1);
-  assign write_next = {write_low[3] ? write_high : write_count[SEQ_WIDTH-1:3], write_low[2:0]};
-  assign free_next = drain_count - write_next + SEQ_WIDTH'(RING_SLOTS);
 
   // pointer moves past the last site granted from the oldest epoch
   assign last_oldest = last_granted[SITES-1:0] | last_granted[2*SITES-1:SITES];
@@ -337,9 +345,9 @@ module fca_allocator
       grant_q <= grant_oldest | grant_next;
       bank_valid_q <= bank_valid;
       bank_site_q <= bank_site;
-      write_count <= write_next;
+      write_count <= {write_low[3] ? write_high : write_count[SEQ_WIDTH-1:3], write_low[2:0]};
       for (int k = 0; k < TALLY; k++) begin
-        free_q[k] <= free_next > SEQ_WIDTH'(k);
+        free_q[k] <= free_above[k + int'(grant_total)];
       end
     end
   end

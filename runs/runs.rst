@@ -49,3 +49,13 @@ of the run's last stage. Runs are on 8 threads.
      - \-
      - 806,688
      - `place-2 <place-2.rst>`_
+   * - cts-1
+     - bfc054f
+     - global route, stopped
+     - -1.668
+     - -127.2
+     - -0.194 (func), -2.428 (shift)
+     - north arm 44,092 H and 29,291 V of the first 20,000 gcells
+     - \-
+     - \-
+     - `cts-1 <cts-1.rst>`_

@@ -65,6 +65,13 @@ to = ["u_reg_port.u_cap_ready*"]
 reason = "the register port acknowledges only while clk_cap is out of reset"
 modes = ["func"]
 
+# scan enable, static in the functional mode
+[[crossing]]
+scheme = "static"
+from = ["scan_en"]
+reason = "held low through functional operation; it changes only in test"
+modes = ["func"]
+
 # resets
 [[crossing]]
 scheme = "reset"
