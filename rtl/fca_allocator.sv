@@ -3,7 +3,9 @@
 // queue as a FIFO behind them. Their sites are laid out in grant order (oldest
 // from the pointer, oldest below it, next from the pointer, next below it),
 // and saturating counts over that list in thermometer code give each site its
-// rank, so the k-th grant of a cycle goes to bank (write_count + k) mod 8.
+// rank. The k-th grant of a cycle goes to bank (write_count + k) mod 8; the
+// allocator registers each rank's site one-hot with the write count's low
+// bits, and the crossbar turns ranks into banks in the next cycle.
 module fca_allocator
   import fca_pkg::*;
 (
@@ -15,7 +17,8 @@ module fca_allocator
   input  logic [LEVEL_WIDTH-1:0]            drain_level,
   output logic [SITES-1:0]                  grant_q,
   output logic [BANKS-1:0]                  bank_valid_q,
-  output logic [BANKS-1:0][SITE_WIDTH-1:0]  bank_site_q,
+  output logic [BANKS-1:0][SITES-1:0]       rank_site_q,
+  output logic [2:0]                        grant_base_q,
   output logic [SEQ_WIDTH-1:0]              write_count
 );
 
@@ -60,10 +63,9 @@ module fca_allocator
   logic [SITES-1:0]              last_oldest;
   logic [SITES-1:0]              after_last;
   logic [BANKS-1:0][SPAN-1:0]    rank_at;
-  logic [BANKS-1:0][SITE_WIDTH-1:0] rank_site;
+  logic [BANKS-1:0][SITES-1:0]  rank_site;
   logic [BANKS-1:0]              rank_valid;
   logic [BANKS-1:0]              bank_valid;
-  logic [BANKS-1:0][SITE_WIDTH-1:0] bank_site;
   tally_t                        grant_count;
   logic [3:0]                    grant_total;
   logic [3:0]                    write_low;
@@ -232,12 +234,12 @@ module fca_allocator
   assign grant_oldest = granted[SITES-1:0] | granted[2*SITES-1:SITES];
   assign grant_next = granted[3*SITES-1:2*SITES] | granted[4*SITES-1:3*SITES];
 
-  // sites by rank, then banks from the write count
+  // site of each rank, one-hot
   always_comb begin
     for (int k = 0; k < BANKS; k++) begin
       rank_site[k] = '0;
       for (int j = 0; j < SPAN; j++) begin
-        rank_site[k] = rank_site[k] | ({SITE_WIDTH{rank_at[k][j]}} & SITE_WIDTH'(j));
+        rank_site[k][j % SITES] = rank_site[k][j % SITES] | (rank_at[k][j] & rank_valid[k]);
       end
     end
   end
@@ -246,12 +248,10 @@ module fca_allocator
 
   always_comb begin
     bank_valid = '0;
-    bank_site = '0;
     for (int b = 0; b < BANKS; b++) begin
       for (int k = 0; k < BANKS; k++) begin
         if (3'(write_count[2:0] + 3'(k)) == 3'(b)) begin
           bank_valid[b] = rank_valid[k];
-          bank_site[b] = {SITE_WIDTH{rank_valid[k]}} & rank_site[k];
         end
       end
     end
@@ -316,7 +316,8 @@ module fca_allocator
       backlog_tail <= '0;
       grant_q <= '0;
       bank_valid_q <= '0;
-      bank_site_q <= '0;
+      rank_site_q <= '0;
+      grant_base_q <= '0;
       write_count <= '0;
       free_q <= '1;
     end else begin
@@ -344,7 +345,8 @@ module fca_allocator
       end
       grant_q <= grant_oldest | grant_next;
       bank_valid_q <= bank_valid;
-      bank_site_q <= bank_site;
+      rank_site_q <= rank_site;
+      grant_base_q <= write_count[2:0];
       write_count <= {write_low[3] ? write_high : write_count[SEQ_WIDTH-1:3], write_low[2:0]};
       for (int k = 0; k < TALLY; k++) begin
         free_q[k] <= free_above[k + int'(grant_total)];

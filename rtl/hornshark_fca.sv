@@ -57,7 +57,8 @@ module hornshark_fca
 
   logic [SITES-1:0]                   grant_q;
   logic [BANKS-1:0]                   bank_valid_q;
-  logic [BANKS-1:0][SITE_WIDTH-1:0]   bank_site_q;
+  logic [BANKS-1:0][SITES-1:0]        rank_site_q;
+  logic [2:0]                         grant_base_q;
   logic [SEQ_WIDTH-1:0]               write_count;
 
   logic [BANKS-1:0]                   wvalid_q;
@@ -149,7 +150,8 @@ module hornshark_fca
     .drain_level  (drain_level),
     .grant_q      (grant_q),
     .bank_valid_q (bank_valid_q),
-    .bank_site_q  (bank_site_q),
+    .rank_site_q  (rank_site_q),
+    .grant_base_q (grant_base_q),
     .write_count  (write_count)
   );
 
@@ -159,7 +161,8 @@ module hornshark_fca
     .scan_en      (scan_en),
     .head         (head),
     .bank_valid   (bank_valid_q),
-    .bank_site    (bank_site_q),
+    .rank_site    (rank_site_q),
+    .grant_base   (grant_base_q),
     .wvalid_q     (wvalid_q),
     .wrecord_q    (wrecord_q)
   );
