@@ -59,3 +59,33 @@ of the run's last stage. Runs are on 8 threads.
      - \-
      - \-
      - `cts-1 <cts-1.rst>`_
+   * - place-3
+     - fd6aac9 + 1004592
+     - detailed placement
+     - -5.386
+     - -228.6
+     - -0.675
+     - \-
+     - \-
+     - 805,242
+     - `place-5 <place-5.rst>`_
+   * - place-4
+     - d53dffa + 8b1dee0
+     - detailed placement
+     - -2.561
+     - -25.8
+     - -0.697
+     - \-
+     - \-
+     - 800,134
+     - `place-5 <place-5.rst>`_
+   * - place-5
+     - 8b1dee0
+     - detailed placement
+     - -0.623
+     - -14.1
+     - -0.693
+     - \-
+     - \-
+     - 798,722
+     - `place-5 <place-5.rst>`_
