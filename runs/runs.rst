@@ -89,3 +89,13 @@ of the run's last stage. Runs are on 8 threads.
      - \-
      - 798,722
      - `place-5 <place-5.rst>`_
+   * - place-6
+     - 300f98f
+     - detailed placement
+     - -0.227
+     - -2.2
+     - -0.693
+     - \-
+     - \-
+     - 804,699
+     - `place-6 <place-6.rst>`_
