@@ -26,6 +26,18 @@ coverage:
 ci:
 	bash scripts/ci_checks.sh
 
+# Whole sign-off from a clean build: the flow to GDS, the signoff command,
+# then the project's own checks. Every step runs, and the target fails if any
+# of them failed.
+signoff: finish
+	status=0; \
+	signoff run $(CONFIG) --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) signoff-own || status=1; \
+	bash scripts/scan_flush.sh $(FLOW_RESULTS)/6_final.odb $(FLOW_REPORTS)/scan_chains.rpt $(BUILD)/checks/scan_flush || status=1; \
+	bash scripts/xcheck.sh --out $(BUILD)/checks/xcheck_rtl || status=1; \
+	bash scripts/xcheck.sh --out $(BUILD)/checks/xcheck_final $(FLOW_RESULTS)/6_final.odb || status=1; \
+	exit $$status
+
 include model/models.mk
 include flow/flow.mk
 include scripts/signoff_own.mk

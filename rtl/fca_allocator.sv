@@ -235,12 +235,9 @@ module fca_allocator
   assign grant_next = granted[3*SITES-1:2*SITES] | granted[4*SITES-1:3*SITES];
 
   // site of each rank, one-hot
-  always_comb begin
-    for (int k = 0; k < BANKS; k++) begin
-      rank_site[k] = '0;
-      for (int j = 0; j < SPAN; j++) begin
-        rank_site[k][j % SITES] = rank_site[k][j % SITES] | (rank_at[k][j] & rank_valid[k]);
-      end
+  for (genvar k = 0; k < BANKS; k++) begin : g_rank_site
+    for (genvar s = 0; s < SITES; s++) begin : g_site
+      assign rank_site[k][s] = rank_valid[k] && (rank_at[k][s] || rank_at[k][SITES+s] || rank_at[k][2*SITES+s] || rank_at[k][3*SITES+s]);
     end
   end
 

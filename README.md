@@ -7,28 +7,33 @@ them in time order through a 512-record drain FIFO to the result bridge. A
 register port sets a fail quota per site, and a site that reaches it raises
 stop-on-fail. It is one flat block in IHP SG13G2 with an L-shaped outline.
 
-![Placement of the first full run](runs/place-1.png)
+![Placement of the full design, place-6](runs/place-6.png)
 
 The block is **not signed off**. It has been taken through placement; the
 clock tree, routing and the whole sign-off run are open.
 
 ## Targets and results
 
+Figures come from the runs in `runs/`. Clock-tree figures come from cts-1,
+an earlier RTL with the same clock structure, and the tree is not yet at its
+targets.
+
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Setup, slow corner, func, after placement | WNS >= -0.42 ns (5% of the period) | -4.037 ns, not met | place-1, e1c8d3e |
-| Setup and hold at slow and fast, both modes, routed | >= 0 | not run | |
+| Setup, slow corner, func, after placement | WNS >= -0.42 ns (5% of the period) | -0.227 ns, TNS -2.2 ns | place-6, 300f98f |
+| Setup and hold at slow and fast, both modes, routed | >= 0 | not run: global route does not converge yet | cts-1, bfc054f |
 | Uncertainty | setup 3% of period, hold 50 ps | in both SDCs | flow/*.sdc |
-| Skew | 0.6 ns per domain and clk_cap to clk_drn | not run (no tree yet) | |
-| Insertion delay, clk_cap and clk_drn | <= 3.0 ns with SRAM clock pins | not run (no tree yet) | |
-| Hold buffers | < 8% of standard-cell area | not run | |
-| Utilization of the free area | 52% | 58.1% at a 1,900 um box | place-1, e1c8d3e |
-| Signal layers | Metal1 to Metal5 | set in the flow | flow/config.mk |
+| Skew | 0.6 ns per domain and clk_cap to clk_drn | clk_cap 0.77 ns, clk_drn 0.68 ns at slow, not met | cts-1, bfc054f |
+| Insertion delay, clk_cap and clk_drn | <= 3.0 ns with SRAM clock pins | clk_cap 2.89 ns, clk_drn 3.45 ns at slow, not met | cts-1, bfc054f |
+| SRAM clock pins ahead of mean register arrival | 0.2 to 0.4 ns | 0.24 to 0.39 ns | cts-1, bfc054f |
+| Hold buffers | < 8% of standard-cell area | 2.39% after the tree (not routed) | cts-1, bfc054f |
+| Utilization of the free area | 52% | 53.0% at a 1,900 um box at global placement; box now 1,940 um | place-2 check, fd6aac9 |
+| Signal layers | Metal1 to Metal5 | set in the flow, held by the CI check | flow/config.mk |
 | Static IR drop | <= 3% per rail | not run | |
-| Drain throughput | >= 995 permille | 1000 | bench workload, 676a2e8 |
-| Size | about 31,000 cells | 35,050 / 39,5xx / 45,822 logic cells at depth 1 / 2 / 3 | synth-depth |
-| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 | bench, before the allocator rework |
-| Coverage | 90% lines and branches | 100% and 100% | bench, before the allocator rework |
+| Drain throughput | >= 995 permille | 1000 | bench workload, 300f98f |
+| Size | about 31,000 cells | 38,944 logic cells at depth 2 (35,050 at depth 1, 45,822 at depth 3) | place-6, synth-depth |
+| Mutants | 26 of 30, 14 of 20 in control logic | pass, 3 survivors of 50 | bench on d53dffa |
+| Coverage | 90% lines and branches | pass (100% and 100% on 3bf61eb) | bench on d53dffa |
 
 ## Build and test
 
@@ -73,9 +78,14 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit (`$PDK_ROOT`).
 
 ## Status
 
-Closed: specification, ordering models, RTL of every unit, testbench with full
-coverage and every mutant caught, constraints for both modes, flow through
-placement with scan flops and stitched chains, early sign-off.
+Closed: specification, ordering models, reference model, RTL of every unit,
+testbench with full coverage and every mutant bar met, constraints for both
+modes, flow through placement with scan flops and stitched chains, placed
+setup within 5% of the period, early sign-off, CI floorplan and scan check,
+own checks for the targets that `signoff` does not measure.
 
-Open: placed setup timing (allocator), the clock tree, routing and GDS, and
-the full sign-off run. Open items stand in `signoff/pending`.
+Open: the clock trees (clk_drn insertion and both skews), global routing of
+the north arm (the first global route did not converge, cts-1), detailed
+routing, GDS, and the whole sign-off run with `make signoff`. Flat timing
+across levels does not apply, because the block is one level. Open items
+stand in `signoff/pending` with their figures.
