@@ -54,6 +54,9 @@ synchronizers. ``clk_cap`` must run while ``rst_cap_n`` is low, for at least
 Hand-off views
 --------------
 
-``make signoff`` builds the views into ``build/handoff/``: GDS, LEF, Liberty
-for the slow, typical and fast corners, the final netlist, SPEF for each
-corner, and the SDC of both modes.
+The hand-off is the GDS, the LEF abstract, Liberty timing models for the
+slow, typical and fast corners, the final netlist, SPEF for each corner, and
+the SDC of both modes. The SDC files are ``flow/hornshark_fca.sdc`` and
+``flow/hornshark_fca_shift.sdc``. The other views are written from the final
+routed database, which does not exist yet, so the step that writes them is
+still to be added to the Makefile.

@@ -401,4 +401,15 @@ the bit masks, clock the macros 0.2 to 0.4 ns ahead of the mean register
 arrival, and expect about one delay cell for each remaining macro input.
 
 The ingress depth moves the size most. It is set in ``fca_pkg`` from the
-first synthesis, counted by unit in runs/.
+first synthesis, counted by unit in runs/. Synthesis gives 35,050 logic cells
+at depth 1, 38,877 at depth 2 and 45,822 at depth 3 (run synth-depth). Depth
+1 loses every other fail of a site that fails on every vector, so depth 2 is
+the nearest to the planned 31,000 among the depths that lose nothing there.
+The crossbar is the largest unit (about 16,500 cells), because its selects
+map to AND-OR trees.
+
+The box is derived from the cell area. The macros and their 10 um halos take
+1.23 mm2. At the trial box of 1,900 um the placed standard cells (about
+0.80 mm2) filled 53% of the free area inside the L at global placement,
+against the target of 52%, so the trial box is 1,940 um until the routed
+design fixes the outline at RTL freeze.
