@@ -1,5 +1,5 @@
 #!/bin/bash
-# checks run at every landing: lock, bench and mutants, flow to global placement,
+# checks run at every landing: lock, bench, mutants and coverage, flow to global placement,
 # early sign-off on the placed database, floorplan targets, own checks' fault tests
 set -u
 cd "$(dirname "$0")/.."
@@ -39,7 +39,7 @@ step lock signoff lock
 step model_selftest python3 model/fca_ref.py --selftest
 
 # bench with mutants and the flow side by side
-signoff_run "$OUT/bench" -j 6 --only lock,design,bench,mutants >"$OUT/bench.log" 2>&1 &
+signoff_run "$OUT/bench" -j 6 --only lock,design,bench,mutants,coverage >"$OUT/bench.log" 2>&1 &
 bench_pid=$!
 step flow make flow-ci
 wait $bench_pid
