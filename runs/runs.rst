@@ -99,3 +99,13 @@ of the run's last stage. Runs are on 8 threads.
      - \-
      - 804,699
      - `place-6 <place-6.rst>`_
+   * - ci-1
+     - ecd72fb
+     - global placement (CI, clean clone, 4 min 51 s)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 786,334
+     - utilization 49.42% of the free L area at the 1,940 um box

@@ -27,13 +27,13 @@ targets.
 | Insertion delay, clk_cap and clk_drn | <= 3.0 ns with SRAM clock pins | clk_cap 2.89 ns, clk_drn 3.45 ns at slow, not met | cts-1, bfc054f |
 | SRAM clock pins ahead of mean register arrival | 0.2 to 0.4 ns | 0.24 to 0.39 ns | cts-1, bfc054f |
 | Hold buffers | < 8% of standard-cell area | 2.39% after the tree (not routed) | cts-1, bfc054f |
-| Utilization of the free area | 52% | 53.0% at a 1,900 um box at global placement; box now 1,940 um | place-2 check, fd6aac9 |
+| Utilization of the free area | 52% | 49.4% at global placement in the trial box of 1,940 um (52% at 1,913 um); the outline is fixed at RTL freeze | CI, ecd72fb |
 | Signal layers | Metal1 to Metal5 | set in the flow, held by the CI check | flow/config.mk |
 | Static IR drop | <= 3% per rail | not run | |
-| Drain throughput | >= 995 permille | 1000 | bench workload, 300f98f |
+| Drain throughput | >= 995 permille | 1000 | bench workload, CI, ecd72fb |
 | Size | about 31,000 cells | 38,944 logic cells at depth 2 (35,050 at depth 1, 45,822 at depth 3) | place-6, synth-depth |
-| Mutants | 26 of 30, 14 of 20 in control logic | pass, 3 survivors of 50 | bench on d53dffa |
-| Coverage | 90% lines and branches | pass (100% and 100% on 3bf61eb) | bench on d53dffa |
+| Mutants | 26 of 30, 14 of 20 in control logic | pass, 3 survivors of 50 | CI, ecd72fb |
+| Coverage | 90% lines and branches | pass | d53dffa |
 
 ## Build and test
 
