@@ -5,7 +5,7 @@ SHELL := /bin/bash
 CONFIG := signoff/hornshark_fca.toml
 BUILD := build
 
-.PHONY: all lock bench mutants coverage ci signoff clean
+.PHONY: all lock bench mutants coverage ci signoff handoff clean
 
 all: bench
 
@@ -36,7 +36,12 @@ signoff: finish
 	bash scripts/scan_flush.sh $(FLOW_RESULTS)/6_final.odb $(FLOW_REPORTS)/scan_chains.rpt $(BUILD)/checks/scan_flush || status=1; \
 	bash scripts/xcheck.sh --out $(BUILD)/checks/xcheck_rtl || status=1; \
 	bash scripts/xcheck.sh --out $(BUILD)/checks/xcheck_final $(FLOW_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
+
+# GDS, LEF, Liberty and SPEF per corner, netlist and SDC
+handoff: finish
+	bash scripts/handoff.sh $(FLOW_RESULTS) $(BUILD)/handoff
 
 include model/models.mk
 include flow/flow.mk

@@ -54,9 +54,10 @@ synchronizers. ``clk_cap`` must run while ``rst_cap_n`` is low, for at least
 Hand-off views
 --------------
 
-The hand-off is the GDS, the LEF abstract, Liberty timing models for the
-slow, typical and fast corners, the final netlist, SPEF for each corner, and
-the SDC of both modes. The SDC files are ``flow/hornshark_fca.sdc`` and
-``flow/hornshark_fca_shift.sdc``. The other views are written from the final
-routed database, which does not exist yet, so the step that writes them is
-still to be added to the Makefile.
+``make handoff`` writes the hand-off into ``build/handoff``: the GDS, the LEF
+abstract, a Liberty timing model and a SPEF for the slow, typical and fast
+corners, the final netlist, and the SDC of both modes. Each corner's model is
+written in an OpenROAD session of its own from its own extracted parasitics,
+and without the SDC's port drivers, which the model would otherwise count into
+every arc. The views come from the final routed database, which does not exist
+yet. The script has been run only on a placed database, without parasitics.
