@@ -458,13 +458,21 @@ module hornshark_fca_tb;
   realtime drn_rise_time = -1.0;
   realtime drn_fall_time = -1.0;
   bit      drn_reset_seen = 1'b0;
+  bit      drn_checking = 1'b0;
 
   always @(negedge rst_cap_n) drn_reset_seen = 1'b1;
 
+  // Phases are judged from the end of the first reset on, because a netlist
+  // starts from a random state that only the reset makes known.
+  always @(posedge rst_cap_n) begin
+    drn_checking = 1'b1;
+    drn_reset_seen = 1'b1;
+  end
+
   always @(posedge clk_drn) begin
     realtime low;
-    if (!test_mode && $realtime - cap_edge_time > 0.001) fail("clk_drn rose away from a clk_cap edge");
-    if (drn_fall_time >= 0.0 && !test_mode) begin
+    if (drn_checking && !test_mode && $realtime - cap_edge_time > 0.001) fail("clk_drn rose away from a clk_cap edge");
+    if (drn_checking && drn_fall_time >= 0.0 && !test_mode) begin
       low = $realtime - drn_fall_time;
       if (!drn_reset_seen && (low < period - 0.002 || low > period + 0.002))
         fail($sformatf("clk_drn low phase of %0.3f ns", low));
@@ -476,8 +484,8 @@ module hornshark_fca_tb;
   always @(negedge clk_drn) begin
     realtime high;
     high = $realtime - drn_rise_time;
-    if (!test_mode && $realtime - cap_edge_time > 0.001) fail("clk_drn fell away from a clk_cap edge");
-    if (!test_mode && drn_rise_time >= 0.0 && (high < period - 0.002 || high > period + 0.002))
+    if (drn_checking && !test_mode && $realtime - cap_edge_time > 0.001) fail("clk_drn fell away from a clk_cap edge");
+    if (drn_checking && !test_mode && drn_rise_time >= 0.0 && (high < period - 0.002 || high > period + 0.002))
       fail($sformatf("clk_drn high phase of %0.3f ns", high));
     drn_fall_time = $realtime;
     drn_reset_seen = !rst_cap_n;
