@@ -73,10 +73,10 @@ proc mean_arrival {clock} {
 # search widens until a tap within 0.1 ns of the target turns up, and
 # otherwise keeps the best one seen. A tap with eight loads is full, because
 # the kit limits every net to a fanout of eight.
-proc hang {iterm taps target} {
+proc hang {iterm taps target {radii {150 300 600 1200}}} {
   lassign [pin_place $iterm] x y
   set best ""
-  foreach radius {150 300 600 1200} {
+  foreach radius $radii {
     foreach tap $taps {
       lassign $tap net arrival
       if {$arrival eq "" || [net_loads $net] >= 8} continue
@@ -99,6 +99,51 @@ proc hang {iterm taps target} {
   return $best
 }
 
+proc tap_arrival {taps net} {
+  foreach tap $taps {
+    if {[[lindex $tap 0] getName] eq [$net getName]} {
+      return [lindex $tap 1]
+    }
+  }
+  return ""
+}
+
+# A pin more than 150 um from its tap gets a buffer beside the tap. In the
+# first trials the divider and the scan clock inputs hung straight on trunk
+# nets with up to a millimetre of wire, which delayed every register below
+# those nets by 0.3 ns.
+proc buffer_tap {iterm name} {
+  set net [$iterm getNet]
+  lassign [pin_place $iterm] x y
+  set nearest ""
+  foreach other [$net getITerms] {
+    if {$other eq $iterm} continue
+    lassign [pin_place $other] other_x other_y
+    set d [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$nearest eq "" || $d < $nearest} {
+      set nearest $d
+      set place [list $other_x $other_y]
+    }
+  }
+  if {$nearest eq "" || $nearest <= 150} {
+    return ""
+  }
+  set block [$net getBlock]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  set buffered_net [odb::dbNet_create $block ${name}_net]
+  $buffered_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered_net
+  $iterm disconnect
+  $iterm connect $buffered_net
+  $buffer setLocation [expr {round([lindex $place 0] * $dbu)}] [expr {round([lindex $place 1] * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  global_connect
+  estimate_parasitics -placement
+  return [$buffer findITerm A]
+}
+
 # distance from a point to the nearest pin of a net
 proc net_distance {net x y} {
   set distance ""
@@ -114,6 +159,7 @@ proc net_distance {net x y} {
 
 # Lifted pins by role
 set macro_pins {}
+set scan_pins {}
 foreach lifted $::lifted_pins {
   lassign $lifted inst_name pin_name root_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -122,8 +168,71 @@ foreach lifted $::lifted_pins {
     *_CLK { lappend macro_pins [list $iterm $root] }
     CLK { set divider_pin $iterm; set cap_root $root }
     A { set port_buffer_pin $iterm; set drain_root $root }
+    A1 { lappend scan_pins $iterm }
   }
 }
+
+# Late leaves
+# A leaf driver is a tree buffer that drives registers, or a clock gate.
+# Each one whose registers land more than 0.2 ns after the target is moved
+# once to an earlier tap within 200 um. Early leaves stay where they are, and
+# so does a late one without such a tap, because a long wire or a full trunk
+# net would cost more than it corrects.
+proc first_register {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      return $iterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set output [[$iterm getInst] findITerm X]
+    if {[$iterm isInputSignal] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      return [first_register [$output getNet]]
+    }
+  }
+  return ""
+}
+
+proc pull_late_leaves {taps target} {
+  set leaves {}
+  foreach tap $taps {
+    lassign $tap net tap_arrival
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$master eq "sg13g2_slgcp_1"} {
+        set register [first_register [[$inst findITerm GCLK] getNet]]
+      } elseif {[string match sg13g2_buf_* $master] && [[$inst findITerm X] getNet] ne "NULL"} {
+        set output_net [[$inst findITerm X] getNet]
+        set register [first_register $output_net]
+        if {$register eq "" || [$register getNet] ne $output_net} continue
+      } else {
+        continue
+      }
+      if {$register eq ""} continue
+      lappend leaves [list $iterm [pin_arrival $register] $tap_arrival]
+    }
+  }
+  set moved 0
+  foreach leaf $leaves {
+    lassign $leaf iterm arrival tap_arrival
+    set late [expr {$arrival - $target}]
+    if {$late <= 0.2} continue
+    if {![catch {hang $iterm $taps [expr {$tap_arrival - $late}] {100 200}}]} {
+      incr moved
+    }
+  }
+  estimate_parasitics -placement
+  return [list $moved [llength $leaves]]
+}
+
+# The registers in the far corner of the east arm land up to 0.3 ns after
+# the clk_cap mean.
+set cap_mean [mean_arrival clk_cap]
+lassign [pull_late_leaves [tree_taps $cap_root] $cap_mean] moved leaves
+puts [format "clk_cap late leaves: %d of %d moved, mean %.3f ns before and %.3f ns after" \
+  $moved $leaves $cap_mean [mean_arrival clk_cap]]
 
 # clk_drn divider
 # The divider's clock arrives early enough that clk_drn reaches its
@@ -138,9 +247,24 @@ estimate_parasitics -placement
 set divider_delay [expr {[mean_arrival clk_drn] - [pin_arrival $divider_pin]}]
 set divider_target [expr {[mean_arrival clk_cap] - $divider_delay}]
 hang $divider_pin $cap_taps $divider_target
+buffer_tap $divider_pin clock_tap_buffer_divider
 estimate_parasitics -placement
 puts [format "clk_drn divider: %.3f ns from its clock pin to the clk_drn registers, tapped at %.3f ns for %.3f" \
   $divider_delay [pin_arrival $divider_pin] $divider_target]
+
+# The earliest clk_cap tap within reach of the divider still leaves clk_drn
+# about 0.7 ns after the clk_cap mean at slow, mostly because the builder pads the
+# ungated clk_drn registers (the FIFO pointers that cross to clk_cap) to
+# the depth of the gated output stage. Its late leaves are pulled toward
+# the clk_cap mean.
+# The fast corner's latency up to the divider is the one that this session
+# gives clk_drn, so the target is moved by the difference at the divider.
+set divider_arrivals [::clock_arrival::at_vertex [lindex [[get_pins [$divider_pin getName]] vertices] 0] rise]
+set divider_corners [dict get $divider_arrivals clk_cap]
+set corner_bias [expr {([dict get $divider_corners slow] - [dict get $divider_corners fast]) * 1e9}]
+lassign [pull_late_leaves [tree_taps $drain_root] [expr {[mean_arrival clk_cap] - $corner_bias}]] moved leaves
+puts [format "clk_drn late leaves: %d of %d moved, mean %.3f ns here and about %.3f ns at slow alone" \
+  $moved $leaves [mean_arrival clk_drn] [expr {[mean_arrival clk_drn] + $corner_bias}]]
 
 # Macro clock pins
 # Each macro is clocked 0.3 ns ahead of the mean register arrival of its
@@ -173,15 +297,39 @@ foreach item $macro_pins {
   set arrival [pin_arrival $iterm]
   set lead [expr {$mean - $arrival}]
   if {$lead >= 0.2 && $lead <= 0.4} continue
-  set tap_arrival ""
-  foreach tap $taps {
-    if {[[lindex $tap 0] getName] eq [[$iterm getNet] getName]} {
-      set tap_arrival [lindex $tap 1]
-    }
-  }
-  hang $iterm $taps [expr {$mean - 0.3 - ($arrival - $tap_arrival)}]
+  hang $iterm $taps [expr {$mean - 0.3 - ($arrival - [tap_arrival $taps [$iterm getNet]])}]
 }
 estimate_parasitics -placement
+
+# Scan clock inputs of the root muxes
+# In the shift mode each mux should bring its tree to the mean clk_cap
+# arrival. The scan input is disabled in the functional mode, so the tree
+# is measured from the mux output at this corner, and the pin is moved once
+# more for its own wire. The mux arc itself (about 0.15 ns at slow) is left
+# over, inside the skew window.
+array set mux_clock {
+  u_clocks.u_drn_mux.u_cell clk_drn
+  u_clocks.u_ts_mux.u_cell clk_ts
+  u_clocks.u_reg_mux.u_cell clk_reg
+}
+set cap_mean [mean_arrival clk_cap]
+foreach iterm $scan_pins {
+  set mux [$iterm getInst]
+  set behind [expr {[mean_arrival $mux_clock([$mux getName])] - [pin_arrival [$mux findITerm X]]}]
+  hang $iterm $cap_taps [expr {$cap_mean - $behind}]
+  estimate_parasitics -placement
+  set wire [expr {[pin_arrival $iterm] - [tap_arrival $cap_taps [$iterm getNet]]}]
+  set goal [expr {$cap_mean - $behind}]
+  hang $iterm $cap_taps [expr {$goal - $wire}]
+  set buffer_input [buffer_tap $iterm clock_tap_buffer_[lindex [split [$mux getName] .] 1]]
+  set late [expr {[pin_arrival $iterm] - $goal}]
+  if {$buffer_input ne "" && $late > 0.1} {
+    hang $buffer_input $cap_taps [expr {[pin_arrival $buffer_input] - $late}]
+    estimate_parasitics -placement
+  }
+  puts [format "%s scan clock: %.3f ns through its tree, tapped at %.3f ns" \
+    [$mux getName] $behind [pin_arrival $iterm]]
+}
 
 # Tap report
 set cap_mean [mean_arrival clk_cap]

@@ -71,7 +71,7 @@ export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # Placement
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
@@ -79,13 +79,24 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/repair.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree
-# Leaves and root both obey the kit's fanout limit of eight. Timing repair
-# runs in POST_CTS_TCL once the port budgets follow the tree, and the SDC
-# path is kept under a name of its own because SDC_FILE is unset by then.
+# Leaves and root both obey the kit's fanout limit of eight. Each clock gate
+# is split into clones of at most 16 registers before the tree is built.
+# Buffers stand 400 um apart, because a 400 um clock segment costs about
+# 30 ps of wire against 150 ps for a stage, and register and gate clusters
+# span up to 100 um. CTS_ARGS replaces the stock flags, so all of them are
+# repeated here. Timing repair runs in POST_CTS_TCL once the port budgets
+# follow the tree, and the SDC path is kept under a name of its own because
+# SDC_FILE is unset by then.
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_sinks.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_taps.tcl
+export CLOCK_GATE_GROUP = 16
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 200
+export CTS_CLUSTER_DIAMETER = 100
+export CTS_BUF_DISTANCE = 400
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+  -macro_clustering_size $(CTS_CLUSTER_SIZE) -macro_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $(CTS_BUF_DISTANCE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.03
 export FLOW_SDC_FILE := $(SDC_FILE)

@@ -111,13 +111,13 @@ set_max_delay 8.333 -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 
 # Scan paths between trees
-# The lockup steps of chain 7 (clk_reg, then clk_drn, then clk_ts, as
-# stitched) are timed in this mode as crossings. They carry no data here and
-# get the same bound as the other crossings.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_drn] -to [get_clocks clk_ts]
-set_false_path -hold -from [get_clocks clk_drn] -to [get_clocks clk_ts]
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_drn]
-set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_drn]
+# The lockup steps of chain 7 (clk_ts, then clk_drn, then clk_reg, in the
+# order that the stitching fixes) are timed in this mode as crossings. They
+# carry no data here and get the same bound as the other crossings.
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_ts] -to [get_clocks clk_drn]
+set_false_path -hold -from [get_clocks clk_ts] -to [get_clocks clk_drn]
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_drn] -to [get_clocks clk_reg]
+set_false_path -hold -from [get_clocks clk_drn] -to [get_clocks clk_reg]
 
 # Resets
 # Both resets are asserted asynchronously and released through two-stage

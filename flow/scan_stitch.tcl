@@ -216,6 +216,10 @@ foreach inst $flops {
   if {$foreign} {
     set ::scan_first_stage([$inst getName]) 1
     lappend first_stages $inst
+    set source [scan_driver [$data getNet]]
+    if {$source ne "" && [info exists ::scan_flop_domain([[$source getInst] getName])]} {
+      set ::scan_crossing_source([[$source getInst] getName]) 1
+    }
   }
 }
 
@@ -294,18 +298,32 @@ foreach unit $capture_units {
   dict lappend chain_units $chain $unit
   incr count [llength [lindex $unit 3]]
 }
+# Chain ends
+# A chain must not end on an unpaired first stage, nor on a register that
+# feeds a synchronizer in another domain, because the crossing check then
+# finds the scan output port among its loads.
+proc scan_tail_is_first {unit} {
+  set name [[lindex [lindex $unit 3] end] getName]
+  return [expr {[info exists ::scan_first_stage($name)] || [info exists ::scan_crossing_source($name)]}]
+}
+
+# Chain 7 runs clk_ts, clk_drn, clk_reg. The clk_ts registers all feed the
+# Gray synchronizers, so they can never end it, and the fixed order keeps
+# the two lockup steps that the SDC bounds.
 set chain_units_7 {}
+foreach domain {clk_ts clk_drn clk_reg} {
+  if {[dict exists $other_units $domain]} {
+    lappend chain_units_7 {*}[dict get $other_units $domain]
+  }
+}
 dict for {domain group} $other_units {
-  lappend chain_units_7 {*}$group
+  if {$domain ni {clk_ts clk_drn clk_reg}} {
+    error "scan: registers of an unexpected domain $domain"
+  }
 }
 dict set chain_units 7 $chain_units_7
 
-# Chain ends
-# If an unpaired first stage ends a chain, the last unit of its domain whose
-# tail is not a first stage is moved to the end.
-proc scan_tail_is_first {unit} {
-  return [info exists ::scan_first_stage([[lindex [lindex $unit 3] end] getName])]
-}
+# The last unit of the chain's last domain that may end it is moved to the end.
 
 dict for {chain members} $chain_units {
   if {![scan_tail_is_first [lindex $members end]]} continue

@@ -24,7 +24,7 @@ sdc = ["flow/hornshark_fca_shift.sdc"]
 # Gray time: each bit is one step from its previous sample
 [[crossing]]
 scheme = "synchroniser"
-from = ["ts_gray", "u_timebase.ts_sample*"]
+from = ["u_timebase.ts_sample*"]
 reason = "Gray count, at most one bit changes between clk_cap samples"
 modes = ["func"]
 
@@ -78,6 +78,16 @@ scheme = "reset"
 from = ["rst_cap_n", "rst_reg_n"]
 reason = "asserted asynchronously, released through two-stage synchronizers"
 modes = ["func"]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of chain 7 at each change of clock tree"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "every writable register is 16 bits wide, so the upper half of the write data lands nowhere"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
