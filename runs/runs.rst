@@ -109,3 +109,43 @@ of the run's last stage. Runs are on 8 threads.
      - \-
      - 786,334
      - utilization 49.42% of the free L area at the 1,940 um box
+   * - route-1
+     - 8b1dee0
+     - global route after placement (no tree)
+     - -0.623
+     - -14.1
+     - -0.693
+     - 49,174
+     - \-
+     - 798,722
+     - `route-1 <route-1.rst>`_
+   * - route-2
+     - 7babbde + f8c0978 flow
+     - global route after placement
+     - 0.071
+     - 0
+     - -0.711
+     - 4,649
+     - \-
+     - 773,352
+     - `route-2 <route-2.rst>`_
+   * - route-3
+     - 7babbde + f8c0978 flow
+     - global route after the tree, stopped (GRT-0116)
+     - -0.528
+     - -142.5
+     - -0.211
+     - 166
+     - \-
+     - 885,336
+     - `route-3 <route-3.rst>`_
+   * - cts-2
+     - 8b1dee0 + f8c0978 clock scripts, 6 threads
+     - clock tree
+     - -0.741
+     - -110.8
+     - 0.029 (func), -0.461 (shift)
+     - \-
+     - \-
+     - 900,882
+     - `cts-2 <cts-2.rst>`_

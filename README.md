@@ -14,19 +14,19 @@ clock tree, routing and the whole sign-off run are open.
 
 ## Targets and results
 
-Figures come from the runs in `runs/`. Clock-tree figures come from cts-1,
-an earlier RTL with the same clock structure, and the tree is not yet at its
-targets.
+Figures come from the runs in `runs/`. Clock-tree figures come from cts-2,
+measured with placement parasitics on the RTL of 8b1dee0, so they are
+estimates until a routed and extracted layout exists.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
 | Setup, slow corner, func, after placement | WNS >= -0.42 ns (5% of the period) | -0.227 ns, TNS -2.2 ns | place-6, 300f98f |
-| Setup and hold at slow and fast, both modes, routed | >= 0 | not run: global route does not converge yet | cts-1, bfc054f |
+| Setup and hold at slow and fast, both modes, routed | >= 0 | not run: global route after the tree leaves 166 overflowed edges over the north banks | route-3, f8c0978 flow |
 | Uncertainty | setup 3% of period, hold 50 ps | in both SDCs | flow/*.sdc |
-| Skew | 0.6 ns per domain and clk_cap to clk_drn | clk_cap 0.77 ns, clk_drn 0.68 ns at slow, not met | cts-1, bfc054f |
-| Insertion delay, clk_cap and clk_drn | <= 3.0 ns with SRAM clock pins | clk_cap 2.89 ns, clk_drn 3.45 ns at slow, not met | cts-1, bfc054f |
-| SRAM clock pins ahead of mean register arrival | 0.2 to 0.4 ns | 0.24 to 0.39 ns | cts-1, bfc054f |
-| Hold buffers | < 8% of standard-cell area | 2.39% after the tree (not routed) | cts-1, bfc054f |
+| Skew | 0.6 ns per domain and clk_cap to clk_drn | clk_cap 0.686 ns, clk_drn 0.608 ns, crossing 0.717 ns at slow, not met (fast corner within) | cts-2, placement parasitics |
+| Insertion delay, clk_cap and clk_drn | <= 3.0 ns with SRAM clock pins | clk_cap 2.242 ns, clk_drn 2.740 ns at slow | cts-2, placement parasitics |
+| SRAM clock pins ahead of mean register arrival | 0.2 to 0.4 ns | 0.21 to 0.36 ns | cts-2, placement parasitics |
+| Hold buffers | < 8% of standard-cell area | 1.76% after the tree (not routed) | cts-2 |
 | Utilization of the free area | 52% | 49.4% at global placement in the trial box of 1,940 um (52% at 1,913 um); the outline is fixed at RTL freeze | CI, ecd72fb |
 | Signal layers | Metal1 to Metal5 | set in the flow, held by the CI check | flow/config.mk |
 | Static IR drop | <= 3% per rail | not run | |
@@ -84,8 +84,8 @@ modes, flow through placement with scan flops and stitched chains, placed
 setup within 5% of the period, early sign-off, CI floorplan and scan check,
 own checks for the targets that `signoff` does not measure.
 
-Open: the clock trees (clk_drn insertion and both skews), global routing of
-the north arm (the first global route did not converge, cts-1), detailed
+Open: clock skew at the slow corner (cts-2), the last 166 overflowed
+global-route edges over the north banks (route-3), detailed
 routing, GDS, and the whole sign-off run with `make signoff`. Flat timing
 across levels does not apply, because the block is one level. Open items
 stand in `signoff/pending` with their figures.
