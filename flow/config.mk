@@ -110,6 +110,16 @@ export MAX_ROUTING_LAYER = Metal5
 # because each pass there reroutes incrementally and the rest is left to
 # the RTL. Antennas are repaired here, before detailed routing.
 export TNS_END_PERCENT = 20
+# The router stops after ten rounds of rip-up with the overflow it has left,
+# and detailed routing takes over from there. In run r4a, 30 rounds at each
+# incremental step took 54 minutes and ended at 409 overflowed edges, most of
+# them in gcells of no Metal5 capacity over the upright banks.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 \
+  -allow_congestion -verbose
+# The incremental reroutes after repair take no -allow_congestion and stop
+# the stage (GRT-0232, run r4s), so repair at global route is skipped: setup
+# and hold were repaired against the tree.
+export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_LAST_GASP = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl

@@ -26,9 +26,12 @@ place: floorplan
 	$(MAKE) flow-report
 
 # Clock trees, with the macro pins and the clk_drn divider on chosen taps,
-# and timing repair against the tree
+# and timing repair against the tree; then hold repair in the shift mode,
+# whose database becomes the stage's result
 cts: | $(FLOW_RESULTS)/3_place.odb
 	$(ORFS) do-cts
+	SHIFT_SDC_FILE=$(abspath flow/hornshark_fca_shift.sdc) $(call FLOW_RUN,flow/shift_hold.tcl,4_2_shift_hold)
+	cp $(FLOW_RESULTS)/4_2_shift_hold.odb $(FLOW_RESULTS)/4_cts.odb
 	$(MAKE) stage-report STAGE=4_cts
 
 # Global route with antenna repair, judged before detailed routing

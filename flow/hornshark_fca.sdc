@@ -83,10 +83,19 @@ set_output_delay {*}$reg_outside -max 18.0 $reg_outputs
 set_output_delay {*}$reg_outside -min 0.0 $reg_outputs
 
 # North edge: scan ports at 30% of the clk_cap period
-set_input_delay {*}$cap_outside -max 2.5 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$cap_outside -min 0.0 [get_ports {scan_en scan_in*}]
+# Chains 0 to 6 start on clk_cap registers. Chain 7 starts on the clk_ts
+# registers, so its input is timed against clk_ts, as the ts_gray inputs are.
+set chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$cap_outside -max 2.5 $chain_inputs
+set_input_delay {*}$cap_outside -min 0.0 $chain_inputs
+set_input_delay {*}[at_mean_arrival clk_ts] -max 3.0 [get_ports {scan_in[7]}]
+set_input_delay {*}[at_mean_arrival clk_ts] -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$cap_outside -max 2.5 [get_ports scan_out*]
 set_output_delay {*}$cap_outside -min 0.0 [get_ports scan_out*]
+# scan_en is static here (see Scan enable below); its arrival is the clk_cap
+# edge at the port, without the tree's latency.
+set_input_delay -clock clk_cap -max 0.0 [get_ports scan_en]
+set_input_delay -clock clk_cap -min 0.0 [get_ports scan_en]
 
 # Gray time crossing
 # ts_sample is Gray coded and at most one bit moves between clk_cap samples,
@@ -106,7 +115,8 @@ set_false_path -hold -from [get_clocks clk_cap] -to [get_clocks clk_reg]
 # Scan enable
 # scan_en is held low through the whole of functional operation and changes
 # only in test, so it is bounded like the asynchronous inputs instead of
-# taking a clk_cap budget into the clk_ts and clk_drn registers.
+# taking a clk_cap budget into the clk_ts and clk_drn registers. The bound
+# counts from the port: a full clk_cap period to every scan enable pin.
 set_max_delay 8.333 -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 

@@ -228,10 +228,33 @@ foreach tree {clk_cap clk_drn} {
 
 # Skew within each tree
 # Late arrivals on both ends, so the derates scale both alike and add no skew.
+# The clk_drn divider is a clk_cap register put on an early tap by design, so
+# that clk_drn comes near the clk_cap mean; it is left out of the clk_cap
+# skew and named here. It still counts in the insertion delay.
+set divider_clock_pins {}
+set divider_net [$block findNet u_clocks.drn_divider]
+if {$divider_net eq "NULL"} {
+  note "no net u_clocks.drn_divider, so no divider is left out of the clk_cap skew"
+} else {
+  foreach iterm [$divider_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set divider_inst [[$iterm getInst] getName]
+      foreach pin [dict get $tree_sinks clk_cap] {
+        if {[get_full_name [$pin instance]] eq $divider_inst} {
+          lappend divider_clock_pins [pin_name $pin]
+          if {[dict exists $latency [pin_name $pin]]} {
+            note [format "clk_cap skew leaves out the divider %s at %.3f ns" [pin_name $pin] [dict get $latency [pin_name $pin]]]
+          }
+        }
+      }
+    }
+  }
+}
 foreach tree {clk_cap clk_drn clk_ts clk_reg} {
   set names {}
   if {[dict exists $tree_sinks $tree]} {
     foreach pin [dict get $tree_sinks $tree] {
+      if {$tree eq "clk_cap" && [pin_name $pin] in $divider_clock_pins} continue
       lappend names [pin_name $pin]
     }
   }

@@ -67,6 +67,11 @@ proc set_max_transition {args} {
   }
   sdc_set_max_transition {*}$args
 }
+# The port budgets follow the built tree (at_mean_arrival), as in sign-off.
+# CHECK_IDEAL_CLOCKS=1 reads them as before the tree.
+if {![info exists ::env(CHECK_IDEAL_CLOCKS)] || $::env(CHECK_IDEAL_CLOCKS) ne "1"} {
+  set ::clock_tree_built 1
+}
 read_sdc $sdc_file
 rename set_max_transition {}
 rename sdc_set_max_transition set_max_transition
