@@ -31,7 +31,7 @@ ci:
 # of them failed.
 signoff: finish
 	status=0; \
-	signoff run $(CONFIG) --out $(BUILD)/signoff/full || status=1; \
+	signoff run $(CONFIG) --record --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) signoff-own || status=1; \
 	bash scripts/scan_flush.sh $(FLOW_RESULTS)/6_final.odb $(FLOW_REPORTS)/scan_chains.rpt $(BUILD)/checks/scan_flush || status=1; \
 	bash scripts/xcheck.sh --out $(BUILD)/checks/xcheck_rtl || status=1; \

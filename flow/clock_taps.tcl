@@ -342,7 +342,10 @@ foreach lifted $::lifted_pins {
 }
 
 # Port budgets again, now against the final tree
+# The parasitics are estimated again after the tap edits, because repair
+# stopped with EST-0104 (inconsistent parasitics state) without it.
 source $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
 
 # Timing repair
 # Setup passes are capped as after placement. Hold is repaired at both

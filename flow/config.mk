@@ -122,6 +122,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_LAST_GASP = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_congestion.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/grt_congestion.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
 # Detailed route
