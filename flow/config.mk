@@ -121,13 +121,15 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # and hold were repaired against the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_LAST_GASP = 1
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# Three antenna rounds here and two after detailed routing: in r4s3 the
+# first round took 386 violations to 247.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_congestion.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/grt_congestion.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
 # Detailed route
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # Fill and GDS
 # Plain fill only, because the decap cells break Metal1 spacing (M1.b).

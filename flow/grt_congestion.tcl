@@ -2,11 +2,19 @@
 # The stage's incremental reroutes (after repair, power recovery and antenna
 # repair) take the stock flags and stop on any overflow (GRT-0116 and
 # GRT-0232, runs r4s and r4s2), so each call gets -allow_congestion.
+# An incremental reroute gets two rounds of rip-up, not the first route's
+# ten: in r4s3 each antenna round took about ten minutes with ten rounds,
+# and the overflow it leaves goes to detailed routing either way. The router
+# keeps the last count for the reroutes inside repair_antennas.
 if {[info commands ::grt_global_route_stock] eq ""} {
   rename ::global_route ::grt_global_route_stock
   proc ::global_route {args} {
     if {"-allow_congestion" ni $args} {
       set args [linsert $args 0 -allow_congestion]
+    }
+    if {("-start_incremental" in $args || "-end_incremental" in $args)
+        && "-congestion_iterations" ni $args} {
+      set args [linsert $args 0 -congestion_iterations 2]
     }
     ::grt_global_route_stock {*}$args
   }
