@@ -21,3 +21,18 @@ if {[info commands ::grt_global_route_stock] eq ""} {
 }
 # Antenna repair after detailed routing reroutes through the same router.
 grt::set_allow_congestion 1
+
+# Clock nets without their non-default rules
+# The tree builder gives its nets double spacing. Under overflow the router
+# drops that rule one net at a time and starts its rounds again: on the clean
+# build of 2fcf5d4 it had done so 23 times in 26 minutes of the first route.
+# The nets are then routed at the default width and spacing, in global and
+# detailed routing alike.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "non-default rules taken off $ndr_nets nets"
