@@ -149,3 +149,13 @@ of the run's last stage. Runs are on 8 threads.
      - \-
      - 900,882
      - `cts-2 <cts-2.rst>`_
+   * - r4a
+     - 8e02e4f
+     - global route after the tree, stopped (GRT-0116 after 54 minutes)
+     - -6.434 (scan_in[7]; -0.699 functional)
+     - -227.1
+     - 0.034 (func), -0.430 (shift)
+     - 409
+     - \-
+     - 881,309
+     - `r4a <r4a.rst>`_

@@ -1,0 +1,62 @@
+signoff-1: make signoff from a clean clone
+==========================================
+
+This run is ``make signoff`` on a fresh clone with ``build/`` empty, on 8
+threads. The clone was made at 2fcf5d4; synthesis, floorplan, placement and
+the tree ran from it. Global routing then stopped twice on settings of the
+flow (EST-0104 was fixed before, see below), and each time the clone was
+brought to the next commit with ``git pull`` and ``make signoff`` run again
+in it, so the flow restarted from the saved ``4_cts`` database, whose inputs
+had not changed:
+
+* 2fcf5d4: synthesis to ``4_cts``; the first global route was stopped after
+  26 minutes in which the router had dropped the non-default rule of one
+  clock net at a time and restarted its rounds 23 times.
+* 13c6396: two rounds of rip-up for incremental reroutes, fewer antenna
+  rounds (stopped together with the first route above).
+* the commit that takes the tree's non-default rules off the clock nets
+  before global routing (504 nets): global route onwards.
+
+An earlier clean clone of a37ab11 stopped in the tree's setup repair with
+EST-0104 (inconsistent parasitics state); 2fcf5d4 estimates parasitics
+again before that repair.
+
+After the tree
+--------------
+
+From ``report_stage.tcl`` (one corner a session, placement parasitics) and
+``scripts/signoff_own.sh`` on ``4_cts.odb``::
+
+   4_cts func slow setup_wns -0.270 setup_tns -5.3 hold_wns 0.046
+   4_cts func fast setup_wns 3.539 hold_wns 0.030
+   4_cts shift slow setup_wns 16.089 hold_wns 0.046
+   4_cts shift fast setup_wns 17.568 hold_wns -0.055 hold_tns -0.10
+   clk_cap  5668 sinks  min 1.639  mean 1.806  max 1.996  macros 1.334 to 1.525
+   clk_drn   207 sinks  min 2.090  mean 2.344  max 2.440  macros 2.101 to 2.118
+   hold_cells 1270 hold_area_um2 20739 cell_area_um2 876192 hold_pct 2.37
+
+   CHECK func.slow.clk_cap.insertion_ns PASS 2.096 3.0
+   CHECK func.slow.clk_drn.insertion_ns PASS 2.568 3.0
+   CHECK func.slow.clk_cap.skew_ns FAIL 0.696 0.6
+   CHECK func.slow.clk_drn.skew_ns PASS 0.368 0.6
+   CHECK func.slow.clk_cap_clk_drn.skew_ns PASS 0.558 0.6
+   CHECK func.slow.clock_slew_ns PASS 0.431 none
+   NOTE layout 55070 cells, 876192 um2 of cells, 1591223 um2 free of 2822700 um2 inside the L, halo 10.0 um
+   NOTE layout box side 1940.0 um, 1972.0 um at 52%
+   CHECK layout.utilization_pct FAIL 55.06 52
+
+The worst setup paths at slow run from ``u_allocator.oldest_mask[15]`` into
+``u_allocator.pointer_mask`` (-0.270 ns) and from ``u_regfile.clear[8]``
+into ``u_allocator.write_count`` (-0.258 ns). The shift-mode hold session
+took hold from -0.220 to +0.028 ns with 73 buffers with both corners
+loaded; read one corner a session, shift fast is -0.055 ns.
+
+The clk_cap pins of the four north banks lead the clk_cap mean by 0.44 to
+0.47 ns at slow, over the 0.4 ns of the plan; the east banks and FIFO
+port A pins lead by 0.28 to 0.32 ns, and the FIFO port B pins lead the
+clk_drn mean by 0.23 to 0.24 ns.
+
+On the same ``4_cts.odb``: the scan flush of all eight chains passed
+(chains 0 to 6 of 810 registers, chain 7 of 303), the four-state reset
+simulation passed, and ``signoff run --early`` passed lock, constrained,
+exceptions and sdc.
