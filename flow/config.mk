@@ -121,9 +121,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # and hold were repaired against the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_LAST_GASP = 1
-# Three antenna rounds here and two after detailed routing: in r4s3 the
-# first round took 386 violations to 247.
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+# Antennas are repaired after detailed routing only (two rounds). At global
+# route with overflow allowed, the reroute after the first round's 309
+# diodes stayed over 15 minutes in the router's search for congested nets
+# (signoff-1), so no round runs here.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_congestion.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/grt_congestion.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
