@@ -3,19 +3,25 @@ signoff-1: make signoff from a clean clone
 
 This run is ``make signoff`` on a fresh clone with ``build/`` empty, on 8
 threads. The clone was made at 2fcf5d4; synthesis, floorplan, placement and
-the tree ran from it. Global routing then stopped twice on settings of the
-flow (EST-0104 was fixed before, see below), and each time the clone was
-brought to the next commit with ``git pull`` and ``make signoff`` run again
-in it, so the flow restarted from the saved ``4_cts`` database, whose inputs
-had not changed:
+the tree ran from it. Global routing was then stopped three times for
+settings of the flow, and each time the clone was brought to the next
+commit with ``git pull`` and ``make signoff`` run again in it. The flow then
+restarted from the saved ``4_cts`` database, whose inputs had not changed:
 
-* 2fcf5d4: synthesis to ``4_cts``; the first global route was stopped after
-  26 minutes in which the router had dropped the non-default rule of one
-  clock net at a time and restarted its rounds 23 times.
-* 13c6396: two rounds of rip-up for incremental reroutes, fewer antenna
-  rounds (stopped together with the first route above).
-* the commit that takes the tree's non-default rules off the clock nets
-  before global routing (504 nets): global route onwards.
+* 2fcf5d4: synthesis to ``4_cts``, then global route, stopped after 25
+  minutes while its reroute after power recovery ran ten rounds of rip-up
+  (in the side run r4s3, each antenna round took about ten minutes).
+* 13c6396 (two rounds of rip-up for incremental reroutes, fewer antenna
+  rounds): the first route was stopped after 26 minutes, in which the
+  router had dropped the non-default rule of one clock net at a time and
+  restarted its rounds 23 times.
+* 37027ae takes the tree's non-default rules off the clock nets
+  before global routing (504 nets). The first route took 68 s and left 230
+  overflowed edges, but the reroute after the first antenna round (387
+  violations, 309 diodes) stayed over 15 minutes in the router's search for
+  congested nets, and was stopped.
+* 555d2cb leaves antennas to the detailed router: global route
+  passed, and detailed routing was still running when the session ended.
 
 An earlier clean clone of a37ab11 stopped in the tree's setup repair with
 EST-0104 (inconsistent parasitics state); 2fcf5d4 estimates parasitics
@@ -60,3 +66,45 @@ On the same ``4_cts.odb``: the scan flush of all eight chains passed
 (chains 0 to 6 of 810 registers, chain 7 of 303), the four-state reset
 simulation passed, and ``signoff run --early`` passed lock, constrained,
 exceptions and sdc.
+
+Global route
+------------
+
+The stage's first route (``5_1_grt``, ten rounds, overflow allowed, no
+repair, no antenna round)::
+
+   Metal2          251432        148882           59.21%             0 /  1 / 10
+   Metal3          375506        200144           53.30%             1 /  0 /  3
+   Metal4          345907        140491           40.62%             0 /  1 / 18
+   Metal5          481672        138116           28.67%             3 /  0 / 199
+   Total          1454517        627633           43.15%             4 /  2 / 230
+
+With global-route parasitics (``report_stage.tcl``, one corner a session)::
+
+   5_1_grt func slow setup_wns -1.021 setup_tns -46.1 hold_wns -1.184 hold_tns -119.54
+   5_1_grt func fast setup_wns 3.657 hold_wns -1.178 hold_tns -204.87
+   clk_cap  slow  min 1.343  mean 1.721  max 3.135  macros 1.199 to 2.232  skew 1.936
+   clk_cap  fast  min 0.613  mean 0.880  max 2.052  skew 1.504
+   clk_drn  slow  min 1.901  mean 2.165  max 2.281  skew 0.404
+   5_1_grt shift fast hold_wns -1.178 hold_tns -203.66
+
+The worst hold paths are scan paths between the entries of
+``g_ingress[0]`` (-1.178 ns at fast): the capturing entry's clock arrives at
+2.18 ns against 0.83 ns at the launching one. The clk_cap maximum rose from
+1.996 ns after the tree to 3.135 ns, so at least one gated clock net of the
+ingress entries took a long detour in global routing; the net was not
+identified in this session. The worst setup paths are ``write_count`` of
+bank 0 (-1.021 ns) and the allocator's ``oldest_mask`` to ``pointer_mask``
+(-1.008 ns).
+
+signoff-1-congestion.png is the router's congestion map at the end of the
+stage: the hub and the north channels stand at 80 to 100% on most gcells.
+signoff-1-route.png is the global route.
+
+Detailed route
+--------------
+
+Detailed routing started at 15:48 on 8 threads. Its first iteration
+reported 10,475 violations at 70% after 6 minutes 25 seconds. The
+session had to land before the router converged, so there is no routed
+database, no GDS and no whole ``signoff run``.

@@ -7,11 +7,12 @@ them in time order through a 512-record drain FIFO to the result bridge. A
 register port sets a fail quota per site, and a site that reaches it raises
 stop-on-fail. It is one flat block in IHP SG13G2 with an L-shaped outline.
 
-![Placement of the full design, place-6](runs/place-6.png)
+![Global route congestion of the full design, signoff-1](runs/signoff-1-congestion.png)
 
 The block is **not signed off**. It has been taken through placement, the
-clock trees and global routing from a clean clone (signoff-1); detailed
-routing, GDS and the whole sign-off run are open.
+clock trees and global routing from a clean clone (signoff-1, the picture
+above is its congestion map); detailed routing, GDS and the whole sign-off
+run are open.
 
 ## Targets and results
 
@@ -25,7 +26,9 @@ layout exists.
 | Setup, slow corner, func, after placement | WNS >= -0.42 ns (5% of the period) | -0.227 ns, TNS -2.2 ns | place-6, 300f98f |
 | Setup, slow corner, func, after the tree | | -0.270 ns, TNS -5.3 ns | signoff-1, 2fcf5d4 |
 | Hold after the tree, both modes | >= 0 | func +0.046 (slow) / +0.030 (fast); shift +0.046 / -0.055 ns | signoff-1, 2fcf5d4 |
-| Setup and hold at slow and fast, both modes, routed | >= 0 | not run: no detailed routing yet | |
+| Setup and hold at global route | | func slow setup -1.021 ns, TNS -46.1; hold -1.184 (slow) / -1.178 ns (fast) behind one late ingress entry clock | signoff-1, 555d2cb |
+| Global route overflow | none before detailed routing | 230 edges (199 on Metal5), left to the detailed router | signoff-1, 555d2cb |
+| Setup and hold at slow and fast, both modes, routed | >= 0 | not run: detailed routing of signoff-1 did not finish | |
 | Uncertainty | setup 3% of period, hold 50 ps | in both SDCs | flow/*.sdc |
 | Skew | 0.6 ns per domain and clk_cap to clk_drn | clk_cap 0.696 ns at slow, not met; clk_drn 0.368, crossing 0.558 ns; fast corner within | signoff-1, placement parasitics |
 | Insertion delay, clk_cap and clk_drn | <= 3.0 ns with SRAM clock pins | clk_cap 2.096 ns, clk_drn 2.568 ns at slow | signoff-1, placement parasitics |
@@ -104,6 +107,7 @@ own checks for the targets that `signoff` does not measure.
 Open: detailed routing, GDS and the whole sign-off run with `make signoff`
 (signoff-1 was stopped at the session's end, see its record); clk_cap skew
 of 0.696 ns at slow and the north banks' clock lead after the tree; global
-routing leaves overflow for the detailed router (409 edges in r4a). Flat
+routing leaves overflow for the detailed router (230 edges in signoff-1), and
+one ingress entry clock arrives 1.3 ns late with global-route parasitics. Flat
 timing across levels does not apply, because the block is one level. Open
 items stand in `signoff/pending` with their figures.
