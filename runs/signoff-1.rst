@@ -90,10 +90,15 @@ With global-route parasitics (``report_stage.tcl``, one corner a session)::
 
 The worst hold paths are scan paths between the entries of
 ``g_ingress[0]`` (-1.178 ns at fast): the capturing entry's clock arrives at
-2.18 ns against 0.83 ns at the launching one. The clk_cap maximum rose from
-1.996 ns after the tree to 3.135 ns, so at least one gated clock net of the
-ingress entries took a long detour in global routing; the net was not
-identified in this session. The worst setup paths are ``write_count`` of
+2.18 ns against 0.83 ns at the launching one. The clock paths of the two registers
+part at the trunk: the net from ``clkbuf_1_0_0_clk_cap`` to
+``clkbuf_2_1_0_clk_cap`` takes 1.008 ns at fast with global-route
+parasitics (0.443 pF on the driver's net), where the other branch takes
+0.13 ns. That trunk net was routed with a long detour or on the thin lower
+layers; the clk_cap maximum rose from 1.996 ns after the tree to 3.135 ns
+at slow. Not yet tried: clock nets on Metal4 and Metal5 in global routing
+(``set_routing_layers -clock``) and the trunk routed before the signal
+nets. The worst setup paths are ``write_count`` of
 bank 0 (-1.021 ns) and the allocator's ``oldest_mask`` to ``pointer_mask``
 (-1.008 ns).
 

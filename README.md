@@ -26,7 +26,7 @@ layout exists.
 | Setup, slow corner, func, after placement | WNS >= -0.42 ns (5% of the period) | -0.227 ns, TNS -2.2 ns | place-6, 300f98f |
 | Setup, slow corner, func, after the tree | | -0.270 ns, TNS -5.3 ns | signoff-1, 2fcf5d4 |
 | Hold after the tree, both modes | >= 0 | func +0.046 (slow) / +0.030 (fast); shift +0.046 / -0.055 ns | signoff-1, 2fcf5d4 |
-| Setup and hold at global route | | func slow setup -1.021 ns, TNS -46.1; hold -1.184 (slow) / -1.178 ns (fast) behind one late ingress entry clock | signoff-1, 555d2cb |
+| Setup and hold at global route | | func slow setup -1.021 ns, TNS -46.1; hold -1.184 (slow) / -1.178 ns (fast) behind a clk_cap trunk net of 1.0 ns | signoff-1, 555d2cb |
 | Global route overflow | none before detailed routing | 230 edges (199 on Metal5), left to the detailed router | signoff-1, 555d2cb |
 | Setup and hold at slow and fast, both modes, routed | >= 0 | not run: detailed routing of signoff-1 did not finish | |
 | Uncertainty | setup 3% of period, hold 50 ps | in both SDCs | flow/*.sdc |
@@ -108,6 +108,6 @@ Open: detailed routing, GDS and the whole sign-off run with `make signoff`
 (signoff-1 was stopped at the session's end, see its record); clk_cap skew
 of 0.696 ns at slow and the north banks' clock lead after the tree; global
 routing leaves overflow for the detailed router (230 edges in signoff-1), and
-one ingress entry clock arrives 1.3 ns late with global-route parasitics. Flat
+a clk_cap trunk net takes 1.0 ns with global-route parasitics. Flat
 timing across levels does not apply, because the block is one level. Open
 items stand in `signoff/pending` with their figures.
