@@ -166,6 +166,6 @@ of the run's last stage. Runs are on 8 threads.
      - -5.3, -46.1
      - 0.030 (func), -0.055 (shift) after the tree; -1.184 at global route
      - 230
-     - 10,475 at 70% of the first detailed iteration
+     - 14,108 after the second detailed iteration
      - 876,192
      - `signoff-1 <signoff-1.rst>`_

@@ -96,9 +96,18 @@ part at the trunk: the net from ``clkbuf_1_0_0_clk_cap`` to
 parasitics (0.443 pF on the driver's net), where the other branch takes
 0.13 ns. That trunk net was routed with a long detour or on the thin lower
 layers; the clk_cap maximum rose from 1.996 ns after the tree to 3.135 ns
-at slow. Not yet tried: clock nets on Metal4 and Metal5 in global routing
-(``set_routing_layers -clock``) and the trunk routed before the signal
-nets. The worst setup paths are ``write_count`` of
+at slow. A trial on the same ``4_cts`` database (r5g, global route
+and the fast func report only) put the clock nets on Metal4 and Metal5
+(``set_routing_layers -clock``, in the global-route hook; a first try
+through ``FASTROUTE_TCL`` had no effect, since the flow reads that file
+only at the floorplan)::
+
+   5_1_grt func fast setup_wns 3.650 setup_tns 0.0 hold_wns -0.437 hold_tns -19.16
+   clk_cap  fast  min 0.612  mean 0.708  max 1.201  skew 0.679
+   Total          1454517        627568           43.15%             4 /  3 / 235
+
+The hook does so from the commit after this record; the slow corner of the
+trial was not read. The worst setup paths are ``write_count`` of
 bank 0 (-1.021 ns) and the allocator's ``oldest_mask`` to ``pointer_mask``
 (-1.008 ns).
 
@@ -109,7 +118,11 @@ signoff-1-route.png is the global route.
 Detailed route
 --------------
 
-Detailed routing started at 15:48 on 8 threads. Its first iteration
-reported 10,475 violations at 70% after 6 minutes 25 seconds. The
-session had to land before the router converged, so there is no routed
-database, no GDS and no whole ``signoff run``.
+Detailed routing started at 15:48 on 8 threads::
+
+   [INFO DRT-0199]   Number of violations = 30249.     (iteration 0, 8 min 56 s)
+   [INFO DRT-0199]   Number of violations = 14108.     (iteration 1)
+
+The session had to land before the router converged, so there is no routed
+database, no GDS and no whole ``signoff run``; runs/signoff.csv is not
+written.
