@@ -161,11 +161,11 @@ of the run's last stage. Runs are on 8 threads.
      - `r4a <r4a.rst>`_
    * - signoff-1
      - 2fcf5d4 to 4_cts, 555d2cb from global route
-     - detailed route, not finished (make signoff from a clean clone)
+     - detailed route done, stopped in its antenna repair (make signoff from a clean clone)
      - -0.270 after the tree, -1.021 at global route
      - -5.3, -46.1
      - 0.030 (func), -0.055 (shift) after the tree; -1.184 at global route
      - 230
-     - 14,108 after the second detailed iteration
+     - 0 after 8 detailed iterations (32 min), antenna round not finished
      - 876,192
      - `signoff-1 <signoff-1.rst>`_

@@ -118,11 +118,19 @@ signoff-1-route.png is the global route.
 Detailed route
 --------------
 
-Detailed routing started at 15:48 on 8 threads::
+Detailed routing started at 15:48 on 8 threads and converged::
 
-   [INFO DRT-0199]   Number of violations = 30249.     (iteration 0, 8 min 56 s)
+   [INFO DRT-0199]   Number of violations = 30249.     (iteration 0)
    [INFO DRT-0199]   Number of violations = 14108.     (iteration 1)
+   [INFO DRT-0199]   Number of violations = 13342.     (iteration 2)
+   [INFO DRT-0199]   Number of violations = 809.       (iteration 3)
+   [INFO DRT-0199]   Number of violations = 7.         (iteration 4)
+   [INFO DRT-0199]   Number of violations = 5.         (iterations 5 and 6)
+   [INFO DRT-0199]   Number of violations = 0.         (iteration 7)
+   Took 1945 seconds: detailed_route ...
+   [INFO GRT-0012] Found 370 antenna violations.
+   [INFO GRT-0015] Inserted 503 diodes.
 
-The session had to land before the router converged, so there is no routed
-database, no GDS and no whole ``signoff run``; runs/signoff.csv is not
-written.
+The first antenna round's reroute was running when the session had to
+land, so there is no ``5_2_route.odb``, no GDS and no whole ``signoff
+run``; runs/signoff.csv is not written.

@@ -10,9 +10,9 @@ stop-on-fail. It is one flat block in IHP SG13G2 with an L-shaped outline.
 ![Global route congestion of the full design, signoff-1](runs/signoff-1-congestion.png)
 
 The block is **not signed off**. It has been taken through placement, the
-clock trees and global routing from a clean clone (signoff-1, the picture
-above is its congestion map); detailed routing, GDS and the whole sign-off
-run are open.
+clock trees, global routing and detailed routing from a clean clone
+(signoff-1, the picture above is its congestion map); the antenna repair
+after detailed routing, fill, GDS and the whole sign-off run are open.
 
 ## Targets and results
 
@@ -27,8 +27,8 @@ layout exists.
 | Setup, slow corner, func, after the tree | | -0.270 ns, TNS -5.3 ns | signoff-1, 2fcf5d4 |
 | Hold after the tree, both modes | >= 0 | func +0.046 (slow) / +0.030 (fast); shift +0.046 / -0.055 ns | signoff-1, 2fcf5d4 |
 | Setup and hold at global route | | func slow setup -1.021 ns, TNS -46.1; hold -1.184 (slow) / -1.178 ns (fast) behind a clk_cap trunk net of 1.0 ns | signoff-1, 555d2cb |
-| Global route overflow | none before detailed routing | 230 edges (199 on Metal5), left to the detailed router | signoff-1, 555d2cb |
-| Setup and hold at slow and fast, both modes, routed | >= 0 | not run: detailed routing of signoff-1 did not finish | |
+| Global route overflow | none before detailed routing | 230 edges (199 on Metal5), left to the detailed router, which reached 0 violations in 32 minutes | signoff-1, 555d2cb |
+| Setup and hold at slow and fast, both modes, routed | >= 0 | not run: signoff-1 ended in the antenna repair after detailed routing | |
 | Uncertainty | setup 3% of period, hold 50 ps | in both SDCs | flow/*.sdc |
 | Skew | 0.6 ns per domain and clk_cap to clk_drn | clk_cap 0.696 ns at slow, not met; clk_drn 0.368, crossing 0.558 ns; fast corner within | signoff-1, placement parasitics |
 | Insertion delay, clk_cap and clk_drn | <= 3.0 ns with SRAM clock pins | clk_cap 2.096 ns, clk_drn 2.568 ns at slow | signoff-1, placement parasitics |
@@ -104,8 +104,9 @@ modes, flow through placement with scan flops and stitched chains, placed
 setup within 5% of the period, early sign-off, CI floorplan and scan check,
 own checks for the targets that `signoff` does not measure.
 
-Open: detailed routing, GDS and the whole sign-off run with `make signoff`
-(signoff-1 was stopped at the session's end, see its record); clk_cap skew
+Open: antenna repair after detailed routing, fill, GDS and the whole
+sign-off run with `make signoff` (signoff-1 ended in its antenna repair,
+see its record); clk_cap skew
 of 0.696 ns at slow and the north banks' clock lead after the tree; global
 routing leaves overflow for the detailed router (230 edges in signoff-1), and
 a clk_cap trunk net takes 1.0 ns with global-route parasitics. Flat
