@@ -106,9 +106,8 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # Global route
-# Repair after global routing fixes the worst fifth of the setup endpoints,
-# because each pass there reroutes incrementally and the rest is left to
-# the RTL. Antennas are repaired here, before detailed routing.
+# Setup repair (after the tree, and in the routed ECO of flow/eco.tcl) works
+# on the worst fifth of the setup endpoints.
 export TNS_END_PERCENT = 20
 # The router stops after ten rounds of rip-up with the overflow it has left,
 # and detailed routing takes over from there. In run r4a, 30 rounds at each
@@ -132,6 +131,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
 # Detailed route
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+
+# Final report
+# The notch's system-reserved obstructions stay through the stock final report.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 
 # Fill and GDS
 # Plain fill only, because the decap cells break Metal1 spacing (M1.b).
