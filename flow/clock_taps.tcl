@@ -8,6 +8,61 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
+# Tree buffers over the kit's fanout limit
+# The builder left three buffers driving more than eight pins in signoff-2:
+# the clk_reg root (16), one clk_cap branch (14) and one gated branch (10).
+# Each is cloned on its own input net, and the clones share its loads in
+# local groups of at most eight, so the tree keeps its depth.
+if {[info procs split_sinks] eq ""} {
+  error "split_sinks from clock_sinks.tcl is not loaded"
+}
+proc split_tree_buffer {inst limit} {
+  set block [$inst getBlock]
+  set out [[$inst findITerm X] getNet]
+  set in [[$inst findITerm A] getNet]
+  set loads {}
+  foreach iterm [$out getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= $limit} {
+    return 0
+  }
+  set groups [split_sinks $loads $limit]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split$index"]
+    set net [odb::dbNet_create $block "[$out getName]_split$index"]
+    $net setSigType CLOCK
+    [$clone findITerm A] connect $in
+    [$clone findITerm X] connect $net
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    $clone setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
+    $clone setPlacementStatus PLACED
+  }
+  puts [format "tree buffer %s: %d loads split into %d groups" [$inst getName] [llength $loads] [llength $groups]]
+  return $index
+}
+set split_clones 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match clkbuf_* [$inst getName]]
+      || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+  incr split_clones [split_tree_buffer $inst 8]
+}
+puts "tree buffer clones: $split_clones"
+global_connect
+estimate_parasitics -placement
+
 # A tap is the root net or any net that a tree buffer drives. It is listed
 # with its driver's slow-corner arrival in ns.
 proc tree_taps {root} {
@@ -347,9 +402,18 @@ foreach lifted $::lifted_pins {
 source $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
+# Electrical repair
+# The gate clones of clock_sinks.tcl share their enable and scan enable nets
+# with the original gate, and no repair ran after them: in signoff-2 one
+# enable net drove 32 pins with a slew of 7.5 ns at slow. The worst setup
+# path there (-3.9 ns) ran through two gates with slews of 3.8 and 4.9 ns,
+# so repair_design runs on every net before timing repair.
+repair_design
+estimate_parasitics -placement
+
 # Timing repair
 # Setup passes are capped as after placement. Hold is repaired at both
-# corners with a small margin, and the macro inputs take most of it.
+# corners with HOLD_SLACK_MARGIN.
 repair_timing -setup -repair_tns 20 -max_passes 20 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement

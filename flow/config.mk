@@ -98,7 +98,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -macro_clustering_size $(CTS_CLUSTER_SIZE) -macro_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $(CTS_BUF_DISTANCE)
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 0.03
+# Routed hold in signoff-2 came out up to 0.08 ns under the tree's at fast
+# (30 endpoints) and 0.16 ns at slow (4 SRAM data inputs of bank 5 and the
+# FIFO). A margin of 0.1 ns takes about 440 endpoints at fast after the
+# tree, against 5,082 at 0.2 ns.
+export HOLD_SLACK_MARGIN = 0.1
 export FLOW_SDC_FILE := $(SDC_FILE)
 
 # Routing layers

@@ -90,8 +90,13 @@ set_input_delay {*}$cap_outside -max 2.5 $chain_inputs
 set_input_delay {*}$cap_outside -min 0.0 $chain_inputs
 set_input_delay {*}[at_mean_arrival clk_ts] -max 3.0 [get_ports {scan_in[7]}]
 set_input_delay {*}[at_mean_arrival clk_ts] -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$cap_outside -max 2.5 [get_ports scan_out*]
-set_output_delay {*}$cap_outside -min 0.0 [get_ports scan_out*]
+# Chains 0 to 6 end on clk_cap registers. Chain 7 ends on the clk_reg
+# registers, so its output is timed against clk_reg at 30% of its period.
+set chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$cap_outside -max 2.5 $chain_outputs
+set_output_delay {*}$cap_outside -min 0.0 $chain_outputs
+set_output_delay {*}$reg_outside -max 12.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$reg_outside -min 0.0 [get_ports {scan_out[7]}]
 # scan_en is static here (see Scan enable below); its arrival is the clk_cap
 # edge at the port, without the tree's latency.
 set_input_delay -clock clk_cap -max 0.0 [get_ports scan_en]
