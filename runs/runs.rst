@@ -169,3 +169,13 @@ of the run's last stage. Runs are on 8 threads.
      - 0 after 8 detailed iterations (32 min), antenna round not finished
      - 876,192
      - `signoff-1 <signoff-1.rst>`_
+   * - signoff-2
+     - 63fe16c, b9dcfce from the final report
+     - GDS and the whole sign-off (make signoff from a clean clone)
+     - -3.911 (extracted, sign-off)
+     - -446.5
+     - -0.160 (slow), -0.081 (fast)
+     - 235
+     - 0 (router), 0 (kit deck)
+     - 879,300
+     - `signoff-2 <signoff-2.rst>`_
