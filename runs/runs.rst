@@ -179,3 +179,13 @@ of the run's last stage. Runs are on 8 threads.
      - 0 (router), 0 (kit deck)
      - 879,300
      - `signoff-2 <signoff-2.rst>`_
+   * - signoff-3
+     - a80f7d5 from the tree (placement of signoff-2)
+     - GDS and the whole sign-off (make signoff)
+     - -2.585 (extracted, sign-off)
+     - -326.9
+     - -0.109 (fast), slow passes
+     - 282
+     - 0 (router), 0 (kit deck)
+     - 889,207
+     - `signoff-3 <signoff-3.rst>`_
