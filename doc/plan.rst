@@ -10,8 +10,9 @@ quota for each site over a request/acknowledge register port, and a site
 that reaches its quota raises stop-on-fail to the sequencer.
 
 The block is one flat level, ``hornshark_fca``, in IHP SG13G2 at 120 MHz.
-It holds about 31,000 standard cells, eight ``RM_IHPSG13_1P_256x64_c2_bm_bist``
-capture banks and two ``RM_IHPSG13_2P_512x32_c2_bm_bist`` drain FIFO macros.
+It holds 38,944 logic cells (about 31,000 were first planned), eight
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` capture banks and two
+``RM_IHPSG13_2P_512x32_c2_bm_bist`` drain FIFO macros.
 
 Record format
 -------------
@@ -329,20 +330,24 @@ enable.
 Units
 -----
 
-=================  =====  ================  ==================================================================
-Module             Count  Clock             Contents
-=================  =====  ================  ==================================================================
-fca_port_west      1      clk_cap           site input and stop output registers
-fca_ingress        16     clk_cap           FIFO, quota, fail and lost counts, stop
-fca_timebase       1      clk_ts, clk_cap   Gray sampling register, synchronizers, Gray to binary, distribution
-fca_allocator      1      clk_cap           epoch queue, grant, write count, free slots, cap
-fca_crossbar       1      clk_cap           16-to-1 record multiplexer for each bank, registered
-fca_bank           8      clk_cap           write register, read-ahead register, counts, one 256x64 macro
-fca_drain          1      clk_cap, clk_drn  sequence-order merge, drain FIFO with two 512x32 macros, output stage
-fca_regfile        1      clk_cap           decode, quotas, clear, status read multiplexer
-fca_reg_port       1      clk_reg, clk_cap  request/acknowledge port and its handshake crossing
-fca_clocks         1      all               divider, clock muxes, reset synchronizers
-=================  =====  ================  ==================================================================
+=================  =====  ================  ======  ==================================================================
+Module             Count  Clock             Cells   Contents
+=================  =====  ================  ======  ==================================================================
+fca_port_west      1      clk_cap           121     site input and stop output registers
+fca_ingress        16     clk_cap           7,443   FIFO, quota, fail and lost counts, stop
+fca_timebase       1      clk_ts, clk_cap   286     Gray sampling register, synchronizers, Gray to binary, distribution
+fca_allocator      1      clk_cap           9,165   epoch queue, grant, write count, free slots, cap
+fca_crossbar       1      clk_cap           16,494  16-to-1 record multiplexer for each bank, registered
+fca_bank           8      clk_cap           2,168   write register, read-ahead register, counts, one 256x64 macro
+fca_drain          1      clk_cap, clk_drn  1,351   sequence-order merge, drain FIFO with two 512x32 macros, output stage
+fca_regfile        1      clk_cap           1,507   decode, quotas, clear, status read multiplexer
+fca_reg_port       1      clk_reg, clk_cap  379     request/acknowledge port and its handshake crossing
+fca_clocks         1      all               29      divider, clock muxes, reset synchronizers
+=================  =====  ================  ======  ==================================================================
+
+The cell counts are logic cells after synthesis at an ingress depth of 2
+(run place-6), summed over all instances of a module and without the
+mapper's 3,285 buffers; the top level adds one cell, for 38,944 in all.
 
 The wrappers are ``fca_sram_sp256x64``, ``fca_sram_dp512x32``,
 ``fca_clock_gate`` (``sg13g2_slgcp_1``), ``fca_clock_mux``, ``fca_sync`` and
@@ -380,9 +385,14 @@ bank write register in the channel.
 Power
 -----
 
-Metal1 follow-pin rails, horizontal Metal5 straps that also cross the SRAM
-supply pins on Metal4, and vertical TopMetal1 straps that are the block's
-supply pins. TopMetal2 is left to the chip.
+Metal1 follow-pin rails carry the standard cells' supply, and vertical
+TopMetal1 straps 4 um wide at a 100 um pitch are the block's supply pins.
+TopMetal2 is left to the chip. Each strap reaches the rails through a via
+stack three cuts wide, which keeps Metal2 to Metal5 free for routing beside
+it. Over the flat macros, horizontal Metal5 straps cross the SRAM supply
+pins on Metal4 and join the TopMetal1 straps. The upright banks' supply pins
+lie east-west under the TopMetal1 straps, which reach them through stacks of
+one cut row, because Metal5 is the only routing layer over those banks.
 
 Sizes and margins
 -----------------
@@ -399,6 +409,18 @@ Hold gets one budget of 8% of the standard-cell area. The bank inputs need
 up to 1.05 ns of hold at the slow corner and 0.41 ns at the fast one. We tie
 the bit masks, clock the macros 0.2 to 0.4 ns ahead of the mean register
 arrival, and expect about one delay cell for each remaining macro input.
+Between the tree and the extracted routed layout the macro inputs lost up
+to 0.17 ns of hold at the fast corner, against 0.08 ns elsewhere (run
+signoff-3). The flow's repair sessions therefore scale the macros' hold
+checks by 1.2, which adds 0.08 to 0.17 ns of margin there on top of the
+0.1 ns that every endpoint gets. The sign-off constraints keep the kit's
+figures.
+
+Clock pins must see a slew of 150 ps at the typical corner. In the kit's
+tables a buffer's output slew at the slow corner is 1.54 times that at
+typical, and the wire's share changes little, so both SDCs limit clock
+paths to 0.23 ns (``set_max_transition -clock_path``), which the slow corner
+binds.
 
 The ingress depth moves the size most. It is set in ``fca_pkg`` from the
 first synthesis, counted by unit in runs/. Synthesis gives 35,050 logic cells
@@ -408,8 +430,21 @@ the nearest to the planned 31,000 among the depths that lose nothing there.
 The crossbar is the largest unit (about 16,500 cells), because its selects
 map to AND-OR trees.
 
-The box is derived from the cell area. The macros and their 10 um halos take
-1.23 mm2. At the trial box of 1,900 um the placed standard cells (about
-0.80 mm2) filled 53% of the free area inside the L at global placement,
-against the target of 52%, so the trial box is 1,940 um until the routed
-design fixes the outline at RTL freeze.
+The box is 2,000 um square, fixed at RTL freeze, so the L covers 3.0 mm2.
+The macros and their 10 um halos take 1.231 mm2 of it, which leaves
+1.769 mm2 of free area. The first routed pass placed 889,207 um2 of
+standard cells (run signoff-3), 50.3% of that free area, so timing closure
+has about 1.7 points before the utilization target of 52% is reached. At
+this box the macro placement leaves:
+
+=============================  ==========  ===================================================================
+Place                          Size (um)   How it follows from the box
+=============================  ==========  ===================================================================
+East arm channels              101.9       height between the drain channel and the inner corner, less four banks and their halos, in two
+North arm channels             120         set; the stack of 735.1 is centred in the 940 between the west strip and the inner corner
+North banks above the corner   203.8       bank bottom at 1,193.8, inner corner at 990
+South row                      1,591.3     end of the FIFO row, against the core edge at 1,990
+=============================  ==========  ===================================================================
+
+Each macro is shifted by less than half a track so that the Metal2 tracks
+along its pin edge pass through every pin.

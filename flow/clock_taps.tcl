@@ -412,9 +412,12 @@ repair_design
 estimate_parasitics -placement
 
 # Timing repair
-# Setup passes are capped as after placement. Hold is repaired at both
-# corners with HOLD_SLACK_MARGIN.
-repair_timing -setup -repair_tns 20 -max_passes 20 -skip_last_gasp
+# Setup passes are capped as after placement, and setup is repaired to
+# 0.1 ns, because the allocator paths read 0.07 ns worse at global route
+# (run A at 2,000 um). Hold is repaired at both corners with
+# HOLD_SLACK_MARGIN.
+repair_timing -setup -setup_margin 0.1 -repair_tns 20 -max_passes 20 -skip_last_gasp
+source [file join [file dirname [info script]] sram_hold_margin.tcl]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose

@@ -42,7 +42,7 @@ export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
 # The die is an L: the box with its north-east quarter cut away.
-export FLOORPLAN_BOX ?= 1940
+export FLOORPLAN_BOX ?= 2000
 export FLOORPLAN_MARGIN := 10
 HALF := $(shell awk 'BEGIN { print $(FLOORPLAN_BOX) / 2 }')
 INNER := $(shell awk 'BEGIN { print $(FLOORPLAN_BOX) / 2 - $(FLOORPLAN_MARGIN) }')
@@ -113,24 +113,14 @@ export MAX_ROUTING_LAYER = Metal5
 # Setup repair (after the tree, and in the routed ECO of flow/eco.tcl) works
 # on the worst fifth of the setup endpoints.
 export TNS_END_PERCENT = 20
-# The router stops after ten rounds of rip-up with the overflow it has left,
-# and detailed routing takes over from there. In run r4a, 30 rounds at each
-# incremental step took 54 minutes and ended at 409 overflowed edges, most of
-# them in gcells of no Metal5 capacity over the upright banks.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 \
-  -allow_congestion -verbose
-# The incremental reroutes after repair take no -allow_congestion and stop
-# the stage (GRT-0232, run r4s), so repair at global route is skipped: setup
-# and hold were repaired against the tree.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The global route must end without overflow, and setup, hold, slew and
+# capacitance are repaired on its parasitics, followed by antenna repair.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
+export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_LAST_GASP = 1
-# Antennas are repaired after detailed routing only (two rounds). At global
-# route with overflow allowed, the reroute after the first round's 309
-# diodes stayed over 15 minutes in the router's search for congested nets
-# (signoff-1), so no round runs here.
-export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_congestion.tcl
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/grt_congestion.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
 # Detailed route

@@ -6,10 +6,10 @@ FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/hornshark_fca/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/hornshark_fca/base
 FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/hornshark_fca/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) NUM_CORES=8
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) NUM_CORES=7
 FLOW_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: synth floorplan place cts route finish flow-ci flow-report flow-early flow-check-test \
+.PHONY: synth floorplan place cts route eco finish flow-ci flow-report flow-early flow-check-test \
   stage-report route-report
 
 # Stages
@@ -34,11 +34,30 @@ cts: | $(FLOW_RESULTS)/3_place.odb
 	cp $(FLOW_RESULTS)/4_2_shift_hold.odb $(FLOW_RESULTS)/4_cts.odb
 	$(MAKE) stage-report STAGE=4_cts
 
-# Global route with antenna repair, judged before detailed routing
+# Global route with repair and antenna repair, judged before detailed
+# routing; then detailed routing and the routed ECO, func first, then shift
 route: | $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt
 	$(MAKE) stage-report route-report STAGE=5_1_grt
 	$(ORFS) do-5_2_route
+	$(MAKE) eco
+
+FUNC_SDC := $(abspath flow/hornshark_fca.sdc)
+SHIFT_SDC := $(abspath flow/hornshark_fca_shift.sdc)
+EXTRACT = EXTRACT_IN=$(1).odb EXTRACT_SDC=$(2) EXTRACT_SPEF=$(FLOW_RESULTS)/$(1).spef \
+  $(call FLOW_RUN,flow/extract.tcl,$(1)_extract_$(3))
+ECO = ECO_IN=$(1).odb ECO_SPEF=$(FLOW_RESULTS)/$(1).spef ECO_OUT=$(2).odb ECO_SDC=$(3) \
+  $(call FLOW_RUN,flow/eco.tcl,$(2))
+
+eco:
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_1_drt.odb
+	$(call EXTRACT,5_2_1_drt,$(FUNC_SDC),func)
+	$(call ECO,5_2_1_drt,5_2_2_eco_func,$(FUNC_SDC))
+	$(call EXTRACT,5_2_2_eco_func,$(SHIFT_SDC),shift)
+	$(call ECO,5_2_2_eco_func,5_2_3_eco_shift,$(SHIFT_SDC))
+	$(call EXTRACT,5_2_3_eco_shift,$(FUNC_SDC),func)
+	$(call EXTRACT,5_2_3_eco_shift,$(SHIFT_SDC),shift)
+	cp $(FLOW_RESULTS)/5_2_3_eco_shift.odb $(FLOW_RESULTS)/5_2_route.odb
 
 # Fill cells, the final database and the GDS
 finish: | $(FLOW_RESULTS)/5_2_route.odb

@@ -45,6 +45,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# Clock slew
+# Clock pins must see 150 ps at the typical corner. Buffer output slew at
+# slow is 1.54 times that at typical in the kit's tables, so the trees are
+# held to 0.23 ns, which the slow corner binds.
+set_max_transition -clock_path 0.23 [all_clocks]
+
 # Drivers and loads
 set clock_ports [get_ports {clk_cap clk_ts clk_reg}]
 set data_inputs [get_ports {fail_* drn_ready ts_* reg_* rst_* scan_* test_mode}]

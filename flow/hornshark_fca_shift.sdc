@@ -27,6 +27,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# Clock slew
+# Clock pins must see 150 ps at the typical corner. Buffer output slew at
+# slow is 1.54 times that at typical in the kit's tables, so the trees are
+# held to 0.23 ns, which the slow corner binds.
+set_max_transition -clock_path 0.23 [all_clocks]
+
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk_cap clk_ts clk_reg}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X \

@@ -10,11 +10,36 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 set inner_corner [expr {$::env(FLOORPLAN_BOX) / 2.0 - $::env(FLOORPLAN_MARGIN)}]
 set halo $::env(MACRO_HALO)
 
-# place_macro snaps the location to the routing tracks
+# Macro pins on the routing tracks
+# The SRAM pins are 0.26 um squares along one edge, at pitches that no track
+# grid matches, so each macro is shifted until the tracks that run along its
+# pin edge pass through every pin: Metal2's 0.48 um columns on an east or
+# west edge, its 0.42 um rows on a north or south edge. Off the tracks, the
+# detailed router reached three banks' pins off the grid (DRT-0418) and
+# could not read such wires back in an ECO.
 proc put {inst x y orient} {
   set name [$inst getName]
   place_macro -macro_name $name -location [list $x $y] -orientation $orient
-  set dbu [[$inst getBlock] getDbUnitsPerMicron]
+  set block [$inst getBlock]
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer Metal2]]
+  lassign [$grid getGridPatternX 0] x_origin x_count x_step
+  lassign [$grid getGridPatternY 0] y_origin y_count y_step
+  set box [$inst getBBox]
+  set pin [[$inst findITerm A_CLK] getBBox]
+  lassign [$inst getOrigin] origin_x origin_y
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  if {[$pin xMax] >= [$box xMax] || [$pin xMin] <= [$box xMin]} {
+    set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set shift [expr {$x_origin + round(double($centre - $x_origin) / $x_step) * $x_step - $centre}]
+    $inst setOrigin [expr {$origin_x + $shift}] $origin_y
+  } else {
+    set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set shift [expr {$y_origin + round(double($centre - $y_origin) / $y_step) * $y_step - $centre}]
+    $inst setOrigin $origin_x [expr {$origin_y + $shift}]
+  }
+  $inst setPlacementStatus $status
   set box [$inst getBBox]
   puts [format "macro %s %s at %.2f %.2f" $name $orient \
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]

@@ -247,18 +247,40 @@ foreach inst $first_stages {
 puts "scan: [llength $flops] scan flops, [llength $first_stages] synchronizer first stages, $paired kept ahead of their second stage"
 
 # Units in serpentine order
-# Strips run east-west from the north edge, where the scan ports are, and
-# alternate direction. A unit is one flop, or a first stage and its second
-# stage, placed by the second stage.
+# The sweep starts in the north arm, where the scan ports are, with strips
+# running north-south between the upright banks. East-west strips there
+# crossed every bank, and their links took the only routing layer over the
+# banks (Metal5), which overflowed at the power straps. Below the arm the
+# strips run east-west from north to south. Strips alternate direction. A
+# unit is one flop, or a first stage and its second stage, placed by the
+# second stage.
 set strip [expr {40.0 * $dbu}]
-set top [[$block getDieArea] yMax]
+set arm_bottom ""
+set arm_west ""
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [$inst getOrient] ni {R90 R270}} continue
+  set box [$inst getBBox]
+  if {$arm_bottom eq "" || [$box yMin] < $arm_bottom} {
+    set arm_bottom [$box yMin]
+  }
+  if {$arm_west eq "" || [$box xMin] < $arm_west} {
+    set arm_west [$box xMin]
+  }
+}
+set arm_east [expr {[[$block getDieArea] xMax] / 2}]
 set units {}
 foreach inst $flops {
   set name [$inst getName]
   if {[info exists ::scan_follower($name)]} continue
   lassign [scan_centre $inst] x y
-  set row [expr {int(($top - $y) / $strip)}]
-  set key [expr {$row % 2 ? -$x : $x}]
+  if {$y >= $arm_bottom && $x <= $arm_east} {
+    set column [expr {int(floor(double($x - $arm_west) / $strip))}]
+    set row [expr {$column + 1000}]
+    set key [expr {$column % 2 ? $y : -$y}]
+  } else {
+    set row [expr {int(($arm_bottom - $y) / $strip) + 2000}]
+    set key [expr {$row % 2 ? -$x : $x}]
+  }
   set members [list $inst]
   if {[info exists ::scan_leader($name)]} {
     set members [list $::scan_leader($name) $inst]

@@ -19,6 +19,7 @@ if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
 }
 estimate_parasitics -placement
 puts "shift hold before repair: [format %.3f [sta::worst_slack -min]] ns"
+source [file join [file dirname [info script]] sram_hold_margin.tcl]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose

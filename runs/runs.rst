@@ -4,7 +4,7 @@ Runs
 One row for each run that decided something. Timing is at the slow corner in
 the func mode unless the row says otherwise; hold is the worst of the slow and
 fast corners with ideal clocks before the tree. Area is the standard-cell area
-of the run's last stage. Runs are on 8 threads.
+of the run's last stage. Runs up to signoff-3 are on 8 threads, later ones on 7 unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1

@@ -114,6 +114,9 @@ set plan {
   {g_bank\[4\]} R90 east  {g_bank\[5\]} R270 west  {g_bank\[6\]} R90 east  {g_bank\[7\]} R270 west
   u_drain.u_sram_lo MX north  u_drain.u_sram_hi MX north
 }
+set track_grid [$block findTrackGrid [$tech findLayer Metal2]]
+lassign [$track_grid getGridPatternX 0] x_origin x_count x_step
+lassign [$track_grid getGridPatternY 0] y_origin y_count y_step
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -171,6 +174,24 @@ foreach {prefix orient side} $plan {
   if {$nearest ne $side} {
     fail "$name has its pins on the $nearest side, planned $side"
   }
+
+  # pins on the Metal2 tracks that run along the pin edge
+  set off_track {}
+  foreach iterm [$found getITerms] {
+    if {[$iterm getSigType] ni {SIGNAL CLOCK}} continue
+    set pin [$iterm getBBox]
+    if {$side in {east west}} {
+      set track [expr {$x_origin + int(ceil(double([$pin xMin] - $x_origin) / $x_step)) * $x_step}]
+      set hit [expr {$track <= [$pin xMax]}]
+    } else {
+      set track [expr {$y_origin + int(ceil(double([$pin yMin] - $y_origin) / $y_step)) * $y_step}]
+      set hit [expr {$track <= [$pin yMax]}]
+    }
+    if {!$hit} {
+      lappend off_track [[$iterm getMTerm] getName]
+    }
+  }
+  fail_list $off_track "pins of $name off the Metal2 tracks"
 }
 for {set i 0} {$i < [llength $macros]} {incr i} {
   for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {

@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 odb=build/flow/results/ihp-sg13g2/hornshark_fca/base/6_final.odb
 out=build/checks/signoff_own
 only=all
+jobs=3
 export LIMIT_INSERTION_NS=3.0
 export LIMIT_SKEW_NS=0.6
 export LIMIT_HOLD_BUFFER_PCT=8
@@ -16,6 +17,7 @@ while [ $# -gt 0 ]; do
     --odb) odb=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
     --only) only=$2; shift 2 ;;
+    --jobs) jobs=$2; shift 2 ;;
     --limit)
       name=${2%%=*}
       value=${2#*=}
@@ -27,12 +29,12 @@ while [ $# -gt 0 ]; do
         *) echo "unknown limit $name" >&2; exit 2 ;;
       esac
       shift 2 ;;
-    *) echo "usage: $0 [--odb FILE] [--out DIR] [--only timing|layout] [--limit NAME=VALUE]..." >&2; exit 2 ;;
+    *) echo "usage: $0 [--odb FILE] [--out DIR] [--only timing|layout] [--jobs N] [--limit NAME=VALUE]..." >&2; exit 2 ;;
   esac
 done
 
 mkdir -p "$out"
-rm -f "$out"/*.log
+rm -f "$out"/*.log "$out"/hold_buffers*
 export CHECK_ODB=$odb
 export TMPDIR=/tmp
 
@@ -41,17 +43,22 @@ export MACRO_HALO=${MACRO_HALO:-$(sed -n 's/^export MACRO_HALO *[?:]*= *//p' flo
 
 declare -A sdc=([func]=flow/hornshark_fca.sdc [shift]=flow/hornshark_fca_shift.sdc)
 modes="func shift"
-corners="slow fast"
+corners="slow typ fast"
 if [ "$only" = layout ]; then
   modes=""
 fi
 start=$SECONDS
 
 # Timing sessions
-# One corner per session, four sessions of one thread each at a time.
+# One corner per session, and at most --jobs sessions (three unless told) of
+# one thread each at a time.
 for mode in $modes; do
   for corner in $corners; do
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+      wait -n
+    done
     CHECK_MODE=$mode CHECK_CORNER=$corner CHECK_SDC=${sdc[$mode]} \
+      CHECK_HOLD_LIST=$out/hold_buffers_${mode}_$corner.txt \
       openroad -threads 1 -no_init -exit scripts/signoff_own/timing.tcl \
       >"$out/${mode}_$corner.log" 2>&1 &
   done
@@ -95,6 +102,24 @@ for mode in $modes; do
       $tag.clk_cap_clk_drn.skew_ns $tag.clock_slew_ns $tag.hold_buffer_pct
   done
 done
+
+# Hold buffers by mode and corner
+# Each session lists the buffers that its hold checks need. The union of all
+# rows is judged against the limit, and a row without a list fails it.
+if [ -n "$modes" ]; then
+  rows=""
+  lists=()
+  for mode in $modes; do
+    for corner in $corners; do
+      rows="$rows ${mode}_$corner"
+      [ -r "$out/hold_buffers_${mode}_$corner.txt" ] && lists+=("$out/hold_buffers_${mode}_$corner.txt")
+    done
+  done
+  awk -v rows="$rows" -v limit="$LIMIT_HOLD_BUFFER_PCT" -v database="$odb" \
+    -f scripts/signoff_own/hold_buffers.awk /dev/null "${lists[@]}" >"$out/hold_buffers.rpt"
+  grep -v "^CHECK" "$out/hold_buffers.rpt"
+  report "$out/hold_buffers.rpt" hold_buffers.union_pct
+fi
 
 if [ "$only" != timing ]; then
   log=$out/layout.log

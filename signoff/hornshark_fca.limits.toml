@@ -108,3 +108,10 @@ load_ff = 20
 [[goal]]
 figure = "bench_drain_permille"
 min = 995
+
+# outline, fixed at RTL freeze: the die box is 2,000 um square and its north-east
+# quarter is cut away, so the L covers 3.0 mm2; the figure is the box
+[[goal]]
+figure = "die_area_um2"
+min = 3996000
+max = 4000000

@@ -40,6 +40,15 @@ $bank setOrient R270
 $bank setLocation $x $y
 $bank setPlacementStatus LOCKED
 
+# Bank off the tracks
+# Bank 1 moves 0.2 um north, so that no Metal2 track row passes through its
+# pins.
+set shifted [find_inst {^g_bank\\?\[1\\?\]\.u_bank\.u_sram\.u_macro$}]
+$shifted setPlacementStatus PLACED
+lassign [$shifted getOrigin] x y
+$shifted setOrigin $x [expr {$y + 200}]
+$shifted setPlacementStatus LOCKED
+
 # Cell fixed in a halo
 # Legalization would move a placed cell out of the halo, so the first
 # standard cell of the block is fixed 5 um west of bank 0, where it heads
@@ -118,6 +127,7 @@ if {!$status} {
 # Expected messages
 set expected [list \
   "turned bank" {g_bank.*4.*is R270, planned R90} \
+  "bank off the tracks" {346 pins of g_bank.*1.* off the Metal2 tracks} \
   "cell fixed in a halo" "standard cells in macro halos: [literal [$intruder getName]]" \
   "utilization limit" {utilization [0-9.]+% of the free L is above 30%} \
   "chain link cut" "chain 2 ends at [literal [$first getName]] after 1 elements without reaching scan_out" \

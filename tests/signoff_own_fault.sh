@@ -4,8 +4,9 @@ set -u
 cd "$(dirname "$0")/.."
 
 placed=${PLACED_ODB:-build/flow/results/ihp-sg13g2/hornshark_fca/base/3_place.odb}
-work=build/checks/fault
-mkdir -p "$work"
+routed=${ROUTED_ODB:-build/flow/results/ihp-sg13g2/hornshark_fca/base/6_final.odb}
+work=${FAULT_WORK:-build/checks/fault}
+cases=${*:-missing placed tree layout hold}
 passed=0
 failed=0
 
@@ -26,10 +27,25 @@ figure() {
   grep -m1 "^CHECK $2 " "$1" | awk '{print $4}'
 }
 
-if [ ! -r "$placed" ]; then
+wanted() {
+  [[ " $cases " == *" $1 "* ]]
+}
+
+for case in $cases; do
+  case $case in
+    missing|placed|tree|layout|hold) ;;
+    *) echo "unknown case $case, expected missing placed tree layout hold"; exit 2 ;;
+  esac
+done
+if { wanted placed || wanted tree || wanted layout; } && [ ! -r "$placed" ]; then
   echo "no placed database $placed"
   exit 1
 fi
+if wanted hold && [ ! -r "$routed" ]; then
+  echo "no routed database $routed"
+  exit 1
+fi
+mkdir -p "$work"
 
 # Fixtures
 # A tree built here with plain clock_tree_synthesis gives the clock checks
@@ -103,7 +119,10 @@ write_db $work/tree.odb
 TCL
 start=$SECONDS
 rm -f "$work"/*.odb
-for fixture in notch crowded tree; do
+fixtures=""
+wanted layout && fixtures="notch crowded"
+wanted tree && fixtures="$fixtures tree"
+for fixture in $fixtures; do
   if ! FIXTURE=$fixture WORK=$work PLACED=$placed \
        openroad -threads 4 -no_init -exit "$work/fixtures.tcl" >"$work/$fixture.log" 2>&1 \
      || [ ! -r "$work/$fixture.odb" ]; then
@@ -111,54 +130,87 @@ for fixture in notch crowded tree; do
     exit 1
   fi
 done
-echo "fixtures built in $((SECONDS - start)) s"
+[ -n "$fixtures" ] && echo "fixtures built in $((SECONDS - start)) s"
 
 # Missing database
-scripts/signoff_own.sh --odb "$work/none.odb" --out "$work/missing" >"$work/missing.txt"
-[ $? -ne 0 ] && passed=$((passed + 1)) || { echo "BAD  missing database passed"; failed=$((failed + 1)); }
-expect "$work/missing.txt" func.slow.clk_cap.insertion_ns FAIL
-expect "$work/missing.txt" layout.notch_objects FAIL
+if wanted missing; then
+  scripts/signoff_own.sh --odb "$work/none.odb" --out "$work/missing" >"$work/missing.txt"
+  [ $? -ne 0 ] && passed=$((passed + 1)) || { echo "BAD  missing database passed"; failed=$((failed + 1)); }
+  expect "$work/missing.txt" func.slow.clk_cap.insertion_ns FAIL
+  expect "$work/missing.txt" hold_buffers.union_pct FAIL
+  expect "$work/missing.txt" layout.notch_objects FAIL
+fi
 
 # No clock tree
-scripts/signoff_own.sh --odb "$placed" --out "$work/placed" --only timing >"$work/placed.txt"
-expect "$work/placed.txt" func.slow.clock_tree_built FAIL
-expect "$work/placed.txt" func.slow.clk_cap.insertion_ns FAIL
+if wanted placed; then
+  scripts/signoff_own.sh --odb "$placed" --out "$work/placed" --only timing >"$work/placed.txt"
+  expect "$work/placed.txt" func.slow.clock_tree_built FAIL
+  expect "$work/placed.txt" func.slow.clk_cap.insertion_ns FAIL
+  expect "$work/placed.txt" hold_buffers.union_pct FAIL
+fi
 
 # Insertion delay and skew
-scripts/signoff_own.sh --odb "$work/tree.odb" --out "$work/tree" --only timing >"$work/tree.txt"
-expect "$work/tree.txt" func.slow.clock_tree_built PASS
-expect "$work/tree.txt" func.slow.clk_cap.insertion_ns PASS
-expect "$work/tree.txt" func.slow.clk_cap.skew_ns PASS
-insertion=$(figure "$work/tree.txt" func.slow.clk_cap.insertion_ns)
-skew=$(figure "$work/tree.txt" func.slow.clk_cap.skew_ns)
-tight_insertion=$(awk -v f="$insertion" 'BEGIN { printf "%.3f", f / 2 }')
-tight_skew=$(awk -v f="$skew" 'BEGIN { printf "%.3f", f / 2 }')
-scripts/signoff_own.sh --odb "$work/tree.odb" --out "$work/tight" --only timing \
-  --limit insertion_ns="$tight_insertion" --limit skew_ns="$tight_skew" >"$work/tight.txt"
-expect "$work/tight.txt" func.slow.clk_cap.insertion_ns FAIL
-expect "$work/tight.txt" func.slow.clk_cap.skew_ns FAIL
+if wanted tree; then
+  scripts/signoff_own.sh --odb "$work/tree.odb" --out "$work/tree" --only timing >"$work/tree.txt"
+  expect "$work/tree.txt" func.slow.clock_tree_built PASS
+  expect "$work/tree.txt" func.slow.clk_cap.insertion_ns PASS
+  expect "$work/tree.txt" func.slow.clk_cap.skew_ns PASS
+  insertion=$(figure "$work/tree.txt" func.slow.clk_cap.insertion_ns)
+  skew=$(figure "$work/tree.txt" func.slow.clk_cap.skew_ns)
+  tight_insertion=$(awk -v f="$insertion" 'BEGIN { printf "%.3f", f / 2 }')
+  tight_skew=$(awk -v f="$skew" 'BEGIN { printf "%.3f", f / 2 }')
+  scripts/signoff_own.sh --odb "$work/tree.odb" --out "$work/tight" --only timing \
+    --limit insertion_ns="$tight_insertion" --limit skew_ns="$tight_skew" >"$work/tight.txt"
+  expect "$work/tight.txt" func.slow.clk_cap.insertion_ns FAIL
+  expect "$work/tight.txt" func.slow.clk_cap.skew_ns FAIL
+fi
 
 # Utilization
-scripts/signoff_own.sh --odb "$work/bent.odb" --out "$work/bent" --only layout >"$work/bent.txt"
-expect "$work/bent.txt" layout.notch_objects PASS
-utilization=$(figure "$work/bent.txt" layout.utilization_pct)
-loose=$(awk -v f="$utilization" 'BEGIN { printf "%.2f", f + 1 }')
-scripts/signoff_own.sh --odb "$work/bent.odb" --out "$work/loose" --only layout \
-  --limit utilization_pct="$loose" >"$work/loose.txt"
-expect "$work/loose.txt" layout.utilization_pct PASS
-scripts/signoff_own.sh --odb "$work/crowded.odb" --out "$work/crowded" --only layout \
-  --limit utilization_pct="$loose" >"$work/crowded.txt"
-expect "$work/crowded.txt" layout.utilization_pct FAIL
+if wanted layout; then
+  scripts/signoff_own.sh --odb "$work/bent.odb" --out "$work/bent" --only layout >"$work/bent.txt"
+  expect "$work/bent.txt" layout.notch_objects PASS
+  utilization=$(figure "$work/bent.txt" layout.utilization_pct)
+  loose=$(awk -v f="$utilization" 'BEGIN { printf "%.2f", f + 1 }')
+  scripts/signoff_own.sh --odb "$work/bent.odb" --out "$work/loose" --only layout \
+    --limit utilization_pct="$loose" >"$work/loose.txt"
+  expect "$work/loose.txt" layout.utilization_pct PASS
+  scripts/signoff_own.sh --odb "$work/crowded.odb" --out "$work/crowded" --only layout \
+    --limit utilization_pct="$loose" >"$work/crowded.txt"
+  expect "$work/crowded.txt" layout.utilization_pct FAIL
 
-# Notch
-scripts/signoff_own.sh --odb "$work/notch.odb" --out "$work/notch" --only layout >"$work/notch.txt"
-expect "$work/notch.txt" layout.notch_objects FAIL
-grep "in the notch" "$work/notch.txt"
-if [ "$(figure "$work/notch.txt" layout.notch_objects)" = 2 ]; then
-  passed=$((passed + 1))
-else
-  echo "BAD  notch expected one instance and one wire"
-  failed=$((failed + 1))
+  # Notch
+  scripts/signoff_own.sh --odb "$work/notch.odb" --out "$work/notch" --only layout >"$work/notch.txt"
+  expect "$work/notch.txt" layout.notch_objects FAIL
+  grep "in the notch" "$work/notch.txt"
+  if [ "$(figure "$work/notch.txt" layout.notch_objects)" = 2 ]; then
+    passed=$((passed + 1))
+  else
+    echo "BAD  notch expected one instance and one wire"
+    failed=$((failed + 1))
+  fi
+fi
+
+# Hold buffers
+# Every row of the routed database needs some hold buffers, so a limit of
+# 0.1% fails, and a limit one point above the union passes.
+if wanted hold; then
+  scripts/signoff_own.sh --odb "$routed" --out "$work/hold" --only timing \
+    --limit hold_buffer_pct=0.1 >"$work/hold.txt"
+  expect "$work/hold.txt" func.fast.hold_buffer_pct FAIL
+  expect "$work/hold.txt" shift.typ.hold_buffer_pct FAIL
+  expect "$work/hold.txt" hold_buffers.union_pct FAIL
+  union=$(figure "$work/hold.txt" hold_buffers.union_pct)
+  rows=$(grep -cE "^(func|shift) +(slow|typ|fast) +[0-9]+ " "$work/hold/hold_buffers.rpt")
+  if [[ $union =~ ^[0-9.]+$ ]] && [ "$rows" = 6 ]; then
+    passed=$((passed + 1))
+  else
+    echo "BAD  hold report expected six rows and a union figure, read $rows rows and '$union'"
+    failed=$((failed + 1))
+  fi
+  loose=$(awk -v f="$union" 'BEGIN { printf "%.2f", f + 1 }')
+  scripts/signoff_own.sh --odb "$routed" --out "$work/hold_loose" --only timing \
+    --limit hold_buffer_pct="$loose" >"$work/hold_loose.txt"
+  expect "$work/hold_loose.txt" hold_buffers.union_pct PASS
 fi
 
 echo "signoff_own_fault: $passed passed, $failed failed, $((SECONDS - start)) s"

@@ -27,6 +27,10 @@ switch $corner {
     set cell_view slow_1p08V_125C
     set sram_view slow_1p08V_125C
   }
+  typ {
+    set cell_view typ_1p20V_25C
+    set sram_view typ_1p20V_25C
+  }
   fast {
     set cell_view fast_1p32V_m40C
     set sram_view fast_1p32V_m55C
@@ -77,10 +81,18 @@ rename set_max_transition {}
 rename sdc_set_max_transition set_max_transition
 
 # Parasitics
-# A per-corner SPEF wins over the single one that the stock final report
-# writes, and estimates from placement stand in only before routing.
+# Sign-off's own SPEF of the corner comes first, then a per-corner SPEF
+# beside the database, then the single one that the stock final report
+# writes. Estimates from placement stand in only before routing.
 set stem [file rootname $odb_file]
-if {[file readable ${stem}_$corner.spef]} {
+set signoff_spef ""
+if {[info exists ::env(CHECK_SPEF_DIR)] && $::env(CHECK_SPEF_DIR) ne ""} {
+  set signoff_spef $::env(CHECK_SPEF_DIR)/$cell_view.spef
+}
+if {$signoff_spef ne "" && [file readable $signoff_spef]} {
+  read_spef $signoff_spef
+  set parasitics "extracted by sign-off, [file tail $signoff_spef]"
+} elseif {[file readable ${stem}_$corner.spef]} {
   read_spef ${stem}_$corner.spef
   set parasitics "extracted from [file tail ${stem}_$corner.spef]"
 } elseif {[file readable $stem.spef]} {

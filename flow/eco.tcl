@@ -1,0 +1,154 @@
+# Timing and electrical ECO on the routed database, in one mode
+# ECO_SDC names the mode's constraints, ECO_IN and ECO_OUT the databases in
+# the results folder. A session that changes nothing writes its input.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ECO_IN)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+source [file join [file dirname [info script]] route_setup.tcl]
+
+set block [ord::get_db_block]
+set tag [file rootname $::env(ECO_OUT)]
+
+proc slack_line {when} {
+  puts [format "eco %s: setup %.3f ns (TNS %.1f), hold %.3f ns (TNS %.2f)" $when \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] \
+    [sta::worst_slack -min] [sta::total_negative_slack -min]]
+  set report $::env(REPORTS_DIR)/${::tag}_${when}_electrical.rpt
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set file [open $report]
+  set violations [regexp -all {VIOLATED} [read $file]]
+  close $file
+  puts "eco $when: $violations slew and capacitance violations"
+}
+
+# Parasitics
+# The input's SPEF comes from a session of its own (flow/extract.tcl),
+# because extraction reorders the routed wires in the database, and the
+# detailed router then fails to read some of them back (DRT-1010,
+# unsupported non-orthogonal wire, at pins near the FIFO macros and ports).
+read_spef $::env(ECO_SPEF)
+slack_line "before"
+
+# Cells and connections before the repair
+proc snapshot {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set nets [dict create]
+  foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $cells $nets]
+}
+lassign [snapshot $block] cells_before nets_before
+
+# Repair
+# Setup comes first, since hold repair keeps the setup slack that it finds.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin 0.05
+
+# Legalization of new and resized cells
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]
+      || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed_cells $name
+  }
+}
+set changed_lookup [dict create]
+foreach name $changed_cells {
+  dict set changed_lookup $name 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_lookup [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets to route again
+lassign [snapshot $block] cells_after nets_after
+set moved [dict create]
+dict for {name state} $cells_after {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+    dict set moved $name 1
+  }
+}
+set removed 0
+dict for {name state} $cells_before {
+  if {![dict exists $cells_after $name]} {
+    incr removed
+  }
+}
+if {[llength $changed_cells] == 0 && $removed == 0 && [dict size $moved] == 0} {
+  global_route -end_incremental
+  puts "eco: nothing changed"
+  write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
+  exit
+}
+set dirty 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  set touched [expr {![dict exists $nets_before $name]
+                     || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
+  if {!$touched} {
+    foreach pin [dict get $nets_after $name] {
+      if {[dict exists $moved [lindex [split $pin /] 0]]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr dirty
+  }
+}
+puts [format "eco: %d cells added or resized, %d removed, %d cells moved or changed, %d nets to route" \
+  [llength $changed_cells] $removed [dict size $moved] $dirty]
+global_connect
+
+# Incremental routing
+global_route -end_incremental
+set route_args [list -output_drc $::env(REPORTS_DIR)/${tag}_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# Antennas
+set rounds 0
+while {[check_antennas] && $rounds < 2} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/${tag}_antennas.log
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
