@@ -1,6 +1,7 @@
 # Timing and electrical ECO on the routed database, in one mode
 # ECO_SDC names the mode's constraints, ECO_IN and ECO_OUT the databases in
-# the results folder. A session that changes nothing writes its input.
+# the results folder, ECO_SPEF the input's parasitics and ECO_REPAIR the
+# repair steps. A session that changes nothing writes its input.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -55,12 +56,42 @@ proc snapshot {block} {
 }
 lassign [snapshot $block] cells_before nets_before
 
+# Clock networks of both modes
+# A net that carries a clock in one mode is plain data in the other, and
+# repair in the shift mode buffered the functional clock roots behind the
+# root muxes (func setup -11 ns after a trial on signoff-3). Every clock net
+# and its driver is left alone.
+set frozen {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
+  $net setDoNotTouch 1
+  lappend frozen $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend frozen $inst
+    }
+  }
+}
+
 # Repair
-# Setup comes first, since hold repair keeps the setup slack that it finds.
+# ECO_REPAIR lists the steps (design, setup, hold). Setup comes before hold,
+# since hold repair keeps the setup slack that it finds.
+set steps $::env(ECO_REPAIR)
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin 0.05
+if {"design" in $steps} {
+  repair_design
+}
+if {"setup" in $steps} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
+}
+if {"hold" in $steps} {
+  repair_timing -hold -hold_margin 0.05
+}
+foreach object $frozen {
+  $object setDoNotTouch 0
+}
 
 # Legalization of new and resized cells
 set changed_cells {}
