@@ -89,6 +89,15 @@ if {"setup" in $steps} {
 if {"hold" in $steps} {
   repair_timing -hold -hold_margin 0.05
 }
+
+# Nets that the repair created have no extracted parasitics, so it took
+# them as ideal and drove some with single-strength buffers: the scan enable
+# tree then missed its bound by 11 ns (trial on signoff-3). Their slew and
+# load are repaired once more on the global routes of the changed design.
+if {"design" in $steps || "setup" in $steps} {
+  estimate_parasitics -global_routing
+  repair_design
+}
 foreach object $frozen {
   $object setDoNotTouch 0
 }
