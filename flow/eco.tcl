@@ -57,22 +57,14 @@ proc snapshot {block} {
 lassign [snapshot $block] cells_before nets_before
 
 # Clock networks of both modes
-# A net that carries a clock in one mode is plain data in the other, and
-# repair in the shift mode buffered the functional clock roots behind the
-# root muxes (func setup -11 ns after a trial on signoff-3). Every clock net
-# and its driver is left alone.
+# A net that carries a clock in one mode is plain data in the other, so
+# every clock net is left alone. Their drivers stay free, because a
+# dont-touch clock gate stops repair on its enable net (RSZ-3006).
 set frozen {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
   $net setDoNotTouch 1
   lappend frozen $net
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] && ![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      lappend frozen $inst
-    }
-  }
 }
 
 # Repair
@@ -91,8 +83,8 @@ if {"hold" in $steps} {
 }
 
 # Nets that the repair created have no extracted parasitics, so it took
-# them as ideal and drove some with single-strength buffers: the scan enable
-# tree then missed its bound by 11 ns (trial on signoff-3). Their slew and
+# them as ideal and drove some with single-strength buffers: in a trial on
+# the signoff-3 database the scan enable tree then missed its bound by 11 ns. Their slew and
 # load are repaired once more on the global routes of the changed design.
 if {"design" in $steps || "setup" in $steps} {
   estimate_parasitics -global_routing
