@@ -85,9 +85,10 @@ if {"hold" in $steps} {
 # Nets that the repair created have no extracted parasitics, so it took
 # them as ideal and drove some with single-strength buffers: in a trial on
 # the signoff-3 database the scan enable tree then missed its bound by 11 ns. Their slew and
-# load are repaired once more on the global routes of the changed design.
+# load are repaired once more on placement estimates, since the estimator
+# takes global routes only from a route run in the same session (EST-0005).
 if {"design" in $steps || "setup" in $steps} {
-  estimate_parasitics -global_routing
+  estimate_parasitics -placement
   repair_design
 }
 foreach object $frozen {
