@@ -189,3 +189,63 @@ of the run's last stage. Runs up to signoff-3 are on 8 threads, later ones on 7 
      - 0 (router), 0 (kit deck)
      - 889,207
      - `signoff-3 <signoff-3.rst>`_
+   * - route-4a
+     - working tree before d9d7c2e (7 threads)
+     - global route with repair
+     - -0.300
+     - -6.5
+     - +0.048 (fast)
+     - 60
+     - \-
+     - 901,693
+     - `route-4 <route-4.rst>`_
+   * - route-4b
+     - as route-4a, PLACE_DENSITY 0.60
+     - first global route (stopped)
+     - \-
+     - \-
+     - \-
+     - 155
+     - \-
+     - 889,234
+     - `route-4 <route-4.rst>`_
+   * - route-4c
+     - working tree before d9d7c2e (7 threads)
+     - global route with repair
+     - -0.071
+     - -0.7
+     - +0.004 (fast)
+     - 25
+     - \-
+     - 891,456
+     - `route-4 <route-4.rst>`_
+   * - route-4d
+     - working tree before d9d7c2e (8 threads)
+     - global route, stopped in antenna repair (GRT-0232)
+     - -0.034 (repair)
+     - \-
+     - \-
+     - 19
+     - \-
+     - 889,936
+     - `route-4 <route-4.rst>`_
+   * - route-4e
+     - flow of d9d7c2e up to global route
+     - global route with repair
+     - -0.232
+     - -2.2
+     - +0.092 (fast)
+     - 0
+     - \-
+     - 896,557
+     - `route-4 <route-4.rst>`_
+   * - route-4f
+     - as route-4e, clock wires on Metal4 and Metal5 at the tree (6 threads)
+     - first global route (GRT-0116)
+     - \-
+     - \-
+     - \-
+     - 23
+     - \-
+     - 893,654
+     - `route-4 <route-4.rst>`_
