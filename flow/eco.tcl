@@ -68,28 +68,20 @@ foreach net [$block getNets] {
 }
 
 # Repair
-# ECO_REPAIR lists the steps (design, setup, hold). Setup comes before hold,
-# since hold repair keeps the setup slack that it finds.
+# ECO_REPAIR lists the steps (setup, hold). Setup comes before hold, since
+# hold repair keeps the setup slack that it finds. Setup is repaired by
+# sizing and pin swaps alone. Nets that a repair creates have no extracted
+# parasitics, so the repair takes them as ideal: in trials on the signoff-3
+# database, buffering for slew and setup drove the scan enable tree with
+# single-strength buffers, and func setup fell from -1.7 to -11 ns. Hold
+# buffers drive short nets beside their loads.
 set steps $::env(ECO_REPAIR)
 global_route -start_incremental
-if {"design" in $steps} {
-  repair_design
-}
 if {"setup" in $steps} {
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp -sequence "sizeup,swap"
 }
 if {"hold" in $steps} {
   repair_timing -hold -hold_margin 0.05
-}
-
-# Nets that the repair created have no extracted parasitics, so it took
-# them as ideal and drove some with single-strength buffers: in a trial on
-# the signoff-3 database the scan enable tree then missed its bound by 11 ns. Their slew and
-# load are repaired once more on placement estimates, since the estimator
-# takes global routes only from a route run in the same session (EST-0005).
-if {"design" in $steps || "setup" in $steps} {
-  estimate_parasitics -placement
-  repair_design
 }
 foreach object $frozen {
   $object setDoNotTouch 0

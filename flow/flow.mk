@@ -35,8 +35,8 @@ cts: | $(FLOW_RESULTS)/3_place.odb
 	$(MAKE) stage-report STAGE=4_cts
 
 # Global route with repair and antenna repair, judged before detailed
-# routing; then detailed routing and the routed ECO: slew, capacitance,
-# setup and hold in func, then hold in shift, whose setup has 16 ns to spare
+# routing; then detailed routing and the routed ECO: setup and hold in
+# func, then hold in shift, whose setup has 16 ns to spare
 route: | $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt
 	$(MAKE) stage-report route-report STAGE=5_1_grt
@@ -53,7 +53,7 @@ ECO = ECO_IN=$(1).odb ECO_SPEF=$(FLOW_RESULTS)/$(1).spef ECO_OUT=$(2).odb ECO_SD
 eco:
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_1_drt.odb
 	$(call EXTRACT,5_2_1_drt,$(FUNC_SDC),func)
-	$(call ECO,5_2_1_drt,5_2_2_eco_func,$(FUNC_SDC),design setup hold)
+	$(call ECO,5_2_1_drt,5_2_2_eco_func,$(FUNC_SDC),setup hold)
 	$(call EXTRACT,5_2_2_eco_func,$(SHIFT_SDC),shift)
 	$(call ECO,5_2_2_eco_func,5_2_3_eco_shift,$(SHIFT_SDC),hold)
 	$(call EXTRACT,5_2_3_eco_shift,$(FUNC_SDC),func)
