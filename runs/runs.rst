@@ -249,3 +249,13 @@ of the run's last stage. Runs up to signoff-3 are on 8 threads, later ones on 7 
      - \-
      - 893,654
      - `route-4 <route-4.rst>`_
+   * - eco-1
+     - d9d7c2e to 6a6be6c, on the routed database of signoff-3 (4 threads)
+     - routed ECO, func session
+     - -0.286 (own extraction; -1.684 before)
+     - -3.5
+     - +0.031
+     - \-
+     - 0 (router)
+     - \-
+     - `eco-1 <eco-1.rst>`_
