@@ -127,10 +127,12 @@ dict for {name state} $cells_before {
     incr removed
   }
 }
+# Nothing changed: the input is copied as it is, because ending the
+# incremental global route dropped the detailed wires of a net that it
+# routed again (g_bank[4].u_bank.write_record[63], signoff-4).
 if {[llength $changed_cells] == 0 && $removed == 0 && [dict size $moved] == 0} {
-  global_route -end_incremental
   puts "eco: nothing changed"
-  write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
+  file copy -force $::env(RESULTS_DIR)/$::env(ECO_IN) $::env(RESULTS_DIR)/$::env(ECO_OUT)
   exit
 }
 set dirty 0
