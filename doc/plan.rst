@@ -416,6 +416,15 @@ checks by 1.2, which adds 0.08 to 0.17 ns of margin there on top of the
 0.1 ns that every endpoint gets. The sign-off constraints keep the kit's
 figures.
 
+The skew limit of 0.6 ns counts the SRAM clock pins with the registers of
+their clock. With the macros 0.2 to 0.4 ns ahead of the mean register
+arrival, the latest register may arrive at most 0.2 ns after the mean, and
+the earliest register no earlier than the earliest macro pin, at every
+corner after routing. Run route-4e did not reach that split at global
+route: at the slow corner its clk_cap registers arrived from 0.38 ns before
+to 0.36 ns after their mean, and the macro pins 0.09 to 0.41 ns before it,
+for 0.768 ns in all.
+
 Clock pins must see a slew of 150 ps at the typical corner. In the kit's
 tables a buffer's output slew at the slow corner is 1.54 times that at
 typical, and the wire's share changes little, so both SDCs limit clock

@@ -259,3 +259,13 @@ of the run's last stage. Runs up to signoff-3 are on 8 threads, later ones on 7 
      - 0 (router)
      - \-
      - `eco-1 <eco-1.rst>`_
+   * - signoff-4
+     - d9d7c2e, moved to 1d58f1a before the routed ECO
+     - GDS and the whole sign-off (make signoff from a clean clone)
+     - -0.920 (extracted, sign-off)
+     - -43.0
+     - passes
+     - 0
+     - 0 (router), 0 (kit deck)
+     - 897,312
+     - `signoff-4 <signoff-4.rst>`_

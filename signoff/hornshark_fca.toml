@@ -99,3 +99,12 @@ reason = "scan chains are stitched after global placement"
 [[fault]]
 patch = "tests/faults/read_in_flight.patch"
 fails = "bench"
+
+# hand-off views kept in the repository (make handoff-views)
+[[rebuilt]]
+committed = "handoff/hornshark_fca.lef"
+built = "build/handoff/hornshark_fca.lef"
+
+[[rebuilt]]
+committed = "handoff/hornshark_fca_*.lib"
+built = "build/handoff/hornshark_fca_*.lib"
