@@ -136,3 +136,18 @@ across the gate clones; the clk_drn divider's clock pin slew; clk_cap and
 clk_drn skew at slow, whose targets at the tree rest on the platform's
 placement estimate for clock wires (route-4f tried the routed layers and
 lost the clean global route).
+
+Sign-off again with the new pending list and views
+--------------------------------------------------
+
+With the pending list rewritten from this run and the hand-off views
+committed (0458689), ``signoff run --record`` ran whole once more on the same
+build::
+
+   PASS  rebuilt      7 of 7 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  goals        3 of 3 items passed
+   SIGNOFF OPEN hornshark_fca (not signed off): 27 passed; open: slack, clocks, electrical; not applicable: lock, frozen, levels, record
+
+runs/signoff.csv comes from this run. The figures of the open items are
+those above.

@@ -9,7 +9,7 @@ stop-on-fail. It is one flat block in IHP SG13G2 with an L-shaped outline.
 
 ![Routed layout, signoff-4](runs/signoff-4-route.png)
 
-The block is **not signed off**. `make signoff` ran from a clean clone on
+The block is **not signed off** (SIGNOFF OPEN, 27 checks passed). `make signoff` ran from a clean clone on
 the 2,000 um outline (signoff-4; the picture is its routed layout). Global
 route ends without overflow, and setup, hold, slew and capacitance are
 repaired at global route and by the routed ECO. Hold now passes in both
