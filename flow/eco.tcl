@@ -9,6 +9,15 @@ read_db $::env(RESULTS_DIR)/$::env(ECO_IN)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
+# Estimated wires
+# The nets that the session changes are estimated from their global routes.
+# On signoff-4's detailed route the extracted capacitance of the nets over
+# 50 fF was 1.15 to 1.21 times their global-route estimate at the median
+# (eco-2), and signoff-5's func session, which took the estimates as they
+# are, read +0.005 ns of setup where its extraction read -0.619 ns. The
+# session scales the estimated wires' resistance and capacitance by
+# ECO_WIRE_SCALE; routed nets keep their extracted parasitics.
+set ::hornshark_wire_scale $::env(ECO_WIRE_SCALE)
 source [file join [file dirname [info script]] layer_rc.tcl]
 if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
   set_dont_use $::env(DONT_USE_CELLS)
@@ -161,6 +170,65 @@ if {"clock" in $::env(ECO_REPAIR)} {
   puts "eco clock: $changes repeaters and port drivers"
 }
 
+# Clock tap moves (step "taps")
+# A clock buffer that drives a single sink over a long wire is moved to the
+# middle of its input driver and that sink, so that the two wires share the
+# length. In signoff-5 the tap buffer of the clk_drn divider (sg13g2_buf_8
+# at 517, 971 um) drove the divider's clock pin 1,140 um away (890, 194 um)
+# at 160.6 ps of slew at typical, against 150 ps. The step takes a net whose
+# sink sees more slew than ECO_CLOCK_SLEW (ns, worst loaded corner). The
+# moved buffers are legalized with the changed cells below.
+set ::eco_moved_cells {}
+proc clock_tap_moves {block limit} {
+  set dbu [$block getDbUnitsPerMicron]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} { lappend nets $net }
+  }
+  foreach net $nets {
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "" || [llength $sinks] != 1 || [llength [$net getBTerms]] != 0} continue
+    set sink [lindex $sinks 0]
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set pin [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $limit} continue
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL"} continue
+    set source ""
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
+    }
+    if {$source eq ""} continue
+    lassign [$source getLocation] source_x source_y
+    lassign [[$sink getInst] getLocation] sink_x sink_y
+    lassign [$inst getLocation] old_x old_y
+    set x [expr {round(($source_x + $sink_x) / 2.0)}]
+    set y [expr {round(($source_y + $sink_y) / 2.0)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend ::eco_moved_cells [$inst getName]
+    puts [format "eco taps: %s (%s) from (%.1f, %.1f) to (%.1f, %.1f), between %s and %s, sink slew %.3f ns" \
+      [$inst getName] [[$inst getMaster] getName] \
+      [expr {double($old_x) / $dbu}] [expr {double($old_y) / $dbu}] \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+      [$source getName] [[$sink getInst] getName] $slew]
+  }
+  return [llength $::eco_moved_cells]
+}
+if {"taps" in $::env(ECO_REPAIR)} {
+  puts "eco taps: [clock_tap_moves $block $::env(ECO_CLOCK_SLEW)] clock buffers moved"
+}
+
 # Clock networks of both modes
 # A net that carries a clock in one mode is plain data in the other, so
 # every clock net is left alone. Their drivers stay free, because a
@@ -173,14 +241,52 @@ foreach net [$block getNets] {
 }
 
 # Repair
-# ECO_REPAIR lists the steps: clock (above), design (slew, capacitance and
-# fanout), setup and hold, in that order, since hold repair keeps the setup slack that it
-# finds. ECO_SETUP_MOVES, if set, limits the setup moves (a -sequence list).
+# ECO_REPAIR lists the steps: clock or taps (above), design (slew,
+# capacitance and fanout), setup and hold, in that order, since hold repair
+# keeps the setup slack that it finds. ECO_SETUP_MOVES, if set, limits the setup moves (a -sequence list).
 # Hold buffers drive short nets beside their loads.
 set steps $::env(ECO_REPAIR)
 if {"design" in $steps} {
   repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
   slack_line "design"
+}
+
+# Buffers at macro outputs
+# repair_design leaves an SRAM output over its capacitance limit where the
+# net's only load is a buffer that it placed far along the wire: in
+# signoff-5 the drain FIFO's B_DOUT[19] drove wire27484 (sg13g2_buf_4) 302 um
+# away, 80 fF against 60 fF at slow. Such a buffer is moved to the pin, and
+# the legalization below puts it beside the macro's halo.
+if {"design" in $steps} {
+  set dbu [$block getDbUnitsPerMicron]
+  set file [open $::env(REPORTS_DIR)/${tag}_design_electrical.rpt]
+  set section ""
+  set over {}
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^max (\S+)} $line -> section]} continue
+    if {$section eq "capacitance" && [regexp {^(\S+)\s.*VIOLATED} $line -> name]} {
+      lappend over $name
+    }
+  }
+  close $file
+  foreach name $over {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || ![$iterm isOutputSignal]} continue
+    set loads {}
+    foreach other [[$iterm getNet] getITerms] {
+      if {$other ne $iterm && [$other isInputSignal]} { lappend loads $other }
+    }
+    if {[llength $loads] != 1} continue
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+    set box [$iterm getBBox]
+    lassign [$buffer getLocation] old_x old_y
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    lappend ::eco_moved_cells [$buffer getName]
+    puts [format "eco pins: %s from (%.1f, %.1f) to %s" [$buffer getName] \
+      [expr {double($old_x) / $dbu}] [expr {double($old_y) / $dbu}] $name]
+  }
 }
 if {"setup" in $steps} {
   set moves {}
@@ -207,7 +313,7 @@ foreach inst [$block getInsts] {
   }
 }
 set changed_lookup [dict create]
-foreach name $changed_cells {
+foreach name [concat $changed_cells $::eco_moved_cells] {
   dict set changed_lookup $name 1
 }
 set locked {}

@@ -44,6 +44,13 @@ proc hornshark_lef_cut_resistance {lef} {
 proc hornshark_layer_rc {} {
   # Wires, per corner
   set cap_scale [dict create slow 1.12 typ 1.0 fast 0.88]
+  # A session may scale the estimated wires' resistance and capacitance
+  # alike by ::hornshark_wire_scale (the routed ECO, flow/eco.tcl).
+  # Extraction does not read these values.
+  set wire_scale 1.0
+  if {[info exists ::hornshark_wire_scale]} {
+    set wire_scale $::hornshark_wire_scale
+  }
   set platform_file $::env(PLATFORM_DIR)/setRC.tcl
   set wires {}
   set file [open $platform_file]
@@ -54,10 +61,10 @@ proc hornshark_layer_rc {} {
     if {$line eq "" || [string index $line 0] eq "#"} continue
     if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)$} \
            $line -> layer res cap]} {
-      lappend wires [list set_layer_rc -layer $layer -resistance $res] $cap
+      lappend wires [list set_layer_rc -layer $layer -resistance [expr {$res * $wire_scale}]] $cap
     } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)$} \
            $line -> kind res cap]} {
-      lappend wires [list set_wire_rc -$kind -resistance $res] $cap
+      lappend wires [list set_wire_rc -$kind -resistance [expr {$res * $wire_scale}]] $cap
     } elseif {![regexp {^set_layer_rc -via \S+ -resistance \S+$} $line]} {
       error "layer_rc: unread line in $platform_file: $line"
     }
@@ -82,7 +89,7 @@ proc hornshark_layer_rc {} {
     set scale [dict get $cap_scale $name]
     lappend scales "$name x$scale"
     foreach {command cap} $wires {
-      {*}$command -corner $corner -capacitance [expr {$cap * $scale}]
+      {*}$command -corner $corner -capacitance [expr {$cap * $scale * $wire_scale}]
     }
   }
 
@@ -103,6 +110,7 @@ proc hornshark_layer_rc {} {
     }
   }
   puts "layer_rc: wire capacitance per corner [join $scales {, }];\
+    estimated wires x$wire_scale;\
     cut resistance from the technology LEF:\
     [join [lmap {name ohm} $cuts {format "%s %s" $name $ohm}] {, }] ohm"
 }

@@ -1,6 +1,7 @@
 #!/bin/bash
 # flow/layer_rc.tcl must load the platform's wire values and the technology
-# LEF's via resistance, and stop on a platform file line that it cannot read
+# LEF's via resistance, scale the estimated wires when a session asks, and
+# stop on a platform file line that it cannot read
 # and on a via without a resistance in the LEF
 # usage: tests/layer_rc_fault.sh [OUT_DIR]
 set -uo pipefail
@@ -21,6 +22,9 @@ read_lef $lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_verilog $out/one_buffer.v
 link_design one_buffer
+if {[info exists ::env(WIRE_SCALE)]} {
+  set ::hornshark_wire_scale \$::env(WIRE_SCALE)
+}
 source $root/flow/layer_rc.tcl
 report_layer_rc -corner slow
 TCL
@@ -50,11 +54,20 @@ run() {
 }
 
 status=0
-if run clean && grep -q "^layer_rc: wire capacitance per corner slow x1.12, fast x0.88; cut resistance" "$out/clean.log" \
-   && grep -qE "^ +Via2 \| +2\.00e-02" "$out/clean.log"; then
+if run clean && grep -q "^layer_rc: wire capacitance per corner slow x1.12, fast x0.88; estimated wires x1.0; cut resistance" "$out/clean.log" \
+   && grep -qE "^ +Via2 \| +2\.00e-02" "$out/clean.log" \
+   && grep -qE "^ +Metal2 \| +2\.54e-03 \| +1\.89e-04" "$out/clean.log"; then
   echo "platform and LEF as installed: loaded, Via2 at 20 ohm"
 else
   echo "platform and LEF as installed: failed, expected to load (see $out/clean.log)"
+  status=1
+fi
+# The routed ECO's scale of estimated wires: Metal2 at 1.2 times both values
+if run scaled WIRE_SCALE=1.2 && grep -q "estimated wires x1.2;" "$out/scaled.log" \
+   && grep -qE "^ +Metal2 \| +3\.04e-03 \| +2\.27e-04" "$out/scaled.log"; then
+  echo "estimated wires at 1.2: Metal2 scaled"
+else
+  echo "estimated wires at 1.2: not scaled as expected (see $out/scaled.log)"
   status=1
 fi
 if run line PLATFORM_DIR="$out/platform"; then
