@@ -124,7 +124,11 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
 # Detailed route
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+# Antennas are repaired in the routed ECO, whose sessions each end with
+# repair and routing rounds. The stage's own rounds took 55 of the 136
+# minutes of release 1.0's detailed routing, largely on two stubborn
+# violations, and the ECO's first session rerouted the same regions.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Final report
 # The notch's system-reserved obstructions stay through the stock final report.

@@ -22,6 +22,7 @@ source [file join [file dirname [info script]] layer_rc.tcl]
 if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+source $::env(FASTROUTE_TCL)
 source [file join [file dirname [info script]] route_setup.tcl]
 
 set block [ord::get_db_block]
@@ -49,8 +50,12 @@ proc slack_line {when} {
 # it creates or changes from their global routes too, where they would
 # otherwise be taken as ideal. Every routed net then takes its extracted
 # parasitics, each corner from its copy with the sign-off's capacitance scale.
+# A later session estimates from placement (ECO_ESTIMATES): on the database
+# of an earlier session the resizer stopped on nets whose stored guides did
+# not reach all of their pins (RSZ-0074, net18789 after signoff-6's second
+# round).
 global_route -start_incremental
-estimate_parasitics -global_routing
+estimate_parasitics -$::env(ECO_ESTIMATES)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner [file rootname $::env(ECO_SPEF)]_$corner.spef
 }
@@ -346,7 +351,12 @@ dict for {name state} $cells_before {
 # Nothing changed: the input is copied as it is, because ending the
 # incremental global route dropped the detailed wires of a net that it
 # routed again (g_bank[4].u_bank.write_record[63], signoff-4).
+# The detailed route stage leaves antennas to these sessions, so a session
+# that would copy an input with antenna violations stops instead.
 if {[llength $changed_cells] == 0 && $removed == 0 && [dict size $moved] == 0} {
+  if {[check_antennas]} {
+    error "eco: nothing to repair, but the input has antenna violations"
+  }
   puts "eco: nothing changed"
   file copy -force $::env(RESULTS_DIR)/$::env(ECO_IN) $::env(RESULTS_DIR)/$::env(ECO_OUT)
   exit
