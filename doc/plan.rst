@@ -416,6 +416,14 @@ checks by 1.2, which adds 0.08 to 0.17 ns of margin there on top of the
 0.1 ns that every endpoint gets. The sign-off constraints keep the kit's
 figures.
 
+Estimated wires come out short. At the global route the nets over 50 fF had
+1.15 to 1.21 times as much capacitance once extracted, at the median (run
+eco-2), so from the global route on the flow scales estimated wire
+resistance and capacitance by 1.2, on top of the kit's 20 ohm cuts and the
+sign-off's corner capacitance (1.12 times nominal at slow, 0.88 at fast).
+The routed ECO repairs setup to 0.1 ns of margin, because even then a
+round's extraction read up to 0.09 ns below its own estimate (run eco-3).
+
 The skew limit of 0.6 ns counts the SRAM clock pins with the registers of
 their clock. With the macros 0.2 to 0.4 ns ahead of the mean register
 arrival, the latest register may arrive at most 0.2 ns after the mean, and

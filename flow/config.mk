@@ -109,6 +109,12 @@ export FLOW_SDC_FILE := $(SDC_FILE)
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# Estimated wires
+# From global route on, estimates take the kit's via resistance, the
+# sign-off's corner capacitance and wires scaled by WIRE_SCALE, the median
+# ratio of extracted to estimated capacitance on nets over 50 fF (eco-2).
+export WIRE_SCALE = 1.2
+
 # Global route
 # Setup repair (after the tree, and in the routed ECO of flow/eco.tcl) works
 # on the worst fifth of the setup endpoints.
@@ -119,7 +125,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_LAST_GASP = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 

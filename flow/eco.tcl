@@ -16,8 +16,8 @@ set_propagated_clock [all_clocks]
 # (eco-2), and signoff-5's func session, which took the estimates as they
 # are, read +0.005 ns of setup where its extraction read -0.619 ns. The
 # session scales the estimated wires' resistance and capacitance by
-# ECO_WIRE_SCALE; routed nets keep their extracted parasitics.
-set ::hornshark_wire_scale $::env(ECO_WIRE_SCALE)
+# WIRE_SCALE; routed nets keep their extracted parasitics.
+set ::hornshark_wire_scale $::env(WIRE_SCALE)
 source [file join [file dirname [info script]] layer_rc.tcl]
 if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
   set_dont_use $::env(DONT_USE_CELLS)
@@ -38,6 +38,19 @@ proc slack_line {when} {
   set violations [regexp -all {VIOLATED} [read $file]]
   close $file
   puts "eco $when: $violations slew and capacitance violations"
+  return $violations
+}
+
+# The input as the session's result
+# The detailed route stage leaves antennas to these sessions, so a session
+# that would copy an input with antenna violations stops instead.
+proc keep_input {reason} {
+  if {[check_antennas]} {
+    error "eco: $reason, but the input has antenna violations"
+  }
+  puts "eco: $reason"
+  file copy -force $::env(RESULTS_DIR)/$::env(ECO_IN) $::env(RESULTS_DIR)/$::env(ECO_OUT)
+  exit
 }
 
 # Parasitics
@@ -59,7 +72,7 @@ estimate_parasitics -$::env(ECO_ESTIMATES)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner [file rootname $::env(ECO_SPEF)]_$corner.spef
 }
-slack_line "before"
+set violations_before [slack_line "before"]
 
 # Cells and connections before the repair
 proc snapshot {block} {
@@ -234,6 +247,14 @@ if {"taps" in $::env(ECO_REPAIR)} {
   puts "eco taps: [clock_tap_moves $block $::env(ECO_CLOCK_SLEW)] clock buffers moved"
 }
 
+# A clean input
+# With a setup margin every round finds paths to work on, so an input that
+# meets setup, hold and the electrical limits is kept as it is.
+if {"clock" ni $::env(ECO_REPAIR) && [llength $::eco_moved_cells] == 0 && $violations_before == 0
+    && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
+  keep_input "setup, hold, slew and capacitance met"
+}
+
 # Clock networks of both modes
 # A net that carries a clock in one mode is plain data in the other, so
 # every clock net is left alone. Their drivers stay free, because a
@@ -298,7 +319,7 @@ if {"setup" in $steps} {
   if {[info exists ::env(ECO_SETUP_MOVES)] && $::env(ECO_SETUP_MOVES) ne ""} {
     set moves [list -sequence $::env(ECO_SETUP_MOVES)]
   }
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp {*}$moves
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp {*}$moves
   slack_line "setup"
 }
 if {"hold" in $steps} {
@@ -351,15 +372,8 @@ dict for {name state} $cells_before {
 # Nothing changed: the input is copied as it is, because ending the
 # incremental global route dropped the detailed wires of a net that it
 # routed again (g_bank[4].u_bank.write_record[63], signoff-4).
-# The detailed route stage leaves antennas to these sessions, so a session
-# that would copy an input with antenna violations stops instead.
 if {[llength $changed_cells] == 0 && $removed == 0 && [dict size $moved] == 0} {
-  if {[check_antennas]} {
-    error "eco: nothing to repair, but the input has antenna violations"
-  }
-  puts "eco: nothing changed"
-  file copy -force $::env(RESULTS_DIR)/$::env(ECO_IN) $::env(RESULTS_DIR)/$::env(ECO_OUT)
-  exit
+  keep_input "nothing changed"
 }
 set dirty 0
 foreach net [$block getNets] {

@@ -38,10 +38,10 @@ cts: | $(FLOW_RESULTS)/3_place.odb
 
 # Global route with repair and antenna repair, judged before detailed
 # routing; then detailed routing and the routed ECO: slew and capacitance,
-# setup and hold in func in up to three rounds, each on the extraction of
+# setup and hold in func in up to four rounds, each on the extraction of
 # the one before (the second also moves long-wire clock taps, and the later
-# ones estimate changed nets from placement; a round that finds nothing to
-# repair copies its input), then hold in shift, whose setup has 16 ns to
+# ones estimate changed nets from placement; a round whose input meets
+# setup, hold, slew and capacitance copies it), then hold in shift, whose setup has 16 ns to
 # spare. The shift session repairs no slew or capacitance: in signoff-5 its
 # repair_design put a sg13g2_buf_1 on 272 fF of an allocator-to-crossbar
 # net, which shift does not time, and func setup fell from -0.619 to
@@ -60,18 +60,19 @@ EXTRACT = EXTRACT_IN=$(1).odb EXTRACT_SDC=$(2) EXTRACT_SPEF=$(FLOW_RESULTS)/$(1)
 # moves, empty for all of repair_timing's
 ECO_ELECTRICAL_MARGIN ?= 10
 ECO_SETUP_MOVES ?= sizeup,swap
+# Setup margin (ns): the fourth round (signoff-8) estimated +0.055 ns with
+# 0.05 ns of margin where its extraction read -0.037 ns; the fifth, with
+# 0.1 ns, estimated +0.087 ns and read +0.030 ns (eco-3)
+ECO_SETUP_MARGIN ?= 0.1
 # Clock repeaters (make eco-clock) where a tree net's sinks see more slew
 # than this (ns, at the worst corner): under the clock-path limit of
 # 0.23 ns, and low enough to take the clk_drn divider's pin, 0.229 ns at
 # slow for 158.6 ps at typical
 ECO_CLOCK_SLEW ?= 0.20
-# Scale of the wires that a session estimates (global route or placement)
-# (flow/eco.tcl): the median ratio of extracted to estimated capacitance on
-# the nets over 50 fF (eco-2)
-ECO_WIRE_SCALE ?= 1.2
 ECO = ECO_IN=$(1).odb ECO_SPEF=$(FLOW_RESULTS)/$(1).spef ECO_OUT=$(2).odb ECO_SDC=$(3) \
   ECO_REPAIR="$(4)" ECO_ESTIMATES=$(or $(5),placement) ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN) ECO_SETUP_MOVES="$(ECO_SETUP_MOVES)" \
-  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_WIRE_SCALE=$(ECO_WIRE_SCALE) \
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
   $(call FLOW_RUN,flow/eco.tcl,$(2))
 
 eco:
@@ -82,11 +83,13 @@ eco:
 	$(call ECO,5_2_2_eco_func,5_2_3_eco_func2,$(FUNC_SDC),taps design setup hold)
 	$(call EXTRACT,5_2_3_eco_func2,$(FUNC_SDC),func)
 	$(call ECO,5_2_3_eco_func2,5_2_4_eco_func3,$(FUNC_SDC),design setup hold)
-	$(call EXTRACT,5_2_4_eco_func3,$(SHIFT_SDC),shift)
-	$(call ECO,5_2_4_eco_func3,5_2_5_eco_shift,$(SHIFT_SDC),hold)
-	$(call EXTRACT,5_2_5_eco_shift,$(FUNC_SDC),func)
-	$(call EXTRACT,5_2_5_eco_shift,$(SHIFT_SDC),shift)
-	cp $(FLOW_RESULTS)/5_2_5_eco_shift.odb $(FLOW_RESULTS)/5_2_route.odb
+	$(call EXTRACT,5_2_4_eco_func3,$(FUNC_SDC),func)
+	$(call ECO,5_2_4_eco_func3,5_2_5_eco_func4,$(FUNC_SDC),design setup hold)
+	$(call EXTRACT,5_2_5_eco_func4,$(SHIFT_SDC),shift)
+	$(call ECO,5_2_5_eco_func4,5_2_6_eco_shift,$(SHIFT_SDC),hold)
+	$(call EXTRACT,5_2_6_eco_shift,$(FUNC_SDC),func)
+	$(call EXTRACT,5_2_6_eco_shift,$(SHIFT_SDC),shift)
+	cp $(FLOW_RESULTS)/5_2_6_eco_shift.odb $(FLOW_RESULTS)/5_2_route.odb
 
 # The clock step of flow/eco.tcl, in a session of its own, as trial C of
 # eco-2 ran it; make eco leaves it out (eco-2: skew and slew got worse)

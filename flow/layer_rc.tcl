@@ -16,7 +16,7 @@
 # of each loaded corner take the platform's wire capacitance scaled alike.
 # Every line of the platform's file must be one of the forms read here.
 #
-# The stages up to detailed routing still estimate with the platform's file.
+# The stages before global route still estimate with the platform's file.
 
 proc hornshark_lef_cut_resistance {lef} {
   set file [open $lef]

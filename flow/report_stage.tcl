@@ -13,10 +13,13 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(RESULTS_DIR)/$stage.odb
 set ::clock_tree_built 1
 source $::env(MODE_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+# From global route on, the stage's own estimates (flow/global_route_setup.tcl)
 if {[string match 5_* $stage]} {
+  set ::hornshark_wire_scale $::env(WIRE_SCALE)
+  source [file join [file dirname [info script]] layer_rc.tcl]
   estimate_parasitics -global_routing
 } else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
 }
 
