@@ -467,28 +467,34 @@ The block is not signed off. Release 1.0 (commit 2c25192, run
 release-1.0) leaves these items open, each in the sign-off's pending list
 with its figure; the release run's verdict was SIGNOFF FAIL with 28 checks
 passed. The hand-off views in ``handoff/`` are release 1.0's. The last
-column gives the routed ECO of 08556bc on the same detailed route after
-its func session (signoff-5, read by sign-off); its shift session then took
-func setup back to -1.052 ns. signoff-5's views are not handed off.
+column gives the routed ECO's func rounds on the same detailed route
+(signoff-8, four rounds, a trial read by sign-off's timing, electrical,
+clock and antenna checks); its views are not handed off.
 
 ============================  ===========================================  =================================
-Item                          Release 1.0                                  signoff-5 (func session)
+Item                          Release 1.0                                  signoff-8 (trial)
 ============================  ===========================================  =================================
-Setup, func, slow corner      -0.920 ns at 171 of 19,137 endpoints (TNS    -0.619 ns at 64 endpoints
-                              -43 ns), allocator grant into the crossbar   (TNS -14.2 ns), scan enable into
-                              records                                      clock gates and allocator paths
-Slew and capacitance          slow: 38 slew misses (clock gate enable      slow: 3 slew (SRAM A_REN) and 13
-                              pins of the ingress units, worst 2.756 ns    capacitance misses; typical 6,
-                              against 2.507 ns) and 25 capacitance misses  fast 1
+Setup, func, slow corner      -0.920 ns at 171 of 19,137 endpoints (TNS    -0.037 ns at 1 endpoint,
+                              -43 ns), allocator grant into the crossbar   allocator grant into a crossbar
+                              records                                      record
+Slew and capacitance          slow: 38 slew misses (clock gate enable      pass
+                              pins of the ingress units, worst 2.756 ns
+                              against 2.507 ns) and 25 capacitance misses
                               (worst 414.9 fF against 300 fF);
                               capacitance at typical (15) and fast (4)
-Clock-pin slew at typical     158.6 ps against 150 ps at one pin, the      160.6 ps, same pin
+Clock-pin slew at typical     158.6 ps against 150 ps at one pin, the      passes
                               clk_drn divider's clock pin
-Skew at the slow corner       clk_cap 0.789 ns and clk_drn 0.624 ns        0.786 and 0.621 ns
+Skew at the slow corner       clk_cap 0.789 ns and clk_drn 0.624 ns        0.835 and 0.619 ns
                               against 0.6 ns (own check)
-Clock-path slew               0.408 ns at slow against the constraints'    0.407 ns
+Clock-path slew               0.408 ns at slow against the constraints'    0.409 ns
                               0.23 ns, at a leaf buffer input (own check)
 ============================  ===========================================  =================================
+
+The clk_drn divider sits 1,140 um from the clk_cap tap that clocks it, and
+the routed ECO moves the tap buffer halfway, which fixes its clock pin but
+adds 0.048 ns to the clk_cap registers' latency and skew (eco-3). Placing
+the divider beside its tap before the trees are built would avoid both;
+this has not been tried.
 
 Hold passes in both modes at every corner, and DRC, LVS, antennas, IR drop,
 the grid and the utilization of 50.74% pass (release 1.0). Two things were not checked at all. No constraint set

@@ -299,3 +299,73 @@ of the run's last stage. Runs up to signoff-3 are on 8 threads, later ones on 7 
      - 0 (kit deck)
      - 898,553
      - `signoff-5 <signoff-5.rst>`_
+   * - signoff-6
+     - c43a40a without its macro-output step, on signoff-5's func session (8 threads)
+     - second func round of the routed ECO, make finish, sign-off's timing, electrical and clock checks: clocks pass; 2 capacitance misses
+     - -0.323 (sign-off)
+     - -1.1
+     - +0.047
+     - \-
+     - \-
+     - 899,064
+     - `eco-3 <eco-3.rst>`_
+   * - signoff-7
+     - d017444 on signoff-6 (6 threads)
+     - third func round, placement estimates; sign-off's timing, electrical, clock and antenna checks: electrical, clocks and antennas pass
+     - -0.036 (sign-off)
+     - -0.08
+     - +0.047
+     - \-
+     - \-
+     - 899,349
+     - `eco-3 <eco-3.rst>`_
+   * - signoff-8
+     - d017444 with 0.05 ns setup margin, on signoff-7 (6 threads)
+     - fourth func round; the same checks
+     - -0.037 (sign-off)
+     - -0.04
+     - +0.047
+     - \-
+     - \-
+     - 899,442
+     - `eco-3 <eco-3.rst>`_
+   * - signoff-9
+     - d017444 with 0.1 ns setup margin, on signoff-8 (6 threads)
+     - fifth func round; the same checks: setup, hold, electrical, clocks and antennas pass
+     - +0.030 (sign-off)
+     - 0
+     - +0.047
+     - \-
+     - \-
+     - 899,489
+     - `eco-3 <eco-3.rst>`_
+   * - eco-3 A2
+     - c43a40a with global-route estimates, from release 1.0's tree (3 threads)
+     - global route with repair on the kit's vias and scaled wires
+     - -1.029 (estimates at 1.2)
+     - -42.9
+     - +0.018 (shift fast)
+     - 0
+     - \-
+     - 903,386
+     - `eco-3 <eco-3.rst>`_
+   * - eco-3 G3
+     - c43a40a with those estimates in every stage from placement (3 threads)
+     - global route; not adopted (hold misses, wider clock spread)
+     - -0.899 (estimates at 1.2)
+     - -16.0
+     - -0.435
+     - 0
+     - \-
+     - 910,691
+     - `eco-3 <eco-3.rst>`_
+   * - eco-3 scan tree
+     - trial script from release 1.0's placement (4 threads)
+     - global route on the platform's estimates; with A2's estimates (C1) the stage stopped on one overflowed gcell (GRT-0232)
+     - -0.110
+     - -1.2
+     - +0.088
+     - 0
+     - \-
+     - 893,998
+     - `eco-3 <eco-3.rst>`_
