@@ -178,7 +178,17 @@ its own repair had seen -0.232 ns. G3 leaves hold
 misses in both modes and a wider clock spread, so it was stopped there. A2
 repaired 408 buffers and 358 resizes into the worst fifth of the paths and
 ended with its worst paths in the drain's copy logic, the scan enable tree
-and the register port.
+and the register port. Its detailed route (7 threads, with the stage's two
+antenna rounds of that time), extracted with the kit's vias::
+
+   extracted 5_2_1_drt.odb, hornshark_fca.sdc: setup -0.734 ns (TNS -12.5), hold 0.061 ns (TNS 0.00), 38 slew and capacitance violations
+
+against -1.780 ns (TNS -72.7) and 55 violations on release 1.0's detailed
+route, so the routed ECO starts 1.05 ns closer. The estimates are in the
+flow from 4cea97d. The routing took 3 h 39 min: 1 h 56 min to the first
+clean pass, then 1 h 9 min and 26 min in the two antenna rounds, which left
+two nets over the ratio all the same. The stage no longer runs those
+rounds (d017444); the ECO sessions repair antennas after their own routing.
 
 Scan enable tree (trial, not adopted)
 -------------------------------------
