@@ -149,6 +149,29 @@ A shift session on signoff-8's database took that exit (``eco: setup,
 hold, slew and capacitance met``). The guard that stops a session from
 keeping an input with antenna violations has not met such an input.
 
+``make signoff`` then ran on signoff-9's build (6 threads), with the three
+rows taken out of the copy's pending list::
+
+   FAIL  rebuilt      1 of 7 items passed
+           fail handoff/hornshark_fca_func_fast.lib: 203 entries differ from build/handoff/hornshark_fca_func_fast.lib: hornshark_fca/clk_cap/timing/cell_rise/values (0.22835 against 0.23415), ...
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       19 of 19 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed, 1231 s
+   SIGNOFF FAIL hornshark_fca (not signed off): 29 passed; failed: rebuilt; not applicable: lock, frozen, levels, record
+
+Every group but ``rebuilt`` passes. ``rebuilt`` compares the committed
+views, which are release 1.0's, with this build's; they are not replaced,
+because this database does not come from one run of one commit. The own
+checks failed the skew and clock-path slew items as above; both four-state
+runs and the hand-off fault tests passed. The scan flush failed at first
+because the trial's copy of the build lacked the placement stage's chain
+report; run again with that report (equal to release 1.0's) it passed::
+
+   chain 7 length 303 checked 572 errors 0
+   SCAN FLUSH PASS
+
 Estimates at global route (trials A2 and G3)
 --------------------------------------------
 

@@ -25,16 +25,17 @@ tenth, and the sign-off's capacitance per corner), so that its own
 extraction reads a database exactly as sign-off does (eco-2). Later commits
 run the ECO's func session in rounds, each on the extraction of the round
 before, with estimated wires scaled to the measured ratio, a clock tap move,
-placement estimates after the first round and a setup margin (eco-3). On
-signoff-4's detailed route the rounds took sign-off's setup at slow from
--1.780 ns to -0.619 ns (signoff-5, one round), -0.323 ns at 17 endpoints
-(signoff-6), -0.036 ns at 6 endpoints (signoff-7) and -0.037 ns at one
-endpoint (signoff-8, four rounds). From signoff-7 on, every slew,
-capacitance and clock-pin check of sign-off passes, and antennas and hold
-pass as well. These are trial runs on copies of one build, read by
-`signoff run --only slack,electrical,clocks,parasitics,antenna`; no
-`make signoff` of one commit has run them yet, so the release figures below
-stay those of release 1.0.
+placement estimates after the first round and 0.1 ns of setup margin
+(eco-3). On signoff-4's detailed route five rounds took sign-off's setup at
+slow from -1.780 ns to -0.619 ns (signoff-5), -0.323 ns (signoff-6),
+-0.036 ns (signoff-7), -0.037 ns (signoff-8) and +0.030 ns (signoff-9).
+On signoff-9's database every check of sign-off's slack, electrical,
+clocks, antenna and parasitics groups passes. The global route now repairs
+on the same estimates: on release 1.0's tree its detailed route then
+extracts at -0.734 ns instead of -1.780 ns (eco-3, trial A2). These are
+trial runs on copies of one build; no `make signoff` of one commit has run
+them yet, so the release figures below stay those of release 1.0. The own
+clk_cap and clk_drn skew and clock-path slew checks still fail.
 
 ## Targets and results
 
@@ -42,26 +43,26 @@ Release figures come from release-1.0 (2c25192, 7 threads), read by
 `signoff run` or by the own checks on the extracted final database; they
 equal signoff-4's, whose databases from the floorplan on carry the same
 checksums. The last column gives the routed ECO's rounds on signoff-4's
-detailed route (signoff-5 to signoff-8, trial runs of 4 to 8 threads, eco-3)
+detailed route (signoff-5 to signoff-9, trial runs of 4 to 8 threads, eco-3)
 where they changed a figure.
 
 | Target | Specification | Release 1.0 (2c25192) | After the release |
 |---|---|---|---|
 | Outline | 2,000 um box, north-east quarter cut away | 2,000 um, die area 4,000,000 um2 | |
 | Setup, slow corner, func, after placement | WNS >= -0.42 ns (5% of the period) | -0.052 ns, TNS -0.1 ns | |
-| Setup, every mode and corner, routed | >= 0 | func slow -0.920 ns (171 endpoints, TNS -43), not met; typ, fast and shift pass | func slow -0.037 ns at 1 endpoint after four func rounds (signoff-8), -0.036 ns at 6 after three (signoff-7), -0.323 ns at 17 after two (signoff-6); -0.619 ns after one (signoff-5); sign-off on trial databases |
-| Hold, every mode and corner, routed | >= 0 | passes | passes, worst +0.047 ns (signoff-8) |
+| Setup, every mode and corner, routed | >= 0 | func slow -0.920 ns (171 endpoints, TNS -43), not met; typ, fast and shift pass | func slow +0.030 ns after five func rounds (signoff-9); -0.037 ns at 1 endpoint after four (signoff-8), -0.036 ns at 6 after three (signoff-7), -0.323 ns at 17 after two (signoff-6), -0.619 ns after one (signoff-5); sign-off on trial databases |
+| Hold, every mode and corner, routed | >= 0 | passes | passes, worst +0.047 ns (signoff-9) |
 | Global route overflow | none before detailed routing | 0, with repair at global route and no congestion override | |
 | Detailed route, DRC, LVS | clean | 0 router violations, kit DRC 0, LVS passes | 0 router violations, kit DRC 0, LVS passes (signoff-5) |
-| Antennas | ratio <= 200 | passes (signoff-7, signoff-8) |
-| Slew, capacitance, fanout | Liberty and SDC limits | slow: 38 slew misses (clock gate enables, worst 2.756 ns against 2.507) and 25 capacitance misses (worst 414.9 fF against 300); capacitance at typical 15, fast 4; no fanout miss | pass at every corner (signoff-7, signoff-8); 2 capacitance misses at the drain FIFO outputs after two rounds (signoff-6) |
-| Clock-pin slew at typical | <= 150 ps | 158.6 ps at 1 of 5,974 pins (clk_drn divider) | passes, the divider's tap buffer moved halfway to it (signoff-6 to signoff-8) |
-| Clock-path slew, every tree pin | <= 0.23 ns (derived from 150 ps at typical) | 0.408 ns at slow (0.348 typical, 0.305 fast), not met | 0.409 ns at slow (signoff-8, own check) |
+| Antennas | ratio <= 200 | passes (signoff-7 to signoff-9) |
+| Slew, capacitance, fanout | Liberty and SDC limits | slow: 38 slew misses (clock gate enables, worst 2.756 ns against 2.507) and 25 capacitance misses (worst 414.9 fF against 300); capacitance at typical 15, fast 4; no fanout miss | pass at every corner (signoff-7 to signoff-9); 2 capacitance misses at the drain FIFO outputs after two rounds (signoff-6) |
+| Clock-pin slew at typical | <= 150 ps | 158.6 ps at 1 of 5,974 pins (clk_drn divider) | passes, the divider's tap buffer moved halfway to it (signoff-6 to signoff-9) |
+| Clock-path slew, every tree pin | <= 0.23 ns (derived from 150 ps at typical) | 0.408 ns at slow (0.348 typical, 0.305 fast), not met | 0.409 ns at slow (signoff-9, own check) |
 | Uncertainty | setup 3% of period, hold 50 ps | in both SDCs | |
-| Skew | 0.6 ns per domain and clk_cap to clk_drn | clk_cap 0.789 ns and clk_drn 0.624 ns at slow, not met (0.519 and 0.409 at typical); crossing 0.562 ns | clk_cap 0.835 ns, clk_drn 0.619 ns at slow; crossing 0.492 ns (signoff-8, own check); the tap move added 0.048 ns to clk_cap (eco-3) |
+| Skew | 0.6 ns per domain and clk_cap to clk_drn | clk_cap 0.789 ns and clk_drn 0.624 ns at slow, not met (0.519 and 0.409 at typical); crossing 0.562 ns | clk_cap 0.835 ns, clk_drn 0.618 ns at slow (signoff-9, own check); the tap move added 0.048 ns to clk_cap (eco-3) |
 | Insertion delay, clk_cap and clk_drn | <= 3.0 ns with SRAM clock pins | clk_cap 2.065 ns, clk_drn 2.563 ns at slow (signoff-8) |
-| Hold buffers | < 8% of standard-cell area | 4.51% inserted; 0.12% needed by the hold checks of some mode and corner | 0.23% needed (signoff-8, own check) |
-| Utilization of the free area | 52% | 50.74% of the free L | 50.86% (signoff-8, own check) |
+| Hold buffers | < 8% of standard-cell area | 4.51% inserted; 0.12% needed by the hold checks of some mode and corner | 0.23% needed (signoff-8 and signoff-9, own check) |
+| Utilization of the free area | 52% | 50.74% of the free L | 50.86% (signoff-9, own check) |
 | Signal layers | Metal1 to Metal5 | set in the flow, held by the CI check | |
 | Static IR drop | <= 3% per rail | 0.25% (VSS), 0.21% (VDD) | |
 | Power | | 43.0 mW at typical on the bench workload | |
