@@ -468,15 +468,15 @@ release-1.0) leaves these items open, each in the sign-off's pending list
 with its figure; the release run's verdict was SIGNOFF FAIL with 28 checks
 passed. The hand-off views in ``handoff/`` are release 1.0's. The last
 column gives the routed ECO's func rounds on the same detailed route
-(signoff-8, four rounds, a trial read by sign-off's timing, electrical,
-clock and antenna checks); its views are not handed off.
+(signoff-9, five rounds, a trial on which ``make signoff`` failed only
+``rebuilt``); its views are not handed off.
 
 ============================  ===========================================  =================================
-Item                          Release 1.0                                  signoff-8 (trial)
+Item                          Release 1.0                                  signoff-9 (trial)
 ============================  ===========================================  =================================
-Setup, func, slow corner      -0.920 ns at 171 of 19,137 endpoints (TNS    -0.037 ns at 1 endpoint,
-                              -43 ns), allocator grant into the crossbar   allocator grant into a crossbar
-                              records                                      record
+Setup, func, slow corner      -0.920 ns at 171 of 19,137 endpoints (TNS    passes, +0.030 ns
+                              -43 ns), allocator grant into the crossbar
+                              records
 Slew and capacitance          slow: 38 slew misses (clock gate enable      pass
                               pins of the ingress units, worst 2.756 ns
                               against 2.507 ns) and 25 capacitance misses
@@ -484,7 +484,7 @@ Slew and capacitance          slow: 38 slew misses (clock gate enable      pass
                               capacitance at typical (15) and fast (4)
 Clock-pin slew at typical     158.6 ps against 150 ps at one pin, the      passes
                               clk_drn divider's clock pin
-Skew at the slow corner       clk_cap 0.789 ns and clk_drn 0.624 ns        0.835 and 0.619 ns
+Skew at the slow corner       clk_cap 0.789 ns and clk_drn 0.624 ns        0.835 and 0.618 ns
                               against 0.6 ns (own check)
 Clock-path slew               0.408 ns at slow against the constraints'    0.409 ns
                               0.23 ns, at a leaf buffer input (own check)
