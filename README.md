@@ -114,15 +114,14 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit (`$PDK_ROOT`).
 
 The RTL is frozen at 7babbde, the last commit that changed `rtl/`. The runs
 through the tree, routing and sign-off (r4a, signoff-1 to signoff-4, route-4,
-release-1.0, eco-2) called for no RTL change: their misses were in the
+release-1.0, eco-2, eco-3) called for no RTL change: their misses were in the
 floorplan, the grid, the clock trees, repair, routing and the parasitics the
 ECO worked on. The worst routed path of release 1.0 (-0.920 ns, 11% of the
 period) runs through the allocator's grant logic into the crossbar records,
-where a gate drove a long net. After the func session of the routed ECO of
-08556bc on signoff-4's route, those paths miss by up to 0.595 ns and the
-scan enable paths into the clock gates by 0.619 ns (signoff-5). From here
-on an RTL change needs a reason from a report, a review or a failing test,
-named in its commit.
+where a gate drove a long net. Five rounds of the routed ECO on
+signoff-4's route met setup on those paths without an RTL change
+(signoff-9, eco-3). From here on an RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
 
 ## Documents
 
