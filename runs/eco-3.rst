@@ -213,6 +213,24 @@ clean pass, then 1 h 9 min and 26 min in the two antenna rounds, which left
 two nets over the ratio all the same. The stage no longer runs those
 rounds (d017444); the ECO sessions repair antennas after their own routing.
 
+The first func round of 1879c2b's ECO (global-route estimates, 0.1 ns of
+margin, 7 threads) then ran on that detailed route::
+
+   eco before: setup -0.734 ns (TNS -12.5), hold 0.044 ns (TNS 0.00)
+   eco design: setup -1.469 ns (TNS -43.5), hold 0.044 ns (TNS 0.00)
+   eco pins: wire27484 from (1074.7, 253.3) to u_drain.u_sram_hi.u_macro/B_DOUT[19]
+   eco pins: wire27485 from (1086.2, 253.3) to u_drain.u_sram_hi.u_macro/B_DOUT[18]
+   eco setup: setup 0.111 ns (TNS 0.0), hold 0.044 ns (TNS 0.00)
+   eco: 104 cells added or resized, 0 removed, 106 cells moved or changed, 214 nets to route
+   extracted 5_2_2_eco_func.odb, hornshark_fca.sdc: setup -0.106 ns (TNS -0.4), hold 0.063 ns (TNS 0.00), 2 slew and capacitance violations
+
+One round took setup from -0.734 to -0.106 ns, where signoff-5's first
+round went from -1.780 to -0.619 ns. The two capacitance misses are new
+buffers of the round (``fanout31676`` at 0.34 pF and ``fanout31675`` at
+0.32 pF against 0.30 pF), which a second round repairs. The macro-output
+step moved its first two buffers here. The session took 63 min, with one
+antenna round (9 nets). No later round ran on this database.
+
 Scan enable tree (trial, not adopted)
 -------------------------------------
 

@@ -341,10 +341,10 @@ of the run's last stage. Runs up to signoff-3 are on 8 threads, later ones on 7 
      - `eco-3 <eco-3.rst>`_
    * - eco-3 A2
      - c43a40a with global-route estimates, from release 1.0's tree (3 threads)
-     - global route with repair on the kit's vias and scaled wires, then detailed route (7 threads), extracted
-     - -1.029 at global route (estimates at 1.2); -0.734 routed and extracted
-     - -42.9; -12.5
-     - +0.018 (shift fast); +0.061 routed
+     - global route with repair on the kit's vias and scaled wires, detailed route (7 threads), then the first func ECO round of 1879c2b
+     - -1.029 at global route (estimates at 1.2); -0.734 routed and extracted; -0.106 after one ECO round
+     - -42.9; -12.5; -0.4
+     - +0.018 (shift fast); +0.061 routed; +0.063 after the round
      - 0
      - 0 router violations
      - 903,386
