@@ -136,6 +136,14 @@ proc hang {iterm taps target {radii {150 300 600 1200}}} {
       lassign $tap net arrival
       if {$arrival eq "" || [net_loads $net] >= 8} continue
       if {[net_distance $net $x $y] > $radius} continue
+      # never the pin's own cell's output, which would close a loop
+      set own 0
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [$other getInst] eq [$iterm getInst]} {
+          set own 1
+        }
+      }
+      if {$own} continue
       set miss [expr {abs($arrival - $target)}]
       if {$best eq "" || $miss < $best_miss} {
         set best $net
@@ -212,6 +220,164 @@ proc net_distance {net x y} {
   return $distance
 }
 
+# A macro or register clock pin on a net that also feeds the tree makes
+# that a leaf net to the global router, which then routes it on the signal
+# layers and not on Metal4 and Metal5 (set_routing_layers -clock applies
+# only to nets without such a pin). clknet_4_15_0_clk_cap_regs, which took
+# the A_CLK pins of banks 0 to 3 beside four tree buffers, got 1,360 um of
+# Metal2 and Metal3 at global route and 0.99 ns of estimated slew at the
+# banks on release 1.1's global route, and 0.309 ns once routed in
+# signoff-9 (clk-1). A macro pin therefore hangs on its tap through a
+# sg13g2_buf_8 beside the pin, so that the long wire belongs to a trunk net
+# and the leaf net is short. The buffer goes just outside the macro's halo.
+proc pin_buffer {iterm name} {
+  set block [$iterm getBlock]
+  set dbu [$block getDbUnitsPerMicron]
+  set net [$iterm getNet]
+  lassign [pin_place $iterm] x y
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set offset [expr {$::env(MACRO_HALO) + 2.0}]
+    set edges [list \
+      [list [expr {abs($x - [$box xMin] / double($dbu))}] [expr {-$offset}] 0] \
+      [list [expr {abs($x - [$box xMax] / double($dbu))}] $offset 0] \
+      [list [expr {abs($y - [$box yMin] / double($dbu))}] 0 [expr {-$offset}]] \
+      [list [expr {abs($y - [$box yMax] / double($dbu))}] 0 $offset]]
+    lassign [lindex [lsort -real -index 0 $edges] 0] distance dx dy
+    set x [expr {$x + $dx}]
+    set y [expr {$y + $dy}]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  set buffered_net [odb::dbNet_create $block ${name}_net]
+  $buffered_net setSigType CLOCK
+  if {$net ne "NULL"} {
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+  }
+  [$buffer findITerm X] connect $buffered_net
+  $iterm connect $buffered_net
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  return [$buffer findITerm A]
+}
+
+# Tree buffers far from their loads
+# The builder left clknet_6_60__leaf_clk_cap_regs with three of its five
+# leaf buffers 340 um from its driver across the east bank column. Routed,
+# they saw 0.403 ns of slew at slow, the worst clock-path slew, and their
+# registers were the late end of the clk_cap skew (signoff-9, clk-1). A tree
+# buffer whose farthest load lies more than 300 um away is moved to the
+# centre of the box around its loads and its own driver, which halves the
+# longest wire on either side of it. A centre over a macro or its halo is
+# taken to the nearest point outside them, since legalising moved
+# clkbuf_6_60 from over bank 2 into the channel beside its far group (clk-3).
+proc box_centre {points} {
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point 0]
+    lappend ys [lindex $point 1]
+  }
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
+}
+proc far_distance {iterms x y} {
+  set far 0
+  foreach iterm $iterms {
+    lassign [pin_place $iterm] pin_x pin_y
+    set far [expr {max($far, abs($pin_x - $x) + abs($pin_y - $y))}]
+  }
+  return $far
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+# a point over a macro or its halo, moved to the nearest point outside
+proc off_macros {block x y} {
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {$::env(MACRO_HALO) + 5.0}]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set inside ""
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      set x0 [expr {[$box xMin] / double($dbu) - $margin}]
+      set y0 [expr {[$box yMin] / double($dbu) - $margin}]
+      set x1 [expr {[$box xMax] / double($dbu) + $margin}]
+      set y1 [expr {[$box yMax] / double($dbu) + $margin}]
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        set inside [list $x0 $y0 $x1 $y1]
+        break
+      }
+    }
+    if {$inside eq ""} {
+      return [list $x $y]
+    }
+    lassign $inside x0 y0 x1 y1
+    set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+    lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+  }
+  return [list $x $y]
+}
+proc centre_tree_buffer {inst limit} {
+  set block [$inst getBlock]
+  set dbu [$block getDbUnitsPerMicron]
+  set out [[$inst findITerm X] getNet]
+  set in [[$inst findITerm A] getNet]
+  if {$out eq "NULL" || $in eq "NULL"} {
+    return 0
+  }
+  set loads {}
+  foreach iterm [$out getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set source [net_driver $in]
+  if {[llength $loads] == 0 || $source eq ""} {
+    return 0
+  }
+  lassign [pin_place [$inst findITerm X]] x y
+  set far [far_distance $loads $x $y]
+  if {$far <= $limit} {
+    return 0
+  }
+  set points [list [pin_place $source]]
+  foreach iterm $loads {
+    lappend points [pin_place $iterm]
+  }
+  lassign [off_macros $block {*}[box_centre $points]] new_x new_y
+  set new_far [expr {max([far_distance $loads $new_x $new_y], [far_distance [list $source] $new_x $new_y])}]
+  if {$new_far > $far - 100} {
+    return 0
+  }
+  $inst setLocation [expr {round($new_x * $dbu)}] [expr {round($new_y * $dbu)}]
+  puts [format "tree buffer %s moved from (%.1f, %.1f) to (%.1f, %.1f): farthest pin %.0f um, was %.0f" \
+    [$inst getName] $x $y $new_x $new_y $new_far $far]
+  return 1
+}
+set centred 0
+set tree_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  lappend tree_buffers $inst
+}
+foreach inst $tree_buffers {
+  if {![string match clkbuf_* [$inst getName]] && ![string match delaybuf_* [$inst getName]]} continue
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+  incr centred [centre_tree_buffer $inst 300]
+}
+puts "tree buffers moved toward their loads: $centred"
+
+global_connect
+estimate_parasitics -placement
+
 # Lifted pins by role
 set macro_pins {}
 set scan_pins {}
@@ -230,9 +396,10 @@ foreach lifted $::lifted_pins {
 # Late leaves
 # A leaf driver is a tree buffer that drives registers, or a clock gate.
 # Each one whose registers land more than 0.2 ns after the target is moved
-# once to an earlier tap within 200 um. Early leaves stay where they are, and
-# so does a late one without such a tap, because a long wire or a full trunk
-# net would cost more than it corrects.
+# once to an earlier tap within 200 um; with early set, one whose registers
+# land more than 0.2 ns before it is moved to a later tap. A leaf without
+# such a tap stays, because a long wire or a full trunk net would cost more
+# than it corrects.
 proc first_register {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
@@ -248,7 +415,7 @@ proc first_register {net} {
   return ""
 }
 
-proc pull_late_leaves {taps target} {
+proc pull_late_leaves {taps target {early 0}} {
   set leaves {}
   foreach tap $taps {
     lassign $tap net tap_arrival
@@ -261,7 +428,10 @@ proc pull_late_leaves {taps target} {
       } elseif {[string match sg13g2_buf_* $master] && [[$inst findITerm X] getNet] ne "NULL"} {
         set output_net [[$inst findITerm X] getNet]
         set register [first_register $output_net]
-        if {$register eq "" || [$register getNet] ne $output_net} continue
+        # a buffer that drives clock gates is no leaf: the gates' registers
+        # come one level later
+        if {$register eq "" || [$register getNet] ne $output_net
+            || [string match sg13g2_slgcp* [[[$register getInst] getMaster] getName]]} continue
       } else {
         continue
       }
@@ -273,7 +443,7 @@ proc pull_late_leaves {taps target} {
   foreach leaf $leaves {
     lassign $leaf iterm arrival tap_arrival
     set late [expr {$arrival - $target}]
-    if {$late <= 0.2} continue
+    if {$late <= 0.2 && !($early && $late < -0.2)} continue
     if {![catch {hang $iterm $taps [expr {$tap_arrival - $late}] {100 200}}]} {
       incr moved
     }
@@ -283,10 +453,13 @@ proc pull_late_leaves {taps target} {
 }
 
 # The registers in the far corner of the east arm land up to 0.3 ns after
-# the clk_cap mean.
+# the clk_cap mean. On clk_cap, early leaves are moved too, to a later tap:
+# the register port's read data leaves landed 0.30 ns before the mean after
+# the tree and 0.44 ns before it routed, the early end of the skew with the
+# north banks (signoff-9, clk-1).
 set cap_mean [mean_arrival clk_cap]
-lassign [pull_late_leaves [tree_taps $cap_root] $cap_mean] moved leaves
-puts [format "clk_cap late leaves: %d of %d moved, mean %.3f ns before and %.3f ns after" \
+lassign [pull_late_leaves [tree_taps $cap_root] $cap_mean 1] moved leaves
+puts [format "clk_cap late and early leaves: %d of %d moved, mean %.3f ns before and %.3f ns after" \
   $moved $leaves $cap_mean [mean_arrival clk_cap]]
 
 # clk_drn divider
@@ -321,40 +494,79 @@ lassign [pull_late_leaves [tree_taps $drain_root] [expr {[mean_arrival clk_cap] 
 puts [format "clk_drn late leaves: %d of %d moved, mean %.3f ns here and about %.3f ns at slow alone" \
   $moved $leaves [mean_arrival clk_drn] [expr {[mean_arrival clk_drn] + $corner_bias}]]
 
+# Clock muxes
+# The late clk_drn gates above hang on the mux output, which then drove
+# eight clock gates, the port buffer and the tree root from a sg13g2_mux2_2
+# at 0.350 ns of slew at slow, routed (signoff-9, clk-1). A clock mux of the
+# clock unit that drives more than four pins gets a sg13g2_buf_16 beside
+# it. The sharper edge more than pays for the buffer: the clk_drn register
+# mean after the tree went from 2.444 ns (clk-2) to 2.292 ns (clk-7), slow.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match u_clocks.* [$inst getName]] || ![string match sg13g2_mux2_* [[$inst getMaster] getName]]} continue
+  set out [[$inst findITerm X] getNet]
+  if {$out eq "NULL" || [net_loads $out] <= 4} continue
+  set name clock_mux_buffer_[lindex [split [$inst getName] .] 1]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm X] disconnect
+  [$inst findITerm X] connect $net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $out
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  puts [format "clock mux %s: %d loads behind %s" [$inst getName] [net_loads $out] $name]
+}
+global_connect
+estimate_parasitics -placement
+
 # Macro clock pins
 # Each macro is clocked 0.3 ns ahead of the mean register arrival of its
 # clock, the middle of the 0.2 to 0.4 ns that eases hold at its inputs
-# without costing the read path.
+# without costing the read path. Each pin hangs through its own buffer
+# (pin_buffer), on a tap within 300 um of it, so that the wire to the buffer
+# stays short; the buffer and its wire take about 0.12 ns at slow. Aiming
+# at 0.2 ns here, against the lead's growth after the tree, hung the
+# bank 0 to 3 buffers on clknet_4_15_0_clk_cap_regs, whose eight loads then
+# read 0.94 ns of slew at global route and the banks 0.43 ns late (clk-5).
+set macro_lead 0.3
 set drain_taps [tree_taps $drain_root]
 set cap_mean [mean_arrival clk_cap]
 set drain_mean [mean_arrival clk_drn]
+set macro_inputs {}
 foreach item $macro_pins {
   lassign $item iterm root
+  set inst_name [[$iterm getInst] getName]
+  set input [pin_buffer $iterm clock_pin_buffer_[string map {. _ [ _ ] _ \\ {}} $inst_name]_[[$iterm getMTerm] getName]]
+  lappend macro_inputs [list $iterm $root $input]
   if {[$root getName] eq [$drain_root getName]} {
-    hang $iterm $drain_taps [expr {$drain_mean - 0.3}]
+    hang $input $drain_taps [expr {$drain_mean - $macro_lead - 0.12}] {150 300}
   } else {
-    hang $iterm $cap_taps [expr {$cap_mean - 0.3}]
+    hang $input $cap_taps [expr {$cap_mean - $macro_lead - 0.12}] {150 300}
   }
 }
+global_connect
 estimate_parasitics -placement
 
-# The wire and the macro's own load delay each pin behind its tap. A pin
-# that lands outside the window is moved once, with its target corrected
-# by that delay.
-foreach item $macro_pins {
-  lassign $item iterm root
-  set taps $cap_taps
-  set mean $cap_mean
-  if {[$root getName] eq [$drain_root getName]} {
-    set taps $drain_taps
-    set mean $drain_mean
+# A pin more than 0.05 ns off that lead moves to a nearby tap whose
+# arrival differs from its own tap's by that error, twice at most. In
+# release 1.0 the north banks' leads stood at 0.37 ns after the tree, inside
+# the window and left alone, and grew to 0.457 ns once routed.
+for {set round 0} {$round < 2} {incr round} {
+  foreach item $macro_inputs {
+    lassign $item iterm root input
+    set taps $cap_taps
+    set mean $cap_mean
+    if {[$root getName] eq [$drain_root getName]} {
+      set taps $drain_taps
+      set mean $drain_mean
+    }
+    set lead [expr {$mean - [pin_arrival $iterm]}]
+    if {abs($lead - $macro_lead) <= 0.05} continue
+    hang $input $taps [expr {[tap_arrival $taps [$input getNet]] + $lead - $macro_lead}] {150 300}
   }
-  set arrival [pin_arrival $iterm]
-  set lead [expr {$mean - $arrival}]
-  if {$lead >= 0.2 && $lead <= 0.4} continue
-  hang $iterm $taps [expr {$mean - 0.3 - ($arrival - [tap_arrival $taps [$iterm getNet]])}]
+  estimate_parasitics -placement
 }
-estimate_parasitics -placement
 
 # Scan clock inputs of the root muxes
 # In the shift mode each mux should bring its tree to the mean clk_cap
