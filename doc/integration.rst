@@ -463,41 +463,34 @@ The chip's LVS must do the same or bring the kit's netlist of the macros.
 Open items
 ----------
 
-The block is not signed off. Release 1.0 (commit 2c25192, run
-release-1.0) leaves these items open, each in the sign-off's pending list
-with its figure; the release run's verdict was SIGNOFF FAIL with 28 checks
-passed. The hand-off views in ``handoff/`` are release 1.0's. The last
-column gives the routed ECO's func rounds on the same detailed route
-(signoff-9, five rounds, a trial on which ``make signoff`` failed only
-``rebuilt``); its views are not handed off.
+The block is not signed off. Release 1.1 (the flow of commit 1879c2b, run
+release-1.1) passes every check of the sign-off: its release run, with the
+Liberty models that it built in ``handoff/``, gave SIGNOFF PASS with 31
+checks passed. The project's own checks leave these items open, each in the
+sign-off's pending list with its figure. The last column gives trial clk-7
+of b597ef1's clock tap stage on the same placement, at the detailed route
+before the routed ECO (runs/clk-1.rst); its views are not handed off.
 
 ============================  ===========================================  =================================
-Item                          Release 1.0                                  signoff-9 (trial)
+Item                          Release 1.1                                  clk-7 (trial, before the ECO)
 ============================  ===========================================  =================================
-Setup, func, slow corner      -0.920 ns at 171 of 19,137 endpoints (TNS    passes, +0.030 ns
-                              -43 ns), allocator grant into the crossbar
-                              records
-Slew and capacitance          slow: 38 slew misses (clock gate enable      pass
-                              pins of the ingress units, worst 2.756 ns
-                              against 2.507 ns) and 25 capacitance misses
-                              (worst 414.9 fF against 300 fF);
-                              capacitance at typical (15) and fast (4)
-Clock-pin slew at typical     158.6 ps against 150 ps at one pin, the      passes
-                              clk_drn divider's clock pin
-Skew at the slow corner       clk_cap 0.789 ns and clk_drn 0.624 ns        0.835 and 0.618 ns
-                              against 0.6 ns (own check)
-Clock-path slew               0.408 ns at slow against the constraints'    0.409 ns
+Skew at the slow corner       clk_cap 0.811 ns and clk_drn 0.615 ns        clk_cap 0.792 ns, clk_drn
+                              against 0.6 ns (own check)                   0.569 ns
+Clock-path slew               0.352 ns at slow against the constraints'    0.343 ns
                               0.23 ns, at a leaf buffer input (own check)
 ============================  ===========================================  =================================
 
-The clk_drn divider sits 1,140 um from the clk_cap tap that clocks it, and
-the routed ECO moves the tap buffer halfway, which fixes its clock pin but
-adds 0.048 ns to the clk_cap registers' latency and skew (eco-3). Placing
-the divider beside its tap before the trees are built would avoid both;
-this has not been tried.
+In clk-7 the registers alone span 0.45 ns at slow; the clk_cap skew comes
+from the north banks' clock pins, which lead the register mean by 0.47 ns
+once routed, against 0.30 ns after the tree. The clk_drn divider sits
+1,140 um from the clk_cap tap that clocks it, and the routed ECO moves the
+tap buffer halfway, which fixes its clock pin (116.97 ps at typical in
+release 1.1) but adds latency to every register below that tap (0.048 ns
+of clk_cap skew in eco-3). Placing the divider beside its tap before the
+trees are built would avoid both; this has not been tried.
 
 Hold passes in both modes at every corner, and DRC, LVS, antennas, IR drop,
-the grid and the utilization of 50.74% pass (release 1.0). Two things were not checked at all. No constraint set
+the grid and the utilization of 51.21% pass (release 1.1). Two things were not checked at all. No constraint set
 times the capture cycles of a scan test (``test_mode`` high, ``scan_en``
 low, 25 MHz), because the shift constraints hold ``scan_en`` at 1, so hold
 between the four trees in capture is unverified. The chip's own timing of

@@ -433,6 +433,17 @@ route: at the slow corner its clk_cap registers arrived from 0.38 ns before
 to 0.36 ns after their mean, and the macro pins 0.09 to 0.41 ns before it,
 for 0.768 ns in all.
 
+The global router keeps a clock net on Metal4 and Metal5 only while the
+net holds no register or macro clock pin; any such net is routed on the
+signal layers. The tap stage therefore hangs each macro clock pin through a
+buffer beside the pin, so that every long clock wire belongs to a trunk
+net, and it takes tree buffers whose loads lie more than 300 um away to the
+middle of those loads (run clk-1). A macro's lead after the tree is no
+promise for the routed design: the north banks' grew from 0.37 ns after the
+tree to 0.457 ns routed in release 1.0, and with the pin buffers the leads
+moved by up to 0.09 ns either way from the tree to global route (trial
+clk-7 of run clk-1).
+
 Clock pins must see a slew of 150 ps at the typical corner. In the kit's
 tables a buffer's output slew at the slow corner is 1.54 times that at
 typical, and the wire's share changes little, so both SDCs limit clock

@@ -369,3 +369,43 @@ of the run's last stage. Runs up to signoff-3 are on 8 threads, later ones on 7 
      - \-
      - 893,998
      - `eco-3 <eco-3.rst>`_
+   * - release-1.1
+     - 1879c2b
+     - make signoff from a clean clone, resumed once at the routed ECO, then the release run: SIGNOFF PASS with the new models in handoff/; own skew and clock-path slew checks fail
+     - +0.046 (sign-off)
+     - 0.0
+     - +0.025
+     - 0
+     - 0 router violations, kit DRC 0
+     - 905,690
+     - `release-1.1 <release-1.1.rst>`_
+   * - clk-1 clk-1 to clk-3
+     - b597ef1's clock tap stage in its first versions, from release 1.1's placement (7 and 4 threads)
+     - global route; macro pins hung through buffers; not adopted as they were (north banks 0.48 ns ahead at the tree, the divider's second buffer 0.58 ns late)
+     - -0.607; -0.854; -0.532 (estimates at 1.2)
+     - -31.2; -51.9; -33.5
+     - +0.078; +0.072; +0.081 (fast)
+     - 0
+     - \-
+     - 899,434; 899,447; 900,978
+     - `clk-1 <clk-1.rst>`_
+   * - clk-1 clk-4 to clk-6
+     - splitting far tree buffers (clk-4), 0.2 ns macro lead (clk-5), clk_drn mux buffer (clk-6) (6 and 2 threads)
+     - tree (clk-4, clk-6) or global route (clk-5); not adopted, except the mux buffer
+     - -1.048 (clk-5)
+     - -41.5
+     - \-
+     - 0
+     - \-
+     - 902,820 (clk-5)
+     - `clk-1 <clk-1.rst>`_
+   * - clk-1 clk-7
+     - b597ef1 (6 threads; ECO on 7)
+     - detailed route, then the routed ECO
+     - -0.505 at global route; -0.238 routed and extracted
+     - -10.1; -0.3
+     - +0.032 (fast, global route); +0.036 routed
+     - 0
+     - 0 router violations
+     - 899,451 (global route)
+     - `clk-1 <clk-1.rst>`_

@@ -1,0 +1,139 @@
+clk-1: clock trees past the east bank column, the macro pins and the clk_drn mux
+=============================================================================
+
+The own skew and clock-path slew checks failed in every routed run so far:
+clk_cap skew 0.789 ns, clk_drn 0.624 ns and clock-path slew 0.408 ns at
+slow in release 1.0, against 0.6 and 0.23 ns. These runs find where the
+spread and the slow edges come from, change the clock tap stage
+(``flow/clock_taps.tcl``, the tree stage's POST_CTS_TCL) at those causes,
+and judge each change at the tree and at global route. All trials start
+from the placement of the release 1.1 candidate (the ``make signoff`` of
+1879c2b, whose databases through the tree have the same checksums as
+release 1.0's) in scratch folders, with the thread counts given.
+
+The probe
+---------
+
+``scripts/clock_probe.tcl`` writes the arrival and slew at slow (func mode,
+one corner loaded) of every pin of every clock net of a database, on the
+tree stage's estimates, on the global-route stage's estimates or on a
+SPEF; ``scripts/clock_probe.py`` lists the nets with the worst slew, the
+nets that hold both sink pins and other loads, and the earliest and latest
+leaf nets. The figures below come from it, on the release 1.1 candidate's
+``4_cts.odb`` (tree estimates) and ``5_1_grt.odb`` (global-route
+estimates), and on signoff-9's final database with sign-off's slow SPEF.
+
+Where the spread comes from
+---------------------------
+
+Routed (signoff-9, sign-off's SPEF), the clk_cap sinks arrive from 1.171 to
+1.962 ns at slow. Eight leaf nets make the ends:
+
+===========================================================  ===========  ======================
+Sinks                                                        Arrival      Net
+===========================================================  ===========  ======================
+control registers of banks 2 and 3                           1.956-1.962  leaves 152, 155, 156 under ``clknet_6_60__leaf_clk_cap_regs``
+A_CLK of the north banks 4 to 7                              1.171-1.182  ``clknet_leaf_23_clk_cap``, ``delaynet_1_clk_cap``
+``u_reg_port.read_data`` registers, east edge                1.183-1.186  leaves 158, 159, 160
+===========================================================  ===========  ======================
+
+Without those eight nets the sinks span 1.317 to 1.849 ns, 0.532 ns. The
+clock nets over the 0.23 ns clock-path limit, routed, are
+``clknet_6_60__leaf_clk_cap_regs`` (0.403 ns), the clk_drn mux output
+``net6921`` (0.350 ns), ``clknet_4_15_0_clk_cap_regs`` (0.309 ns) and
+``delaynet_16_clk_cap`` (0.277 ns).
+
+From the tree to global route, per net, the delay from driver to loads grew
+most on ``clknet_4_15_0_clk_cap_regs`` (+0.329 ns, 0.993 ns of slew at the
+banks 2 and 3 A_CLK pins) and ``clknet_6_60__leaf_clk_cap_regs`` (+0.137 ns,
+0.431 ns). The tap stage had hung the A_CLK pins of banks 0 to 3 on
+``clknet_4_15_0``, beside four tree buffers. The global router keeps clock
+nets on the ``set_routing_layers -clock`` range (Metal4 and Metal5 here)
+only when they hold no register or macro clock pin, so that net, a trunk
+of the tree, got 922 um of Metal3 and 439 um of Metal2 guides, while
+``clknet_6_60``, which drives tree buffers only, got Metal4 and Metal5. The
+same holds for every tap that took a macro pin. ``clknet_6_60`` itself
+drives two leaf buffers beside it and three 340 um away past bank 2. The
+register port's leaves arrived 0.30 ns before the mean already after the
+tree. The clk_drn mux, a ``sg13g2_mux2_2``, drives the tree root, the port
+buffer and the seven clock gates that the late-leaf step hangs on it.
+
+Changes
+-------
+
+- Macro clock pins hang through a ``sg13g2_buf_8`` placed beside the pin,
+  outside the halo, on a tap within 300 um, aiming at 0.3 ns of lead with
+  0.12 ns allowed for the buffer; a pin more than 0.05 ns off moves to a
+  nearby tap by its error, twice at most. Trunk nets then hold no sink pin.
+- A tree buffer whose farthest load lies more than 300 um away moves to the
+  centre of the box around its loads and its own driver, taken off any
+  macro and halo.
+- A clock mux of the clock unit that drives more than four pins gets a
+  ``sg13g2_buf_16`` beside it.
+- clk_cap leaves that land more than 0.2 ns before the mean move to a later
+  tap. A buffer that drives clock gates is no leaf for this step.
+- ``hang`` never picks a net driven by the pin's own cell.
+
+Trials
+------
+
+At slow, func mode, one corner; tree figures from the stage report on the
+tree's estimates, global-route figures on the global-route stage's own
+estimates (kit cuts, corner capacitance, wires x1.2). Skew here counts the
+macro pins with the registers.
+
+==========  ======================================  ===========  ===========  ============  ============  ===========  ===========
+Trial       Change                                  Tree skew    GR setup     GR clk_cap    GR clk_drn    GR hold      Hold cells
+                                                    clk_cap      WNS / TNS    skew          skew          fast
+==========  ======================================  ===========  ===========  ============  ============  ===========  ===========
+release     release 1.1 candidate, 1879c2b          0.547        -1.029/-42.9 0.916         0.631         +0.100       2,569
+clk-1       pin buffers on macros and divider,      0.681        -0.607/-31.2 0.927         0.611         +0.078       2,286
+            centring, early leaves (7 threads)
+clk-2       clk-1 without the divider's pin buffer  0.681        -0.854/-51.9 0.983         0.613         +0.072       2,341
+            (4 threads)
+clk-3       macro pin buffers on local taps         0.514        -0.532/-33.5 0.871         0.556         +0.081       2,344
+            (4 threads)
+clk-5       clk-3 aiming at 0.2 ns of lead,         0.524        -1.048/-41.5 1.133         0.556         \-           2,504
+            centres off the macros (6 threads)
+clk-7       clk-3, centres off the macros, mux      0.514        -0.505/-10.1 0.677         0.560         +0.032       2,270
+            buffer (6 threads)
+==========  ======================================  ===========  ===========  ============  ============  ===========  ===========
+
+Global route ended with 0 overflow in every trial.
+
+- clk-1. The first version took buffers that drive clock gates for leaves,
+  measured at the gates' clock pins, and moved 63 of them; a second bug let
+  a leaf buffer hang on its own output net. Both were fixed before the run
+  in the table. The macro pins' first hang searched up to 1,200 um for a tap
+  near the target, so the path from tap to macro pin took up to 0.34 ns; the
+  correction, which took that delay for the buffer's own, then put the
+  north banks 0.48 ns ahead at the tree. The
+  divider's second buffer, beside the divider, made the divider 0.58 ns late
+  against its target, as no earlier tap was in reach; it was dropped. The
+  mux step ran before the clk_drn gates were hung on the mux and found four
+  loads or fewer.
+- clk-3. With local taps the macro leads after the tree were 0.288 to
+  0.344 ns. ``clkbuf_6_60`` was centred over bank 2, and legalising put it in
+  the channel beside its far group, so the near group (leaves 178 and 180)
+  became the late end at global route, 2.155 ns.
+- clk-4 split each far tree buffer at the widest gap between its loads,
+  with a clone for the far group. It split 46 buffers, the top levels too,
+  raised the clk_cap mean after the tree from 1.828 to 1.935 ns, and the
+  stage report counted 93 fewer clk_cap sinks. It was stopped after the
+  tree and dropped.
+- clk-5 aimed at 0.2 ns of lead, against the lead's growth after the tree.
+  The tap search then hung the bank 0 to 3 buffers on ``clknet_4_15_0``
+  again, whose eight loads read 0.936 ns of slew at global route, and those
+  banks arrived 0.43 ns after the register mean. Stopped after global route.
+- clk-6 (clk-5 with the mux buffer after the clk_drn leaves) was stopped
+  after the tree: the clk_drn register mean there went from 2.444 ns (clk-2)
+  to 2.292 ns, the sharper edge at the gates being worth more than the
+  buffer.
+- clk-7 is the committed tap stage (b597ef1). After the tree the macro
+  leads are 0.267 to 0.343 ns. At global route the clk_cap registers span
+  1.531 to 1.991 ns and the macro pins 1.313 to 1.518 ns, so the north
+  banks 6 and 7 lead by 0.40 ns; the latest leaves are the crossbar's
+  record clocks and leaf 160 (1.955 to 1.979 ns). The worst clock nets at
+  global route are the divider's tap net (0.438 ns, 1,148 um; the routed
+  ECO's tap step moves that buffer), ``clknet_6_60`` (0.416 ns),
+  ``clk_reg_root`` (0.319 ns) and ``clknet_4_15_0`` (0.316 ns).

@@ -7,101 +7,70 @@ them in time order through a 512-record drain FIFO to the result bridge. A
 register port sets a fail quota per site, and a site that reaches it raises
 stop-on-fail. It is one flat block in IHP SG13G2 with an L-shaped outline.
 
-![Routed layout, release 1.0](runs/release-1.0-route.png)
+![Routed layout, release 1.1](runs/release-1.1-route.png)
 
-**Release 1.0 is commit 2c25192, and the block is not signed off.** One
-`make signoff` ran from a clean clone of it (runs/release-1.0.rst): its
-`signoff run --record` ended SIGNOFF OPEN with 27 checks passed, and the
-release run (`signoff run --release`) ended SIGNOFF FAIL (28 passed; failed: slack, clocks, electrical), since a release allows no open item. Open at
-release 1.0: setup at the slow corner (-0.920 ns), slew and capacitance at
-slow, one clock pin's slew at typical (158.6 ps), and the own clk_cap and
-clk_drn skew and clock-path slew checks. Global route ends without
-overflow; hold passes in both modes at every corner; DRC, LVS, antennas,
-parasitics, IR drop, grid, power, utilization and the function checks pass.
+**Release 1.1 is the flow of commit 1879c2b, and the block is not signed
+off.** One `make signoff` ran in a clean clone of it (runs/release-1.1.rst);
+the session that started it ended during the routed ECO, and the next one
+resumed the same clone and build from the detailed route. Every check of
+`signoff` passed except `rebuilt`, because the committed Liberty models
+were release 1.0's. With the models that run built copied into the clone's
+`handoff/`, the release run (`signoff run --release`) on the same build
+ended SIGNOFF PASS (31 passed); those models are committed. The project's
+own checks still fail clk_cap skew (0.811 ns at slow), clk_drn skew
+(0.615 ns) and clock-path slew (0.352 ns at slow, 0.296 typical,
+0.258 fast), so the block is not signed off. Setup at slow is +0.046 ns,
+hold +0.025 ns, and slew, capacitance, clock-pin slew, DRC, LVS, antennas,
+IR drop, utilization (51.21%) and the function checks pass.
 
-After the release, 08556bc gave the routed ECO the sign-off's parasitics
-(the technology LEF's via resistance, which the platform's setup lowers to a
-tenth, and the sign-off's capacitance per corner), so that its own
-extraction reads a database exactly as sign-off does (eco-2). Later commits
-run the ECO's func session in rounds, each on the extraction of the round
-before, with estimated wires scaled to the measured ratio, a clock tap move,
-placement estimates after the first round and 0.1 ns of setup margin
-(eco-3). On signoff-4's detailed route five rounds took sign-off's setup at
-slow from -1.780 ns to -0.619 ns (signoff-5), -0.323 ns (signoff-6),
--0.036 ns (signoff-7), -0.037 ns (signoff-8) and +0.030 ns (signoff-9).
-On signoff-9's database every check of sign-off's slack, electrical,
-clocks, antenna and parasitics groups passes. The global route now repairs
-on the same estimates: on release 1.0's tree its detailed route then
-extracts at -0.734 ns instead of -1.780 ns (eco-3, trial A2). These are
-trial runs on copies of one build; no `make signoff` of one commit has run
-them yet, so the release figures below stay those of release 1.0. The own
-clk_cap and clk_drn skew and clock-path slew checks still fail.
+After the release, b597ef1 changes the clock tap stage at the causes that
+runs/clk-1.rst traces: macro clock pins on trunk nets made those nets leaf
+nets to the global router, which then routed them on Metal2 and Metal3;
+some tree buffers stood up to 840 um from their loads; and the clk_drn mux
+drove ten pins. Each macro pin now hangs through a buffer beside it, far
+tree buffers move to the middle of their loads, and the mux drives one
+buffer. On the release's placement (trial clk-7) global route reads func
+setup -0.505 ns (TNS -10.1) against -1.029 ns (TNS -42.9), and the detailed
+route extracts at -0.238 ns (TNS -0.3) against -0.782 ns (TNS -13.3), with
+clk_drn skew 0.569 ns (passing) and the clk_cap crossing 0.479 ns. clk_cap
+skew there is 0.792 ns because the north banks' clock pins lead the
+registers by up to 0.47 ns, while the registers alone span 0.45 ns. No
+`make signoff` of b597ef1 has run, so the release figures below stay those
+of release 1.1.
 
 ## Targets and results
 
-Release figures come from release-1.0 (2c25192, 7 threads), read by
-`signoff run` or by the own checks on the extracted final database; they
-equal signoff-4's, whose databases from the floorplan on carry the same
-checksums. The last column gives the routed ECO's rounds on signoff-4's
-detailed route (signoff-5 to signoff-9, trial runs of 4 to 8 threads, eco-3)
-where they changed a figure.
+Release figures come from release-1.1 (1879c2b, 7 threads), read by
+`signoff run` or by the own checks on sign-off's extraction of the final
+database. The last column gives trial clk-7 (b597ef1's clock tap stage on
+the release's placement, 6 threads; runs/clk-1.rst): global route on its own
+estimates, and the detailed route before the routed ECO on the ECO's
+extraction, where it changed a figure.
 
-| Target | Specification | Release 1.0 (2c25192) | After the release |
+| Target | Specification | Release 1.1 (1879c2b) | After the release (clk-7) |
 |---|---|---|---|
 | Outline | 2,000 um box, north-east quarter cut away | 2,000 um, die area 4,000,000 um2 | |
 | Setup, slow corner, func, after placement | WNS >= -0.42 ns (5% of the period) | -0.052 ns, TNS -0.1 ns | |
-| Setup, every mode and corner, routed | >= 0 | func slow -0.920 ns (171 endpoints, TNS -43), not met; typ, fast and shift pass | func slow +0.030 ns after five func rounds (signoff-9); -0.037 ns at 1 endpoint after four (signoff-8), -0.036 ns at 6 after three (signoff-7), -0.323 ns at 17 after two (signoff-6), -0.619 ns after one (signoff-5); sign-off on trial databases |
-| Hold, every mode and corner, routed | >= 0 | passes | passes, worst +0.047 ns (signoff-9) |
-| Global route overflow | none before detailed routing | 0, with repair at global route and no congestion override | |
-| Detailed route, DRC, LVS | clean | 0 router violations, kit DRC 0, LVS passes | 0 router violations, kit DRC 0, LVS passes (signoff-5) |
-| Antennas | ratio <= 200 | passes (signoff-7 to signoff-9) |
-| Slew, capacitance, fanout | Liberty and SDC limits | slow: 38 slew misses (clock gate enables, worst 2.756 ns against 2.507) and 25 capacitance misses (worst 414.9 fF against 300); capacitance at typical 15, fast 4; no fanout miss | pass at every corner (signoff-7 to signoff-9); 2 capacitance misses at the drain FIFO outputs after two rounds (signoff-6) |
-| Clock-pin slew at typical | <= 150 ps | 158.6 ps at 1 of 5,974 pins (clk_drn divider) | passes, the divider's tap buffer moved halfway to it (signoff-6 to signoff-9) |
-| Clock-path slew, every tree pin | <= 0.23 ns (derived from 150 ps at typical) | 0.408 ns at slow (0.348 typical, 0.305 fast), not met | 0.409 ns at slow (signoff-9, own check) |
+| Setup, every mode and corner, routed | >= 0 | passes; func slow +0.046 ns (allocator grant into `u_crossbar.g_port[3].record_q[63]`), shift slow +16.296 ns | global route -0.505 ns (TNS -10.1) against the release's -1.029 (TNS -42.9); detailed route -0.238 ns (TNS -0.3) against -0.782 (TNS -13.3), before the ECO |
+| Hold, every mode and corner, routed | >= 0 | passes, worst +0.025 ns (shift, fast) | +0.036 ns at the detailed route |
+| Global route overflow | none before detailed routing | 0, with repair at global route | 0 |
+| Detailed route, DRC, LVS | clean | 0 router violations, kit DRC 0, LVS passes | 0 router violations; detailed route 1 h 11 min on 6 threads |
+| Antennas | ratio <= 200 | passes | |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass at every corner; worst slew at slow 0.529 ns against 0.595 (drain FIFO address) | 12 misses at the detailed route, before the ECO (27 in the release) |
+| Clock-pin slew at typical | <= 150 ps | 116.97 ps at the clk_drn divider | |
+| Clock-path slew, every tree pin | <= 0.23 ns (derived from 150 ps at typical) | 0.352 ns at slow (0.296 typical, 0.258 fast), not met | 0.343 ns at slow (0.294 typical, 0.261 fast), not met |
 | Uncertainty | setup 3% of period, hold 50 ps | in both SDCs | |
-| Skew | 0.6 ns per domain and clk_cap to clk_drn | clk_cap 0.789 ns and clk_drn 0.624 ns at slow, not met (0.519 and 0.409 at typical); crossing 0.562 ns | clk_cap 0.835 ns, clk_drn 0.618 ns at slow (signoff-9, own check); the tap move added 0.048 ns to clk_cap (eco-3) |
-| Insertion delay, clk_cap and clk_drn | <= 3.0 ns with SRAM clock pins | clk_cap 2.065 ns, clk_drn 2.563 ns at slow (signoff-8) |
-| Hold buffers | < 8% of standard-cell area | 4.51% inserted; 0.12% needed by the hold checks of some mode and corner | 0.23% needed (signoff-8 and signoff-9, own check) |
-| Utilization of the free area | 52% | 50.74% of the free L | 50.86% (signoff-9, own check) |
+| Skew | 0.6 ns per domain and clk_cap to clk_drn | clk_cap 0.811 ns and clk_drn 0.615 ns at slow, not met (0.522 and 0.405 at typical); crossing 0.532 ns | clk_cap 0.792 ns (north banks' pins lead by 0.47 ns; registers alone 0.45 ns), clk_drn 0.569 ns, crossing 0.479 ns |
+| Insertion delay, clk_cap and clk_drn | <= 3.0 ns with SRAM clock pins | clk_cap 2.031 ns, clk_drn 2.598 ns at slow | clk_cap 2.016 ns, clk_drn 2.451 ns |
+| Hold buffers | < 8% of standard-cell area | 4.63% inserted; 0.21% needed by the hold checks of some mode and corner | 2,270 hold cells at global route against 2,569 |
+| Utilization of the free area | 52% | 51.21% of the free L | |
 | Signal layers | Metal1 to Metal5 | set in the flow, held by the CI check | |
 | Static IR drop | <= 3% per rail | 0.25% (VSS), 0.21% (VDD) | |
-| Power | | 43.0 mW at typical on the bench workload | |
+| Power | | 43.1 mW at typical on the bench workload | |
 | Drain throughput | >= 995 permille | 1000 | |
 | Size | about 31,000 cells planned | 38,944 logic cells at depth 2, the plan's size corrected to it (35,050 at depth 1, 45,822 at depth 3; place-6, synth-depth) | |
 | Mutants | 26 of 30, 14 of 20 in control logic | pass | |
 | Coverage | 90% lines and branches | 100% | |
-
-## Build and test
-
-The test command, which CI runs at every landing, is
-
-    make ci
-
-It compares the locked limits, runs the reference model's self-test, the
-testbench with mutants (`signoff run signoff/hornshark_fca.toml --only
-lock,design,bench,mutants`), the flow through global placement with its
-constraint and floorplan checks, the early sign-off on the placed database, and
-the fault tests of the floorplan check and of `flow/layer_rc.tcl`.
-
-Other targets:
-
-| Target | What it does |
-|---|---|
-| `make bench` | testbench on the RTL through `signoff` |
-| `make model` | the Murphi ordering models (outside CI) |
-| `make synth`, `make floorplan`, `make place` | flow stages, each saving its database under `build/flow` |
-| `make flow-ci` | flow through global placement with the CI checks |
-| `make flow-early` | `signoff run --early` on the placed database |
-| `make cts`, `make route`, `make finish` | clock trees with shift-mode hold repair, global route with repair, detailed routing and the routed ECO (`make eco`: slew, capacitance, setup and hold in func in up to four rounds, then hold in shift, each on the extraction of the session before), fill and GDS |
-| `make eco-clock` | the clock repeater step of the routed ECO, alone (left out of `make eco`; eco-2) |
-| `make handoff` | GDS, LEF, Liberty per mode and corner, SPEF per corner, netlists with and without supplies, standalone SDCs, and the LEF and model checks |
-| `make handoff-views` | copies the built LEF and Liberty models into `handoff/`, which sign-off compares with each rebuild |
-| `make signoff` | the flow to GDS, the hand-off views, then `signoff run --record` whole, the own checks (clock trees, hold buffers per mode and corner, utilization, notch), the scan flush, the four-state reset simulation on the RTL and the final netlist, and the hand-off checks' fault tests; every step runs and the target fails if any failed |
-| `make signoff-own` | the own checks alone on `6_final.odb` |
-
-`build/` may be a link to a folder elsewhere; every result is rebuilt from the
-committed files. `FLOW_THREADS` sets the flow's thread count (7 unless given);
-runs repeat exactly at a fixed count.
 
 ## Tools
 
@@ -114,14 +83,14 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit (`$PDK_ROOT`).
 
 The RTL is frozen at 7babbde, the last commit that changed `rtl/`. The runs
 through the tree, routing and sign-off (r4a, signoff-1 to signoff-4, route-4,
-release-1.0, eco-2, eco-3) called for no RTL change: their misses were in the
-floorplan, the grid, the clock trees, repair, routing and the parasitics the
-ECO worked on. The worst routed path of release 1.0 (-0.920 ns, 11% of the
-period) runs through the allocator's grant logic into the crossbar records,
-where a gate drove a long net. Five rounds of the routed ECO on
-signoff-4's route met setup on those paths without an RTL change
-(signoff-9, eco-3). From here on an RTL change needs a reason from a
-report, a review or a failing test, named in its commit.
+release-1.0, eco-2, eco-3, release-1.1, clk-1) called for no RTL change:
+their misses were in the floorplan, the grid, the clock trees, repair,
+routing and the parasitics the ECO worked on. The worst routed path of
+release 1.0 (-0.920 ns, 11% of the period) runs through the allocator's
+grant logic into the crossbar records, where a gate drove a long net; in
+release 1.1 the same path passes at +0.046 ns after two rounds of the routed
+ECO. From here on an RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
 
 ## Documents
 
@@ -136,22 +105,20 @@ report, a review or a failing test, named in its commit.
 
 | | |
 |---|---|
-| Release | 1.0 |
-| Commit | 2c25192 |
-| Run | release-1.0: `make signoff` from a clean clone, 7 threads, then `signoff run signoff/hornshark_fca.toml --release` (runs/release-1.0.rst) |
-| Verdict of `make signoff` | SIGNOFF OPEN hornshark_fca (not signed off): 27 passed; open: slack, clocks, electrical; the target exits non-zero because the own skew and clock-path slew checks fail |
-| Verdict of the release run | SIGNOFF FAIL hornshark_fca (not signed off): 28 passed; failed: slack, clocks, electrical (nothing may be open in a release) |
-| Views | GDS, LEF, six Liberty models (func and shift at slow, typ, fast), SPEF per corner, netlists with and without supplies, standalone SDCs; the LEF and the models are committed in `handoff/` and sign-off's `rebuilt` check found them equal to the release run's |
-| Signed off | no |
+| Release | 1.1 |
+| Commit | 1879c2b (flow); its Liberty models and `runs/signoff.csv` are committed with runs/release-1.1.rst |
+| Run | release-1.1: `make signoff` from a clean clone, 7 threads, resumed once from the detailed route after a session end, then `signoff run signoff/hornshark_fca.toml --release` (runs/release-1.1.rst) |
+| Verdict of `make signoff` | SIGNOFF FAIL hornshark_fca (not signed off): 29 passed; failed: rebuilt (the committed models were release 1.0's); the target also exits non-zero because the own skew and clock-path slew checks fail |
+| Verdict of the release run | SIGNOFF PASS hornshark_fca: 31 passed, on the same build with the new models in `handoff/` (the first release run, before the copy, failed `rebuilt` alone) |
+| Views | GDS, LEF, six Liberty models (func and shift at slow, typ, fast), SPEF per corner, netlists with and without supplies, standalone SDCs; the LEF and the models are committed in `handoff/` |
+| Signed off | no: the own clk_cap and clk_drn skew and clock-path slew checks fail |
 
-Open at release 1.0, with figures from release-1.0: setup at slow in func,
--0.920 ns at 171 of 19,137 endpoints (TNS -43); slew at slow, 38 pins (worst
-2.756 ns against 2.507, ingress clock gate enables) and capacitance at slow,
-typical and fast, 25, 15 and 4 pins (worst 414.9 fF against 300); clock-pin
-slew at typical, 158.6 ps against 150 at the clk_drn divider; own checks:
-clk_cap skew 0.789 ns and clk_drn skew 0.624 ns at slow against 0.6, and
-clock-path slew 0.408 ns at slow (0.348 typical, 0.305 fast) against 0.23.
+Open at release 1.1, with figures from release-1.1: own checks, clk_cap
+skew 0.811 ns and clk_drn skew 0.615 ns at slow against 0.6, and
+clock-path slew 0.352 ns at slow (0.296 typical, 0.258 fast) against 0.23.
 Scan capture timing is not constrained (doc/integration.rst, Open items).
+Release 1.0 (2c25192, runs/release-1.0.rst) left setup, slew, capacitance
+and one clock pin's slew open as well; release 1.1 closes them.
 
 ## Status
 
@@ -159,18 +126,16 @@ Closed: specification, ordering models, reference model, RTL of every unit,
 testbench with full coverage and every mutant bar met, constraints for both
 modes, scan, CI floorplan and scan check, own checks for the targets that
 `signoff` does not measure, `make signoff` from a clean clone to GDS with the
-whole sign-off and the hand-off views, and release 1.0 (2c25192). On the
-2,000 um outline global route ends without overflow, hold passes everywhere,
-and antennas, DRC and LVS are clean.
+whole sign-off and the hand-off views, and release 1.1 (1879c2b), which
+every check of `signoff` passes. On the 2,000 um outline global route ends
+without overflow, setup and hold pass in both modes at every corner after
+the routed ECO, and slew, capacitance, antennas, DRC and LVS are clean.
 
-Open (each in `signoff/pending` with its figure): the items of release 1.0
-above. After the release the routed ECO reads sign-off's parasitics
-(08556bc); on signoff-4's route its func session left setup at -0.619 ns
-(35 of 64 endpoints on the scan enable paths into clock gates) and 16 slew
-and capacitance misses at slow, and its shift session took setup back to
--1.052 ns (signoff-5, read by sign-off); 29a1435 removes slew and
-capacitance repair from the shift session. The clock tree's
-skew and slew need the tree past the east bank column rebuilt (eco-2). The
-clock repeater step (`make eco-clock`) made skew worse and is left out. The
-hand-off views in `handoff/` are release 1.0's. Flat timing across levels
-does not apply, because the block is one level.
+Open (each in `signoff/pending` with its figure): the own clk_cap and
+clk_drn skew and clock-path slew checks. b597ef1 rebuilds the clock tap
+stage (runs/clk-1.rst); on the release's placement it passes clk_drn skew
+at the detailed route, and the remaining clk_cap skew comes from the north
+banks' clock pins, which lead the registers by up to 0.47 ns once routed.
+The routed ECO's leads step, which moves a macro's clock buffer to another
+tap on the extracted parasitics, is the next change (runs/clk-1.rst). Flat
+timing across levels does not apply, because the block is one level.
