@@ -228,7 +228,11 @@ proc clock_tap_moves {block limit} {
     }
     if {$source eq ""} continue
     lassign [$source getLocation] source_x source_y
-    lassign [[$sink getInst] getLocation] sink_x sink_y
+    # the pin and not the cell's origin, which lies up to 400 um from the
+    # clock pin of an SRAM
+    set box [$sink getBBox]
+    set sink_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set sink_y [expr {([$box yMin] + [$box yMax]) / 2}]
     lassign [$inst getLocation] old_x old_y
     set x [expr {round(($source_x + $sink_x) / 2.0)}]
     set y [expr {round(($source_y + $sink_y) / 2.0)}]
@@ -245,6 +249,133 @@ proc clock_tap_moves {block limit} {
 }
 if {"taps" in $::env(ECO_REPAIR)} {
   puts "eco taps: [clock_tap_moves $block $::env(ECO_CLOCK_SLEW)] clock buffers moved"
+}
+
+# Macro clock leads (step "leads")
+# The tap stage hangs each macro clock pin through a buffer of its own
+# (clock_pin_buffer_*) 0.3 ns ahead of its clock's mean register arrival,
+# on the tree's estimates. Routed, the leads moved: in trial clk-7 the north
+# banks 6 and 7 led by 0.47 ns and banks 4 and 5 by 0.39 ns, and with them
+# the clk_cap skew was 0.792 ns where the registers alone spanned 0.45 ns.
+# On the extracted parasitics, a pin whose lead at slow lies more than
+# 0.05 ns from 0.3 ns has its buffer's input moved to the clock tree net
+# within 300 um whose driver arrives nearest to its present tap's arrival
+# plus that error, if that takes at least 0.03 ns off the error. The moved
+# connections are routed again with the changed nets below.
+proc clock_arrival_at {pin_name clock} {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    return ""
+  }
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals $clock slow]} {
+    return ""
+  }
+  return [expr {[dict get $arrivals $clock slow] * 1e9}]
+}
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+proc macro_leads {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  sta::worst_slack -max
+  foreach clock {clk_cap clk_drn} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set mean($clock) [expr {[dict get $means slow] * 1e9}]
+  }
+  # clock tree nets that can take one more load, with their drivers' arrivals
+  set taps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads >= 8} continue
+    if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    if {[string match clock_pin_buffer_* [[$driver getInst] getName]]} continue
+    lappend taps [list $net $driver]
+  }
+  foreach inst [$block getInsts] {
+    if {![string match clock_pin_buffer_* [$inst getName]]} continue
+    set input [$inst findITerm A]
+    set tap [$input getNet]
+    set output [[$inst findITerm X] getNet]
+    if {$tap eq "NULL" || $output eq "NULL"} continue
+    set macro_pin ""
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        set macro_pin $iterm
+      }
+    }
+    if {$macro_pin eq ""} continue
+    set clock ""
+    foreach candidate {clk_cap clk_drn} {
+      if {[clock_arrival_at [iterm_name $macro_pin] $candidate] ne ""} {
+        set clock $candidate
+        break
+      }
+    }
+    if {$clock eq ""} continue
+    set lead [expr {$mean($clock) - [clock_arrival_at [iterm_name $macro_pin] $clock]}]
+    set error [expr {$lead - 0.3}]
+    if {abs($error) <= 0.05} continue
+    set tap_driver ""
+    foreach iterm [$tap getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set tap_driver $iterm
+      }
+    }
+    if {$tap_driver eq ""} continue
+    set target [expr {[clock_arrival_at [iterm_name $tap_driver] $clock] + $error}]
+    set box [$input getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set best ""
+    foreach item $taps {
+      lassign $item net driver
+      if {$net eq $tap} continue
+      set near 0
+      foreach iterm [$net getITerms] {
+        set pin_box [$iterm getBBox]
+        set d [expr {abs(([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu - $x)
+                     + abs(([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu - $y)}]
+        if {$d <= 300} {
+          set near 1
+          break
+        }
+      }
+      if {!$near} continue
+      set arrival [clock_arrival_at [iterm_name $driver] $clock]
+      if {$arrival eq ""} continue
+      set miss [expr {abs($arrival - $target)}]
+      if {$best eq "" || $miss < $best_miss} {
+        set best $net
+        set best_miss $miss
+        set best_arrival $arrival
+      }
+    }
+    if {$best eq "" || $best_miss > abs($error) - 0.03} {
+      puts [format "eco leads: %s lead %.3f ns, no better tap within 300 um" [iterm_name $macro_pin] $lead]
+      continue
+    }
+    $input disconnect
+    $input connect $best
+    lappend ::eco_moved_cells [$inst getName]
+    incr moved
+    puts [format "eco leads: %s lead %.3f ns, %s from %s to %s (driver at %.3f ns for %.3f)" \
+      [iterm_name $macro_pin] $lead [$inst getName] [$tap getName] [$best getName] $best_arrival $target]
+  }
+  return $moved
+}
+if {"leads" in $::env(ECO_REPAIR)} {
+  puts "eco leads: [macro_leads $block] macro clock buffers moved to other taps"
 }
 
 # A clean input
@@ -372,7 +503,9 @@ dict for {name state} $cells_before {
 # Nothing changed: the input is copied as it is, because ending the
 # incremental global route dropped the detailed wires of a net that it
 # routed again (g_bank[4].u_bank.write_record[63], signoff-4).
-if {[llength $changed_cells] == 0 && $removed == 0 && [dict size $moved] == 0} {
+# A macro clock buffer that only changed its tap counts as a change.
+if {[llength $changed_cells] == 0 && $removed == 0 && [dict size $moved] == 0
+    && [llength $::eco_moved_cells] == 0} {
   keep_input "nothing changed"
 }
 set dirty 0

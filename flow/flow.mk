@@ -11,7 +11,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS)
 FLOW_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: synth floorplan place cts route eco eco-clock finish flow-ci flow-report flow-early flow-check-test \
+.PHONY: synth floorplan place cts route eco eco-leads eco-clock finish flow-ci flow-report flow-early flow-check-test \
   stage-report route-report
 
 # Stages
@@ -90,6 +90,15 @@ eco:
 	$(call EXTRACT,5_2_6_eco_shift,$(FUNC_SDC),func)
 	$(call EXTRACT,5_2_6_eco_shift,$(SHIFT_SDC),shift)
 	cp $(FLOW_RESULTS)/5_2_6_eco_shift.odb $(FLOW_RESULTS)/5_2_route.odb
+
+# The leads step of flow/eco.tcl (macro clock buffers moved to other taps
+# on the extracted parasitics) in a session of its own on the detailed
+# route (5_2_1_drt.odb and its extraction, which make eco writes first), as
+# trial clk-8 of clk-1 ran it; make eco leaves it out until a routed trial
+# has judged it
+eco-leads:
+	$(call ECO,5_2_1_drt,5_2_2_eco_leads,$(FUNC_SDC),leads,global_routing)
+	$(call EXTRACT,5_2_2_eco_leads,$(FUNC_SDC),func)
 
 # The clock step of flow/eco.tcl, in a session of its own, as trial C of
 # eco-2 ran it; make eco leaves it out (eco-2: skew and slew got worse)

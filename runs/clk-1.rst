@@ -137,3 +137,60 @@ Global route ended with 0 overflow in every trial.
   global route are the divider's tap net (0.438 ns, 1,148 um; the routed
   ECO's tap step moves that buffer), ``clknet_6_60`` (0.416 ns),
   ``clk_reg_root`` (0.319 ns) and ``clknet_4_15_0`` (0.316 ns).
+
+clk-7 routed
+------------
+
+Detailed routing took 1 h 11 min on 6 threads and ended with 0 violations
+(release 1.1: 1 h 38 min on 7). The routed ECO's extraction of the detailed
+route (``make eco``'s first line, eco.tcl of this commit)::
+
+   extracted 5_2_1_drt.odb, hornshark_fca.sdc: setup -0.238 ns (TNS -0.3), hold 0.036 ns (TNS 0.00), 12 slew and capacitance violations
+
+against the release's ``setup -0.782 ns (TNS -13.3), hold 0.071 ns, 27
+slew and capacitance violations`` at the same point. The own timing checks
+(``scripts/signoff_own.sh --only timing``) on each detailed route, with the
+ECO's extraction:
+
+=========================================  ============  ============
+Own check, func                            release 1.1   clk-7
+=========================================  ============  ============
+clk_cap skew, slow (limit 0.6 ns)          0.765         0.792
+clk_drn skew, slow                         0.613         0.569
+clk_cap to clk_drn crossing skew, slow     0.566         0.479
+clk_cap skew, typical / fast               0.495 / 0.348 0.519 / 0.372
+clock-path slew, slow (limit 0.23 ns)      0.347         0.343
+clock-path slew, typical / fast            0.293 / 0.256 0.294 / 0.261
+clk_cap insertion, slow                    1.988         2.016
+clk_drn insertion, slow                    2.589         2.451
+=========================================  ============  ============
+
+The probe on the same database (sign-off-style SPEF of the ECO's
+extraction) puts the clk_cap registers between 1.465 and 1.918 ns, 0.45 ns
+apart, and the macro pins between 1.165 and 1.6 ns against a register mean
+of 1.637 ns: the north banks 6 and 7 lead by 0.47 ns, banks 4 and 5 by
+0.39 ns, the drain port A pins by 0.23 and 0.32 ns, banks 0 and 1 by
+0.24 ns and banks 2 and 3 by 0.15 ns. After the tree all of them led by
+0.27 to 0.34 ns. The slowest clock nets are still
+``clknet_6_60__leaf_clk_cap_regs`` (0.349 ns at leaves 152, 155 and 156:
+the centring asked for (1508.7, 625.7) um, in the channel between banks 1
+and 2, and legalising put the buffer back at (1512.6, 489.5), beside its
+near group) and the divider's tap net (0.316 ns, 1,148 um, which the ECO's
+tap step halves).
+
+The east banks lie flat, 784 um wide and 119 um tall, in two pairs: banks
+0 and 1 face the channel at y 400 to 501 um, banks 2 and 3 the one at 760
+to 861 um, and banks 1 and 2 stand 20 um apart. Metal4 runs upright and is
+blocked over the banks, and Metal5 runs across, so a clock wire from one
+channel to the other goes round the pair, past x 1,135 or 1,920 um. The
+tree builder gave ``clkbuf_6_60`` two leaf buffers in the lower channel and
+three in the upper one, which the estimates take for 340 um of wire and the
+router builds round the banks. Centring the driver cannot help, since the
+only place between the groups is the 20 um gap. The cure is a clone of the
+driver in the far channel, fed from ``clknet_4_15_0``, which already runs
+round the banks to ``clkbuf_6_61`` in that channel. The general split of
+trial clk-4 cloned 46 buffers, the top levels too, and lost 93 sinks from
+the stage report, so a split needs a narrower rule: loads on both sides of
+a macro. A version of the centring that kept 20 um clear of every halo
+(clk-9) left ``clkbuf_6_60`` in place and moved 12 buffers; it was stopped
+after the tree and not adopted.
