@@ -194,3 +194,58 @@ the stage report, so a split needs a narrower rule: loads on both sides of
 a macro. A version of the centring that kept 20 um clear of every halo
 (clk-9) left ``clkbuf_6_60`` in place and moved 12 buffers; it was stopped
 after the tree and not adopted.
+
+clk-8: the routed ECO's leads step
+----------------------------------
+
+``flow/eco.tcl`` gained a step, ``leads``: on the extracted parasitics, a
+macro clock pin whose lead at slow lies more than 0.05 ns from 0.3 ns has
+its pin buffer's input moved to the clock tree net within 300 um whose
+driver arrives nearest to its present tap's arrival plus the error, if that
+takes at least 0.03 ns off. Trial clk-8 ran it alone (``make eco-leads``'s
+session, 6 threads) on clk-7's detailed route; the session's own lines::
+
+   eco leads: g_bank\[0\].u_bank.u_sram.u_macro/A_CLK lead 0.239 ns, clock_pin_buffer_g_bank_0__u_bank_u_sram_u_macro_A_CLK from clknet_leaf_40_clk_cap to clknet_4_4__leaf_clk_cap (driver at 1.246 ns for 1.222)
+   eco leads: g_bank\[2\].u_bank.u_sram.u_macro/A_CLK lead 0.154 ns, clock_pin_buffer_g_bank_2__u_bank_u_sram_u_macro_A_CLK from clknet_leaf_33_clk_cap to clknet_leaf_36_clk_cap (driver at 1.227 ns for 1.220)
+   eco leads: g_bank\[4\].u_bank.u_sram.u_macro/A_CLK lead 0.388 ns, no better tap within 300 um
+   eco leads: g_bank\[6\].u_bank.u_sram.u_macro/A_CLK lead 0.474 ns, clock_pin_buffer_g_bank_6__u_bank_u_sram_u_macro_A_CLK from delaynet_2_clk_cap to delaynet_1_clk_cap (driver at 1.168 ns for 1.220)
+   eco leads: u_drain.u_sram_hi.u_macro/A_CLK lead 0.229 ns, clock_pin_buffer_u_drain_u_sram_hi_u_macro_A_CLK from clknet_4_4__leaf_clk_cap to delaynet_22_clk_cap (driver at 1.184 ns for 1.175)
+   eco leads: 7 macro clock buffers moved to other taps
+   eco: 0 cells added or resized, 0 removed, 0 cells moved or changed, 7 nets to route
+   extracted 5_2_2_eco_leads.odb, hornshark_fca.sdc: setup -0.206 ns (TNS -0.3), hold 0.036 ns (TNS 0.00), 21 slew and capacitance violations
+
+(banks 1, 3, 5 and 7 moved as their pairs did.) The session took 1 h 50 min,
+most of it in detailed routing: two antenna rounds on the 81 nets that the
+detailed-route stage leaves to the ECO. Own timing checks on its
+extraction, against clk-7's detailed route:
+
+=========================================  ============  ============
+Own check, func, slow                      clk-7         clk-8
+=========================================  ============  ============
+clk_cap skew (limit 0.6 ns)                0.792         0.738
+clk_drn skew                               0.569         0.571
+clk_cap to clk_drn crossing skew           0.479         0.477
+clk_cap skew, typical / fast               0.519 / 0.372 0.469 / 0.334
+clock-path slew (limit 0.23 ns)            0.343         0.340
+=========================================  ============  ============
+
+The leads after the step (probe, slow): banks 6 and 7 0.37 ns, banks 4 and
+5 0.39 ns (no tap within reach), the drain port A pins 0.30 and 0.32 ns,
+banks 2 and 3 0.26 ns and banks 0 and 1 0.22 ns, with the register mean at
+1.638 ns. The registers span 1.463 to 1.950 ns. The step closes part of
+the gap only, because the north banks' pin buffers have no tap near them
+that is late enough; ``make eco`` leaves it out, and ``make eco-leads``
+runs it. The slew and capacitance misses (21) are for the following
+design round of ``make eco`` to repair.
+
+What is left for the clk_cap skew and the clock-path slew
+---------------------------------------------------------
+
+- The north banks' pins: their pin buffers need a later tap within reach,
+  or a second buffer in series where none is, at the tree stage or in the
+  ECO.
+- ``clkbuf_6_60``'s far group: a clone in the upper channel (above).
+- The clock nets of 0.25 to 0.35 ns at slow that remain (the divider's tap
+  net, ``clknet_4_7__leaf_clk_cap``, ``clknet_2_1_0_clk_cap``,
+  ``clknet_6_63``, ``clknet_4_15_0``): each runs between the east bank
+  pairs or over 500 um of trunk.

@@ -409,3 +409,13 @@ of the run's last stage. Runs up to signoff-3 are on 8 threads, later ones on 7 
      - 0 router violations
      - 899,451 (global route)
      - `clk-1 <clk-1.rst>`_
+   * - clk-1 clk-8
+     - a0326cc's leads step alone on clk-7's detailed route (6 threads)
+     - one routed ECO session: 7 macro clock buffers to other taps; clk_cap skew 0.792 to 0.738 ns (own check); not in make eco
+     - -0.206 routed and extracted
+     - -0.3
+     - +0.036
+     - 0
+     - \-
+     - \-
+     - `clk-1 <clk-1.rst>`_

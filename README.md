@@ -136,6 +136,9 @@ clk_drn skew and clock-path slew checks. b597ef1 rebuilds the clock tap
 stage (runs/clk-1.rst); on the release's placement it passes clk_drn skew
 at the detailed route, and the remaining clk_cap skew comes from the north
 banks' clock pins, which lead the registers by up to 0.47 ns once routed.
-The routed ECO's leads step, which moves a macro's clock buffer to another
-tap on the extracted parasitics, is the next change (runs/clk-1.rst). Flat
-timing across levels does not apply, because the block is one level.
+The routed ECO's leads step (`make eco-leads`, not in `make eco`), which
+moves a macro's clock buffer to another tap on the extracted parasitics,
+took that skew to 0.738 ns on the same route (trial clk-8); the north banks
+4 and 5 found no later tap within reach. The clock nets that run between the
+east bank pairs still set the clock-path slew (0.340 ns). Flat timing
+across levels does not apply, because the block is one level.
