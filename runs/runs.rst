@@ -401,7 +401,7 @@ of the run's last stage. Runs up to signoff-3 are on 8 threads, later ones on 7 
      - `clk-1 <clk-1.rst>`_
    * - clk-1 clk-7
      - b597ef1 (6 threads; ECO on 7)
-     - detailed route, then the routed ECO
+     - detailed route; its make eco was still in the first round's detailed route when these records landed
      - -0.505 at global route; -0.238 routed and extracted
      - -10.1; -0.3
      - +0.032 (fast, global route); +0.036 routed
