@@ -35,8 +35,11 @@ route extracts at -0.238 ns (TNS -0.3) against -0.782 ns (TNS -13.3), with
 clk_drn skew 0.569 ns (passing) and the clk_cap crossing 0.479 ns. clk_cap
 skew there is 0.792 ns because the north banks' clock pins lead the
 registers by up to 0.47 ns, while the registers alone span 0.45 ns. No
-`make signoff` of b597ef1 has run, so the release figures below stay those
-of release 1.1.
+`make signoff` of b597ef1 or later has run, so the release figures below
+stay those of release 1.1. The flow at HEAD is not the release's (b597ef1,
+and a0326cc, which also makes the ECO's tap step aim at the sink's pin): a
+`make signoff` of HEAD builds other models, so its `rebuilt` check fails
+until those are committed, as happened for release 1.1.
 
 ## Targets and results
 
