@@ -91,6 +91,8 @@ proc snapshot {block} {
   return [list $cells $nets]
 }
 lassign [snapshot $block] cells_before nets_before
+# cells that a clock step moved, sized or added
+set ::eco_moved_cells {}
 
 # Clock repeaters (step "clock")
 # The tree builder clusters sinks without regard to the macros, and some
@@ -106,6 +108,27 @@ lassign [snapshot $block] cells_before nets_before
 # the worst clock-path slew at slow from 0.408 to 0.375 ns, but clk_cap skew
 # from 0.789 to 0.836 ns (eco-2, trial C, before the port sizing was added;
 # the port sizing has not run). make eco-clock runs it.
+# An output port on a clock net: a buffer that drives it slower than the
+# limit is sized up to sg13g2_buf_8; returns 1 where it did
+proc clock_port_driver {net driver limit} {
+  set port_slew 0.0
+  foreach bterm [$net getBTerms] {
+    set port [get_ports [$bterm getName]]
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $port $property]
+      if {$slew > $port_slew} { set port_slew $slew }
+    }
+  }
+  set driver_master [[$driver getInst] getMaster]
+  if {$port_slew <= $limit || ![string match sg13g2_buf_* [$driver_master getName]]
+      || [$driver_master getName] in {sg13g2_buf_8 sg13g2_buf_16}} {
+    return 0
+  }
+  puts [format "eco clock: %s (%s) drives a port at %.3f ns, now sg13g2_buf_8" \
+    [[$driver getInst] getName] [$driver_master getName] $port_slew]
+  [$driver getInst] swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+  return 1
+}
 set ::clock_repeater_count 0
 proc clock_repeaters {block limit} {
   set dbu [$block getDbUnitsPerMicron]
@@ -131,23 +154,7 @@ proc clock_repeaters {block limit} {
       if {$slew > $limit} { lappend far $iterm }
     }
     if {$driver eq ""} continue
-    # An output port on the net: a buffer that drives it slowly is sized up.
-    set port_slew 0.0
-    foreach bterm [$net getBTerms] {
-      set port [get_ports [$bterm getName]]
-      foreach property {slew_max_rise slew_max_fall} {
-        set slew [get_property $port $property]
-        if {$slew > $port_slew} { set port_slew $slew }
-      }
-    }
-    set driver_master [[$driver getInst] getMaster]
-    if {$port_slew > $limit && [string match sg13g2_buf_* [$driver_master getName]]
-        && [$driver_master getName] ne "sg13g2_buf_8"} {
-      puts [format "eco clock: %s (%s) drives a port at %.3f ns, now sg13g2_buf_8" \
-        [[$driver getInst] getName] [$driver_master getName] $port_slew]
-      [$driver getInst] swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
-      incr added
-    }
+    incr added [clock_port_driver $net $driver $limit]
     if {[llength $far] == 0} continue
     lassign [[$driver getInst] getLocation] drive_x drive_y
     set sum_x 0.0
@@ -188,6 +195,26 @@ if {"clock" in $::env(ECO_REPAIR)} {
   puts "eco clock: $changes repeaters and port drivers"
 }
 
+# Clock output ports (step "ports")
+# The clk_drn port's driver (output6922, sg13g2_buf_1, 166 um from the
+# port) gave the port 0.299 ns of slew at slow in trial clk-7, against the
+# clock-path limit. Each clock output port's driver is sized as above.
+if {"ports" in $::env(ECO_REPAIR)} {
+  set sized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] == 0} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        if {[clock_port_driver $net $iterm $::env(ECO_CLOCK_SLEW)]} {
+          lappend ::eco_moved_cells [[$iterm getInst] getName]
+          incr sized
+        }
+      }
+    }
+  }
+  puts "eco ports: $sized clock port drivers sized up"
+}
+
 # Clock tap moves (step "taps")
 # A clock buffer that drives a single sink over a long wire is moved to the
 # middle of its input driver and that sink, so that the two wires share the
@@ -196,9 +223,9 @@ if {"clock" in $::env(ECO_REPAIR)} {
 # at 160.6 ps of slew at typical, against 150 ps. The step takes a net whose
 # sink sees more slew than ECO_CLOCK_SLEW (ns, worst loaded corner). The
 # moved buffers are legalized with the changed cells below.
-set ::eco_moved_cells {}
 proc clock_tap_moves {block limit} {
   set dbu [$block getDbUnitsPerMicron]
+  set moved 0
   set nets {}
   foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK"} { lappend nets $net }
@@ -239,13 +266,14 @@ proc clock_tap_moves {block limit} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     lappend ::eco_moved_cells [$inst getName]
+    incr moved
     puts [format "eco taps: %s (%s) from (%.1f, %.1f) to (%.1f, %.1f), between %s and %s, sink slew %.3f ns" \
       [$inst getName] [[$inst getMaster] getName] \
       [expr {double($old_x) / $dbu}] [expr {double($old_y) / $dbu}] \
       [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
       [$source getName] [[$sink getInst] getName] $slew]
   }
-  return [llength $::eco_moved_cells]
+  return $moved
 }
 if {"taps" in $::env(ECO_REPAIR)} {
   puts "eco taps: [clock_tap_moves $block $::env(ECO_CLOCK_SLEW)] clock buffers moved"
@@ -257,12 +285,24 @@ if {"taps" in $::env(ECO_REPAIR)} {
 # on the tree's estimates. Routed, the leads moved: in trial clk-7 the north
 # banks 6 and 7 led by 0.47 ns and banks 4 and 5 by 0.39 ns, and with them
 # the clk_cap skew was 0.792 ns where the registers alone spanned 0.45 ns.
-# On the extracted parasitics, a pin whose lead at slow lies more than
-# 0.05 ns from 0.3 ns has its buffer's input moved to the clock tree net
-# within 300 um whose driver arrives nearest to its present tap's arrival
-# plus that error, if that takes at least 0.03 ns off the error. The moved
-# connections are routed again with the changed nets below.
+# The plan's skew split asks for the macros 0.2 to 0.4 ns ahead of the mean
+# with the latest register at most 0.2 ns after it; the registers' late end
+# lay 0.28 to 0.31 ns after the mean in clk-7 and clk-8, so the step aims at
+# the low end of the lead, ECO_MACRO_LEAD (ns at slow). On the extracted
+# parasitics, a pin that leads by more than 0.03 ns over the aim gets
+# buffers in series before its pin buffer, one at a time, each of the
+# strength that brings the lead nearest the aim, up to three. Moving the pin
+# buffer to a later tap instead (trial clk-8) found none within 300 um for
+# banks 4 and 5 and left banks 6 and 7 at 0.37 ns. A pin that leads by less
+# is left: it costs no skew and gives hold more room, and the earlier taps near banks 2
+# and 3 are trunk nets (clknet_4_15_0, 0.316 ns of slew in clk-7). A new
+# load on a routed net has no place in the net's extracted parasitics, so
+# the first delay buffer's estimate adds back the arrival that its input
+# lost against the pin buffer's input before. The changed connections are
+# routed again with the changed nets below.
 proc clock_arrival_at {pin_name clock} {
+  # brings the arrivals up to date after a change to the netlist
+  sta::worst_slack -max
   set pin [get_pins -quiet $pin_name]
   if {$pin eq ""} {
     return ""
@@ -276,31 +316,75 @@ proc clock_arrival_at {pin_name clock} {
 proc iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
+# Buffers in series before a macro's pin buffer until the pin's lead at
+# slow comes within 0.03 ns of the aim; returns the number added
+proc delay_pin_buffer {block inst macro_pin clock mean aim} {
+  set input [$inst findITerm A]
+  set at_input [clock_arrival_at [iterm_name $input] $clock]
+  set lead [expr {$mean - [clock_arrival_at [iterm_name $macro_pin] $clock]}]
+  set first $lead
+  set added 0
+  set lost 0
+  set db [ord::get_db]
+  lassign [$inst getLocation] x y
+  while {$added < 3 && $lead - $aim > 0.03} {
+    set name [format "clock_pin_delay_%d_%s" $added [$inst getName]]
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    set feed [$input getNet]
+    $input disconnect
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $net
+    $input connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    # the first buffer takes the pin buffer's place on the tap net; the
+    # wire delay that the estimate loses there is added back
+    if {$added == 0} {
+      set lost [expr {$at_input - [clock_arrival_at [iterm_name [$buffer findITerm A]] $clock]}]
+      puts [format "eco leads: %s tap wire %.3f ns left out of the estimate" [$inst getName] $lost]
+    }
+    set best ""
+    foreach master {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+      $buffer swapMaster [$db findMaster $master]
+      set arrival [clock_arrival_at [iterm_name $macro_pin] $clock]
+      if {$arrival eq ""} continue
+      set new_lead [expr {$mean - $arrival - $lost}]
+      if {$best eq "" || abs($new_lead - $aim) < abs($best_lead - $aim)} {
+        set best $master
+        set best_lead $new_lead
+      }
+    }
+    if {$best eq "" || abs($best_lead - $aim) > abs($lead - $aim) - 0.01} {
+      $input disconnect
+      [$buffer findITerm A] disconnect
+      $input connect $feed
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      break
+    }
+    $buffer swapMaster [$db findMaster $best]
+    lappend ::eco_moved_cells $name
+    set lead $best_lead
+    incr added
+    puts [format "eco leads: %s lead %.3f ns, %s (%s) before %s, lead %.3f ns estimated" \
+      [iterm_name $macro_pin] $first $name $best [$inst getName] $lead]
+  }
+  if {$added == 0} {
+    puts [format "eco leads: %s lead %.3f ns, no buffer brings it nearer %.2f ns" \
+      [iterm_name $macro_pin] $first $aim]
+  }
+  return $added
+}
 proc macro_leads {block} {
   set dbu [$block getDbUnitsPerMicron]
   set moved 0
+  set aim $::env(ECO_MACRO_LEAD)
   sta::worst_slack -max
   foreach clock {clk_cap clk_drn} {
     lassign [::clock_arrival::measure $clock] name pins means
     set mean($clock) [expr {[dict get $means slow] * 1e9}]
-  }
-  # clock tree nets that can take one more load, with their drivers' arrivals
-  set taps {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver ""
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } elseif {[$iterm isInputSignal]} {
-        incr loads
-      }
-    }
-    if {$driver eq "" || $loads >= 8} continue
-    if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
-    if {[string match clock_pin_buffer_* [[$driver getInst] getName]]} continue
-    lappend taps [list $net $driver]
   }
   foreach inst [$block getInsts] {
     if {![string match clock_pin_buffer_* [$inst getName]]} continue
@@ -324,58 +408,13 @@ proc macro_leads {block} {
     }
     if {$clock eq ""} continue
     set lead [expr {$mean($clock) - [clock_arrival_at [iterm_name $macro_pin] $clock]}]
-    set error [expr {$lead - 0.3}]
-    if {abs($error) <= 0.05} continue
-    set tap_driver ""
-    foreach iterm [$tap getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set tap_driver $iterm
-      }
-    }
-    if {$tap_driver eq ""} continue
-    set target [expr {[clock_arrival_at [iterm_name $tap_driver] $clock] + $error}]
-    set box [$input getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set best ""
-    foreach item $taps {
-      lassign $item net driver
-      if {$net eq $tap} continue
-      set near 0
-      foreach iterm [$net getITerms] {
-        set pin_box [$iterm getBBox]
-        set d [expr {abs(([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu - $x)
-                     + abs(([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu - $y)}]
-        if {$d <= 300} {
-          set near 1
-          break
-        }
-      }
-      if {!$near} continue
-      set arrival [clock_arrival_at [iterm_name $driver] $clock]
-      if {$arrival eq ""} continue
-      set miss [expr {abs($arrival - $target)}]
-      if {$best eq "" || $miss < $best_miss} {
-        set best $net
-        set best_miss $miss
-        set best_arrival $arrival
-      }
-    }
-    if {$best eq "" || $best_miss > abs($error) - 0.03} {
-      puts [format "eco leads: %s lead %.3f ns, no better tap within 300 um" [iterm_name $macro_pin] $lead]
-      continue
-    }
-    $input disconnect
-    $input connect $best
-    lappend ::eco_moved_cells [$inst getName]
-    incr moved
-    puts [format "eco leads: %s lead %.3f ns, %s from %s to %s (driver at %.3f ns for %.3f)" \
-      [iterm_name $macro_pin] $lead [$inst getName] [$tap getName] [$best getName] $best_arrival $target]
+    if {$lead - $aim <= 0.03} continue
+    incr moved [delay_pin_buffer $block $inst $macro_pin $clock $mean($clock) $aim]
   }
   return $moved
 }
 if {"leads" in $::env(ECO_REPAIR)} {
-  puts "eco leads: [macro_leads $block] macro clock buffers moved to other taps"
+  puts "eco leads: [macro_leads $block] macro clock buffers moved to other taps or delay buffers added"
 }
 
 # A clean input

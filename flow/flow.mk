@@ -39,7 +39,8 @@ cts: | $(FLOW_RESULTS)/3_place.odb
 # Global route with repair and antenna repair, judged before detailed
 # routing; then detailed routing and the routed ECO: slew and capacitance,
 # setup and hold in func in up to four rounds, each on the extraction of
-# the one before (the second also moves long-wire clock taps, and the later
+# the one before (the first also sizes clock port drivers and delays the
+# macro clock pins that lead too far, the second moves long-wire clock taps, and the later
 # ones estimate changed nets from placement; a round whose input meets
 # setup, hold, slew and capacitance copies it), then hold in shift, whose setup has 16 ns to
 # spare. The shift session repairs no slew or capacitance: in signoff-5 its
@@ -69,16 +70,20 @@ ECO_SETUP_MARGIN ?= 0.1
 # 0.23 ns, and low enough to take the clk_drn divider's pin, 0.229 ns at
 # slow for 158.6 ps at typical
 ECO_CLOCK_SLEW ?= 0.20
+# Macro clock lead that the leads step aims at (ns at slow): the low end
+# of the plan's 0.2 to 0.4 ns, so that the latest registers, 0.28 to
+# 0.31 ns after the mean in clk-7 and clk-8, stay within the 0.6 ns skew
+ECO_MACRO_LEAD ?= 0.22
 ECO = ECO_IN=$(1).odb ECO_SPEF=$(FLOW_RESULTS)/$(1).spef ECO_OUT=$(2).odb ECO_SDC=$(3) \
   ECO_REPAIR="$(4)" ECO_ESTIMATES=$(or $(5),placement) ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN) ECO_SETUP_MOVES="$(ECO_SETUP_MOVES)" \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_MACRO_LEAD=$(ECO_MACRO_LEAD) \
   $(call FLOW_RUN,flow/eco.tcl,$(2))
 
 eco:
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_1_drt.odb
 	$(call EXTRACT,5_2_1_drt,$(FUNC_SDC),func)
-	$(call ECO,5_2_1_drt,5_2_2_eco_func,$(FUNC_SDC),design setup hold,global_routing)
+	$(call ECO,5_2_1_drt,5_2_2_eco_func,$(FUNC_SDC),ports leads design setup hold,global_routing)
 	$(call EXTRACT,5_2_2_eco_func,$(FUNC_SDC),func)
 	$(call ECO,5_2_2_eco_func,5_2_3_eco_func2,$(FUNC_SDC),taps design setup hold)
 	$(call EXTRACT,5_2_3_eco_func2,$(FUNC_SDC),func)
@@ -91,11 +96,9 @@ eco:
 	$(call EXTRACT,5_2_6_eco_shift,$(SHIFT_SDC),shift)
 	cp $(FLOW_RESULTS)/5_2_6_eco_shift.odb $(FLOW_RESULTS)/5_2_route.odb
 
-# The leads step of flow/eco.tcl (macro clock buffers moved to other taps
-# on the extracted parasitics) in a session of its own on the detailed
-# route (5_2_1_drt.odb and its extraction, which make eco writes first), as
-# trial clk-8 of clk-1 ran it; make eco leaves it out until a routed trial
-# has judged it
+# The leads step of flow/eco.tcl alone, in a session of its own on the
+# detailed route (5_2_1_drt.odb and its extraction, which make eco writes
+# first), to read its figures apart from the repair (clk-1)
 eco-leads:
 	$(call ECO,5_2_1_drt,5_2_2_eco_leads,$(FUNC_SDC),leads,global_routing)
 	$(call EXTRACT,5_2_2_eco_leads,$(FUNC_SDC),func)
