@@ -417,6 +417,21 @@ if {"leads" in $::env(ECO_REPAIR)} {
   puts "eco leads: [macro_leads $block] macro clock buffers moved to other taps or delay buffers added"
 }
 
+# Parasitics after the clock steps
+# Cells and nets that the steps above add, remove or resize through the
+# database leave the estimator's parasitics out of date, and the repair
+# then stops (EST-0104, inconsistent parasitics state; the leads step in
+# rel4's first round). Where a clock step changed anything and a repair
+# follows, the parasitics are taken again as at the start: estimates, then
+# each corner's extraction over them. The new nets keep their estimates.
+if {[llength $::eco_moved_cells] > 0 && [llength [lsearch -all -inline -regexp $::env(ECO_REPAIR) {^(design|setup|hold)$}]] > 0} {
+  estimate_parasitics -$::env(ECO_ESTIMATES)
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [file rootname $::env(ECO_SPEF)]_$corner.spef
+  }
+  slack_line "clock steps"
+}
+
 # A clean input
 # With a setup margin every round finds paths to work on, so an input that
 # meets setup, hold and the electrical limits is kept as it is.
