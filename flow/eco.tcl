@@ -419,13 +419,15 @@ if {"leads" in $::env(ECO_REPAIR)} {
 
 # Parasitics after the clock steps
 # Cells and nets that the steps above add, remove or resize through the
-# database leave the estimator's parasitics out of date, and the repair
-# then stops (EST-0104, inconsistent parasitics state; the leads step in
-# rel4's first round). Where a clock step changed anything and a repair
-# follows, the parasitics are taken again as at the start: estimates, then
-# each corner's extraction over them. The new nets keep their estimates.
+# database leave the estimator's list of changed nets filled, and the repair
+# then stops (EST-0104, inconsistent parasitics state; the leads step in the
+# first round of trial clk-12). Estimating from global routes again kept
+# the list and stopped the same way; estimating from placement empties it.
+# Where a clock step changed anything and a repair follows, the session
+# therefore estimates from placement, as the later rounds do, and takes each
+# corner's extraction over that again. The new nets keep their estimates.
 if {[llength $::eco_moved_cells] > 0 && [llength [lsearch -all -inline -regexp $::env(ECO_REPAIR) {^(design|setup|hold)$}]] > 0} {
-  estimate_parasitics -$::env(ECO_ESTIMATES)
+  estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner [file rootname $::env(ECO_SPEF)]_$corner.spef
   }
