@@ -592,7 +592,9 @@ global_connect
 
 # Incremental routing
 global_route -end_incremental
-set route_args [list -output_drc $::env(REPORTS_DIR)/${tag}_drc.rpt -verbose 1]
+# the clock layers' top as the detailed route stage has it (flow/config.mk)
+set route_args [list -output_drc $::env(REPORTS_DIR)/${tag}_drc.rpt -verbose 1 \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(CLOCK_TOP_LAYER)]
 detailed_route {*}$route_args
 
 # Antennas
