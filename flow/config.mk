@@ -129,7 +129,7 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_LAST_GASP = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
 # Detailed route
@@ -138,14 +138,6 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 # minutes of release 1.0's detailed routing, largely on two stubborn
 # violations, and the ECO's first session rerouted the same regions.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# The detailed router takes the block's signal range (Metal2 to Metal5)
-# unless told otherwise, and stopped on the first clock guide on TopMetal1
-# (DRT-0155, rel5). Its range reaches CLOCK_TOP_LAYER; the guides keep
-# signal nets on the signal layers. The rest are the stock stage's
-# arguments as it ran before (-droute_end_iter 64 -verbose 1
-# -drc_report_iter_step 5).
-export DETAILED_ROUTE_ARGS = -bottom_routing_layer $(MIN_ROUTING_LAYER) -top_routing_layer $(CLOCK_TOP_LAYER) \
-  -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
 
 # Final report
 # The notch's system-reserved obstructions stay through the stock final report.

@@ -592,9 +592,10 @@ global_connect
 
 # Incremental routing
 global_route -end_incremental
-# the clock layers' top as the detailed route stage has it (flow/config.mk)
-set route_args [list -output_drc $::env(REPORTS_DIR)/${tag}_drc.rpt -verbose 1 \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(CLOCK_TOP_LAYER)]
+# the detailed router's range up to the clock layers' top, as in the
+# detailed route stage (flow/detail_route_setup.tcl)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(CLOCK_TOP_LAYER)
+set route_args [list -output_drc $::env(REPORTS_DIR)/${tag}_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
 # Antennas

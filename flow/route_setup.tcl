@@ -10,8 +10,8 @@
 # nets between the channels 0.23 to 0.32 ns (clk-1). TopMetal1 runs
 # upright over the banks between the supply straps at a 100 um pitch, so
 # clock nets may take it (CLOCK_TOP_LAYER); signal nets stay on Metal2 to
-# Metal5. The detailed router is given the same top layer (flow/config.mk,
-# flow/eco.tcl). In trial
+# Metal5. The detailed router is given the same top layer
+# (flow/detail_route_setup.tcl, flow/eco.tcl). In trial
 # clk-10 (rel3's tree) every one of those nets came under 0.19 ns at global
 # route.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-$::env(CLOCK_TOP_LAYER)
