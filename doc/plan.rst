@@ -433,9 +433,20 @@ route: at the slow corner its clk_cap registers arrived from 0.38 ns before
 to 0.36 ns after their mean, and the macro pins 0.09 to 0.41 ns before it,
 for 0.768 ns in all.
 
-The global router keeps a clock net on Metal4 and Metal5 only while the
-net holds no register or macro clock pin; any such net is routed on the
-signal layers. The tap stage therefore hangs each macro clock pin through a
+After routing the registers alone spanned 0.45 ns at slow, from 0.17 ns
+before to 0.28 ns after their mean (trial clk-7 of run clk-1), so with a
+macro lead of 0.3 ns or more the limit cannot hold. The routed ECO's first
+round therefore reads each macro clock pin's lead on the extracted
+parasitics and, where it is more than 0.25 ns, puts buffers in series
+before the pin's buffer until it comes to 0.22 ns (``ECO_MACRO_LEAD``),
+the low end of the planned lead. The earliest macro pin then lies about
+0.22 ns before the mean and the latest register about 0.3 ns after it,
+which leaves some 0.08 ns of the limit. A pin that leads by less is left,
+since a later macro clock costs no skew and gives hold more room.
+
+The global router keeps a clock net on its clock layers (Metal4 to
+TopMetal1) only while the net holds no register or macro clock pin; any
+such net is routed on the signal layers. The tap stage therefore hangs each macro clock pin through a
 buffer beside the pin, so that every long clock wire belongs to a trunk
 net, and it takes tree buffers whose loads lie more than 300 um away to the
 middle of those loads (run clk-1). A macro's lead after the tree is no
@@ -443,6 +454,17 @@ promise for the routed design: the north banks' grew from 0.37 ns after the
 tree to 0.457 ns routed in release 1.0, and with the pin buffers the leads
 moved by up to 0.09 ns either way from the tree to global route (trial
 clk-7 of run clk-1).
+
+Metal4 is blocked over the flat east banks and Metal5 runs across them, so
+a clock net from one east channel to the next had to go round a bank pair:
+up to 1,100 um of wire where the channels lie 260 um apart, and 0.23 to
+0.42 ns of slew at slow on six trunk nets. Clock nets may also take
+TopMetal1, which runs upright over the banks between the supply straps
+(100 um pitch, 4 um wide, so about 40 tracks of 2.28 um between two
+straps); signal nets stay on Metal2 to Metal5, which ``MAX_ROUTING_LAYER``
+names and the floorplan check holds. At 12.8 mohm per um TopMetal1 adds
+almost no delay. The estimates take its resistance and capacitance from
+the technology LEF, because the platform's file stops at Metal5.
 
 Clock pins must see a slew of 150 ps at the typical corner. In the kit's
 tables a buffer's output slew at the slow corner is 1.54 times that at

@@ -249,3 +249,108 @@ What is left for the clk_cap skew and the clock-path slew
   net, ``clknet_4_7__leaf_clk_cap``, ``clknet_2_1_0_clk_cap``,
   ``clknet_6_63``, ``clknet_4_15_0``): each runs between the east bank
   pairs or over 500 um of trunk.
+
+clk-10: clock nets on TopMetal1 over the east banks
+----------------------------------------------------
+
+The six slow clock nets of clk-7 have one cause: each joins the two
+channels of an east bank pair (y 400 to 501 um and 760 to 861 um), and
+with Metal4 blocked over the banks and Metal5 running across them, the
+router takes its wire round the pair, past x 1,135 or 1,920 um. From the
+database (clk-7's detailed route)::
+
+   clknet_4_15_0_clk_cap_regs     driver (1537, 488)  loads 6_60 (1508, 488), 6_62 (1752, 476), 6_61 (1499, 775), 6_63 (1756, 782)
+   clknet_6_60__leaf_clk_cap_regs driver (1508, 488)  leaves 178, 180 below; 152, 155, 156 above (y 786 to 828)
+   clknet_2_1_0_clk_cap           driver (1352, 476)  clkbuf_4_7 (1603, 794)
+   clknet_4_7__leaf_clk_cap       driver (1603, 794)  clkload3 (1588, 469)
+   clknet_6_63__leaf_clk_cap_regs driver (1756, 782)  clkload50 (1539, 480)
+
+TopMetal1 runs upright over the banks between the supply straps, so the
+route stages now let clock nets take it (``set_routing_layers -clock
+Metal4-TopMetal1`` in ``flow/route_setup.tcl``); signal nets keep Metal2 to
+Metal5. The estimates take TopMetal1's wire values from the technology
+LEF (``flow/layer_rc.tcl``). Two global-route trials from the tree of
+rel3 (the ``make signoff`` of 9238eda begun in this session, whose global
+route is clk-7's to the figure), 4 threads:
+
+- clk-10a set ``MAX_ROUTING_LAYER`` to TopMetal1 and held signals to
+  Metal5 in ``flow/fastroute.tcl``, with no TopMetal1 estimates. The
+  floorplan check holds ``MAX_ROUTING_LAYER`` to Metal5, so it was not
+  kept.
+- clk-10 is the committed form (441f786): ``MAX_ROUTING_LAYER`` stays
+  Metal5 and only the clock range reaches TopMetal1.
+
+Stage report at global route, func, slow, and the probe's worst clock
+nets (global-route estimates):
+
+=====================================  ==============  ==============  ==============
+Figure                                 rel3 (clk-7)    clk-10a         clk-10
+=====================================  ==============  ==============  ==============
+setup (ns), TNS                        -0.505, -10.1   -0.842, -64.1   -0.709, -35.1
+clk_cap registers (ns)                 1.531-1.991     1.540-1.947     1.530-1.936
+clk_cap macro pins (ns)                1.313-1.518     1.312-1.417     1.322-1.413
+clk_cap skew (ns)                      0.677           0.635           0.614
+clk_drn skew (ns)                      0.560           0.557           0.557
+hold cells                             2,270           2,281           2,250
+TopMetal1 use (global route)           0               1.47%           1.47%
+overflow                               0               0               0
+=====================================  ==============  ==============  ==============
+
+=====================================  ======  =======  ======
+Worst slew at slow (ns)                rel3    clk-10a  clk-10
+=====================================  ======  =======  ======
+divider tap net (1,148 um)             0.438   0.362    0.225
+``clknet_6_60__leaf_clk_cap_regs``     0.416   < 0.184  < 0.184
+``clk_reg_root`` (mux2_2, 192 um)      0.319   0.317    0.317
+``clknet_4_15_0_clk_cap_regs``         0.316   < 0.184  < 0.184
+``clknet_2_1_0_clk_cap``               0.264   < 0.184  < 0.184
+``clknet_4_7__leaf_clk_cap``           0.255   < 0.184  < 0.184
+``clknet_6_63__leaf_clk_cap_regs``     0.235   < 0.184  < 0.184
+=====================================  ======  =======  ======
+
+Every net between the east channels comes under 0.19 ns. ``clk_reg_root``
+is left at global route as in rel3; routed, it was under the limit in
+clk-7. Setup at global route is worse: in clk-10a the worst paths were the
+scan enable chains to the clk_drn output gate (-0.842 ns, 16 levels of
+sg13g2_buf_1 and buf_2 that the repair at global route built differently),
+and in clk-10 the allocator grant paths into the crossbar records
+(-0.709 ns against -0.286 in rel3), since the crossbar's record clocks,
+the late end that gave those paths 0.04 ns of skew in their favour, now
+arrive earlier. The routed ECO repaired the same paths from -0.782 ns in
+release 1.1. The committed form went into a full ``make signoff`` (rel5),
+below.
+
+clk-11: the routed ECO's macro delays, estimated
+------------------------------------------------
+
+The leads step of ``flow/eco.tcl`` (4075f93) now delays macro clock pins
+that lead the register mean by more than 0.25 ns at slow: buffers in
+series before the pin buffer, each of the strength that brings the lead
+nearest 0.22 ns. Late pins are left (the plan's skew split). Trial clk-11
+ran the first round's ports and leads steps on clk-7's detailed route with
+its extraction and stopped before legalizing (4 threads). The session's
+lines::
+
+   eco clock: output6922 (sg13g2_buf_1) drives a port at 0.299 ns, now sg13g2_buf_8
+   eco leads: g_bank\[4\].u_bank.u_sram.u_macro/A_CLK lead 0.388 ns, clock_pin_delay_0_... (sg13g2_buf_1) before clock_pin_buffer_g_bank_4_..., lead 0.259 ns estimated
+   eco leads: g_bank\[5\].u_bank.u_sram.u_macro/A_CLK lead 0.393 ns, clock_pin_delay_1_... (sg13g2_buf_2) before clock_pin_buffer_g_bank_5_..., lead 0.192 ns estimated
+   eco leads: g_bank\[6\].u_bank.u_sram.u_macro/A_CLK lead 0.474 ns, clock_pin_delay_1_... (sg13g2_buf_4) before clock_pin_buffer_g_bank_6_..., lead 0.248 ns estimated
+   eco leads: g_bank\[7\].u_bank.u_sram.u_macro/A_CLK lead 0.475 ns, clock_pin_delay_1_... (sg13g2_buf_16) before clock_pin_buffer_g_bank_7_..., lead 0.192 ns estimated
+   eco leads: u_drain.u_sram_lo.u_macro/A_CLK lead 0.316 ns, clock_pin_delay_0_... (sg13g2_buf_8) before clock_pin_buffer_u_drain_u_sram_lo_..., lead 0.229 ns estimated
+   eco leads: 8 macro clock buffers moved to other taps or delay buffers added
+
+(one buffer for banks 4 and the drain's low half, two for banks 5 to 7;
+the first buffer's estimate adds back the 0.009 to 0.017 ns of tap wire
+that its new pin has no extracted share of.) The clk_drn port's slew went
+from 0.299 to 0.057 ns. The earliest macro pin moved from 1.165 to about
+1.377 ns against a register mean of 1.639 ns; with clk-7's latest register
+at 1.918 ns that puts the estimated clk_cap skew near 0.54 ns. Hold read
+-0.007 ns after the step, for the round's hold repair.
+
+In a full session the round then stopped at its first repair (EST-0104,
+inconsistent parasitics state): the buffers that the step adds through the
+database leave the estimator's list of changed nets filled. Estimating
+from global routes again kept the list; estimating from placement empties
+it (9c5e1e0, e8118c0). With that, the round's repair_design ran on clk-7's
+route and read setup -0.555 ns and one electrical miss, as release 1.1's
+first round read -1.517 ns at the same point before its setup repair.

@@ -419,3 +419,33 @@ of the run's last stage. Runs up to signoff-3 are on 8 threads, later ones on 7 
      - \-
      - \-
      - `clk-1 <clk-1.rst>`_
+   * - clk-1 clk-10a
+     - 9238eda's tree with clock nets on Metal4 to TopMetal1 and ``MAX_ROUTING_LAYER`` TopMetal1 (4 threads)
+     - global route; not kept (the floorplan check holds ``MAX_ROUTING_LAYER`` to Metal5)
+     - -0.842
+     - -64.1
+     - +0.091 (fast)
+     - 0
+     - \-
+     - 899,396
+     - `clk-1 <clk-1.rst>`_
+   * - clk-1 clk-10
+     - 441f786's global route on 9238eda's tree (4 threads): clock nets up to TopMetal1
+     - global route; clk_cap skew 0.614 ns estimated, every clock net between the east channels under 0.19 ns of slew
+     - -0.709
+     - -35.1
+     - +0.327 (slow)
+     - 0
+     - \-
+     - 898,727
+     - `clk-1 <clk-1.rst>`_
+   * - clk-1 clk-11
+     - 4075f93's ports and leads steps on clk-7's detailed route (4 threads), stopped before legalizing
+     - estimate only: earliest macro pin 1.165 to 1.377 ns, clk_drn port slew 0.299 to 0.057 ns
+     - -0.238 (unchanged)
+     - -0.3
+     - -0.007
+     - \-
+     - \-
+     - \-
+     - `clk-1 <clk-1.rst>`_
