@@ -236,7 +236,11 @@ proc clock_tap_moves {block limit} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
-      } elseif {[$iterm isInputSignal]} {
+      } elseif {[$iterm isInputSignal]
+                && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+        # an antenna diode is no sink: the first round's antenna repair put
+        # ANTENNA_222 on the divider's tap net, and the step then passed it
+        # by (trial clk-12, divider clock pin 235.85 ps at typical)
         lappend sinks $iterm
       }
     }
@@ -432,6 +436,90 @@ if {[llength $::eco_moved_cells] > 0 && [llength [lsearch -all -inline -regexp $
     read_spef -corner $corner [file rootname $::env(ECO_SPEF)]_$corner.spef
   }
   slack_line "clock steps"
+}
+
+# Buffers at macro pins (step "pins")
+# Slew and capacitance misses that the repair rounds leave at an SRAM pin
+# get a buffer beside the pin. Trial clk-12 kept g_bank[6]'s A_REN at
+# 0.62 ns of slew against 0.60 through four rounds (driven by a
+# sg13g2_a21oi_1 with three more loads 400 um away), and rel5 kept the
+# drain FIFO's B_DOUT[25] over its capacitance limit (three loads 130 um
+# away). An input pin then hangs alone on a sg13g2_buf_4, whose input takes
+# its place on the net; an output pin drives the buffer alone, and the
+# buffer takes its loads. The buffer stands just outside the macro's halo,
+# at the edge nearest the pin, and the legalization below puts it on a row.
+proc macro_pin_buffers {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set file [open $::env(REPORTS_DIR)/${::tag}_before_electrical.rpt]
+  set over {}
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^(\S+)\s.*VIOLATED} $line -> name] && $name ni $over} {
+      lappend over $name
+    }
+  }
+  close $file
+  set added 0
+  foreach name $over {
+    # the report prints the instance name without the database's escapes
+    set slash [string last / $name]
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set macro [$iterm getInst]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set mbox [$macro getBBox]
+    set offset [expr {$::env(MACRO_HALO) + 2.0}]
+    set edges [list \
+      [list [expr {abs($x - [$mbox xMin] / double($dbu))}] [expr {[$mbox xMin] / double($dbu) - $offset}] $y] \
+      [list [expr {abs($x - [$mbox xMax] / double($dbu))}] [expr {[$mbox xMax] / double($dbu) + $offset}] $y] \
+      [list [expr {abs($y - [$mbox yMin] / double($dbu))}] $x [expr {[$mbox yMin] / double($dbu) - $offset}]] \
+      [list [expr {abs($y - [$mbox yMax] / double($dbu))}] $x [expr {[$mbox yMax] / double($dbu) + $offset}]]]
+    lassign [lindex [lsort -real -index 0 $edges] 0] distance bx by
+    # inside the core, for a macro at the block's edge
+    set core [$block getCoreArea]
+    set bx [expr {min(max($bx, [$core xMin] / double($dbu) + 2.0), [$core xMax] / double($dbu) - 4.0)}]
+    set by [expr {min(max($by, [$core yMin] / double($dbu) + 2.0), [$core yMax] / double($dbu) - 4.0)}]
+    set buffer_name "macro_pin_buffer_[incr ::macro_pin_buffer_count]"
+    set buffer [odb::dbInst_create $block $master $buffer_name]
+    set new_net [odb::dbNet_create $block ${buffer_name}_net]
+    if {[$iterm isOutputSignal]} {
+      # the buffer takes every load of the macro output
+      foreach other [$net getITerms] {
+        if {$other ne $iterm} {
+          $other disconnect
+          $other connect $new_net
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        $bterm disconnect
+        $bterm connect $new_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $new_net
+    } else {
+      $iterm disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $new_net
+      $iterm connect $new_net
+    }
+    $buffer setLocation [expr {round($bx * $dbu)}] [expr {round($by * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    lappend ::eco_moved_cells $buffer_name
+    incr added
+    puts [format "eco pins: %s (%s) beside %s at (%.1f, %.1f)" $buffer_name \
+      [$master getName] $name $bx $by]
+  }
+  return $added
+}
+set ::macro_pin_buffer_count 0
+if {"pins" in $::env(ECO_REPAIR)} {
+  puts "eco pins: [macro_pin_buffers $block] macro pin buffers added"
 }
 
 # A clean input

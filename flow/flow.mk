@@ -11,7 +11,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS)
 FLOW_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: synth floorplan place cts route eco eco-leads eco-clock finish flow-ci flow-report flow-early flow-check-test \
+.PHONY: synth floorplan place cts route eco eco-pins eco-leads eco-clock finish flow-ci flow-report flow-early flow-check-test \
   stage-report route-report
 
 # Stages
@@ -46,7 +46,8 @@ cts: | $(FLOW_RESULTS)/3_place.odb
 # spare. The shift session repairs no slew or capacitance: in signoff-5 its
 # repair_design put a sg13g2_buf_1 on 272 fF of an allocator-to-crossbar
 # net, which shift does not time, and func setup fell from -0.619 to
-# -1.052 ns.
+# -1.052 ns. A last func session puts a buffer beside any SRAM pin still
+# over its slew or capacitance limit (flow/eco.tcl, step "pins").
 route: | $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt
 	$(MAKE) stage-report route-report STAGE=5_1_grt
@@ -93,8 +94,16 @@ eco:
 	$(call EXTRACT,5_2_5_eco_func4,$(SHIFT_SDC),shift)
 	$(call ECO,5_2_5_eco_func4,5_2_6_eco_shift,$(SHIFT_SDC),hold)
 	$(call EXTRACT,5_2_6_eco_shift,$(FUNC_SDC),func)
-	$(call EXTRACT,5_2_6_eco_shift,$(SHIFT_SDC),shift)
-	cp $(FLOW_RESULTS)/5_2_6_eco_shift.odb $(FLOW_RESULTS)/5_2_route.odb
+	$(MAKE) eco-pins
+
+# The last session of make eco, a target of its own so that a run can
+# resume there: buffers beside SRAM pins still over their slew or
+# capacitance limit (flow/eco.tcl, step "pins")
+eco-pins:
+	$(call ECO,5_2_6_eco_shift,5_2_7_eco_pins,$(FUNC_SDC),pins)
+	$(call EXTRACT,5_2_7_eco_pins,$(FUNC_SDC),func)
+	$(call EXTRACT,5_2_7_eco_pins,$(SHIFT_SDC),shift)
+	cp $(FLOW_RESULTS)/5_2_7_eco_pins.odb $(FLOW_RESULTS)/5_2_route.odb
 
 # The leads step of flow/eco.tcl alone, in a session of its own on the
 # detailed route (5_2_1_drt.odb and its extraction, which make eco writes
