@@ -106,11 +106,8 @@ export HOLD_SLACK_MARGIN = 0.1
 export FLOW_SDC_FILE := $(SDC_FILE)
 
 # Routing layers
-# Signal nets on Metal2 to Metal5; clock nets on Metal4 up to
-# CLOCK_TOP_LAYER, over the flat east banks (flow/route_setup.tcl)
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export CLOCK_TOP_LAYER = TopMetal1
 
 # Estimated wires
 # From global route on, estimates take the kit's via resistance, the
@@ -129,7 +126,7 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_LAST_GASP = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_setup.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
 # Detailed route

@@ -442,7 +442,7 @@ if {[llength $::eco_moved_cells] > 0 && [llength [lsearch -all -inline -regexp $
 # Slew and capacitance misses that the repair rounds leave at an SRAM pin
 # get a buffer beside the pin. Trial clk-12 kept g_bank[6]'s A_REN at
 # 0.62 ns of slew against 0.60 through four rounds (driven by a
-# sg13g2_a21oi_1 with three more loads 400 um away), and rel5 kept the
+# sg13g2_a21oi_1 with three more loads 400 um away), and signoff-10 kept the
 # drain FIFO's B_DOUT[25] over its capacitance limit (three loads 130 um
 # away). An input pin then hangs alone on a sg13g2_buf_4, whose input takes
 # its place on the net; an output pin drives the buffer alone, and the
@@ -680,9 +680,6 @@ global_connect
 
 # Incremental routing
 global_route -end_incremental
-# the detailed router's range up to the clock layers' top, as in the
-# detailed route stage (flow/detail_route_setup.tcl)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(CLOCK_TOP_LAYER)
 set route_args [list -output_drc $::env(REPORTS_DIR)/${tag}_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 

@@ -11,7 +11,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS)
 FLOW_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: synth floorplan place cts route eco eco-pins eco-leads eco-clock finish flow-ci flow-report flow-early flow-check-test \
+.PHONY: synth floorplan place cts route eco eco-rounds eco-pins eco-leads eco-clock finish flow-ci flow-report flow-early flow-check-test \
   stage-report route-report
 
 # Stages
@@ -85,6 +85,11 @@ eco:
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_1_drt.odb
 	$(call EXTRACT,5_2_1_drt,$(FUNC_SDC),func)
 	$(call ECO,5_2_1_drt,5_2_2_eco_func,$(FUNC_SDC),ports leads design setup hold,global_routing)
+	$(MAKE) eco-rounds
+
+# The rounds after the first, a target of its own so that a run can resume
+# from the first round's database
+eco-rounds:
 	$(call EXTRACT,5_2_2_eco_func,$(FUNC_SDC),func)
 	$(call ECO,5_2_2_eco_func,5_2_3_eco_func2,$(FUNC_SDC),taps design setup hold)
 	$(call EXTRACT,5_2_3_eco_func2,$(FUNC_SDC),func)

@@ -41,43 +41,6 @@ proc hornshark_lef_cut_resistance {lef} {
   return $found
 }
 
-# Wire resistance (kilo-ohm per um) and capacitance (pF per um) of a
-# routing layer at its minimum width, from the technology LEF's RPERSQ,
-# WIDTH, CPERSQDIST and EDGECAPACITANCE
-proc hornshark_lef_wire {lef wanted} {
-  set file [open $lef]
-  set text [read $file]
-  close $file
-  set layer ""
-  set values [dict create]
-  foreach line [split $text "\n"] {
-    set line [string trim [lindex [split $line "#"] 0]]
-    if {[regexp {^LAYER\s+(\S+)\s*$} $line -> name]} {
-      set layer $name
-    } elseif {$layer eq $wanted} {
-      if {[regexp {^WIDTH\s+([0-9.eE+-]+)\s*;} $line -> value]} {
-        dict set values width $value
-      } elseif {[regexp {^RESISTANCE\s+RPERSQ\s+([0-9.eE+-]+)\s*;} $line -> value]} {
-        dict set values rpersq $value
-      } elseif {[regexp {^CAPACITANCE\s+CPERSQDIST\s+([0-9.eE+-]+)\s*;} $line -> value]} {
-        dict set values cpersq $value
-      } elseif {[regexp {^EDGECAPACITANCE\s+([0-9.eE+-]+)\s*;} $line -> value]} {
-        dict set values edge $value
-      } elseif {[regexp "^END\\s+$wanted\\s*\$" $line]} {
-        set layer ""
-      }
-    }
-  }
-  foreach key {width rpersq cpersq edge} {
-    if {![dict exists $values $key]} {
-      error "layer_rc: no $key for $wanted in $lef"
-    }
-  }
-  dict with values {
-    return [list [expr {$rpersq / $width / 1000.0}] [expr {$cpersq * $width + 2.0 * $edge}]]
-  }
-}
-
 proc hornshark_layer_rc {} {
   # Wires, per corner
   set cap_scale [dict create slow 1.12 typ 1.0 fast 0.88]
@@ -108,13 +71,6 @@ proc hornshark_layer_rc {} {
   }
   if {[llength $wires] == 0} {
     error "layer_rc: no wire values in $platform_file"
-  }
-  # The platform's file stops at Metal5. Clock trunks cross the banks on
-  # TopMetal1 (flow/route_setup.tcl), which takes the technology LEF's
-  # values at its minimum width (12.8 mohm and 0.111 fF per um).
-  if {[string first "-layer TopMetal1 " $text] < 0} {
-    lassign [hornshark_lef_wire $::env(TECH_LEF) TopMetal1] res cap
-    lappend wires [list set_layer_rc -layer TopMetal1 -resistance [expr {$res * $wire_scale}]] $cap
   }
   # A session with one corner loaded names it "default"; the flow's
   # single-corner sessions give its name in CORNER.

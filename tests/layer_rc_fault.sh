@@ -1,9 +1,8 @@
 #!/bin/bash
 # flow/layer_rc.tcl must load the platform's wire values and the technology
-# LEF's via resistance and TopMetal1 wire values, scale the estimated wires
-# when a session asks, and stop on a platform file line that it cannot read,
-# on a via without a resistance and on TopMetal1 without its edge
-# capacitance in the LEF
+# LEF's via resistance, scale the estimated wires when a session asks, and
+# stop on a platform file line that it cannot read
+# and on a via without a resistance in the LEF
 # usage: tests/layer_rc_fault.sh [OUT_DIR]
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -46,11 +45,6 @@ if grep -A12 '^LAYER Via2$' "$out/no_via2.lef" | grep -q RESISTANCE; then
   echo "LAYER_RC FAULT TEST FAIL: the Via2 resistance was not removed"
   exit 1
 fi
-awk '/^LAYER TopMetal1$/{in1=1} in1 && /EDGECAPACITANCE/{next} /^END TopMetal1/{in1=0} {print}' "$lef" > "$out/no_edge.lef"
-if sed -n '/^LAYER TopMetal1$/,/^END TopMetal1/p' "$out/no_edge.lef" | grep -q EDGECAPACITANCE; then
-  echo "LAYER_RC FAULT TEST FAIL: the TopMetal1 edge capacitance was not removed"
-  exit 1
-fi
 
 run() {
   local name=$1
@@ -62,9 +56,8 @@ run() {
 status=0
 if run clean && grep -q "^layer_rc: wire capacitance per corner slow x1.12, fast x0.88; estimated wires x1.0; cut resistance" "$out/clean.log" \
    && grep -qE "^ +Via2 \| +2\.00e-02" "$out/clean.log" \
-   && grep -qE "^ +Metal2 \| +2\.54e-03 \| +1\.89e-04" "$out/clean.log" \
-   && grep -qE "^ +TopMetal1 \| +1\.28e-05 \| +1\.24e-04" "$out/clean.log"; then
-  echo "platform and LEF as installed: loaded, Via2 at 20 ohm, TopMetal1 from the LEF"
+   && grep -qE "^ +Metal2 \| +2\.54e-03 \| +1\.89e-04" "$out/clean.log"; then
+  echo "platform and LEF as installed: loaded, Via2 at 20 ohm"
 else
   echo "platform and LEF as installed: failed, expected to load (see $out/clean.log)"
   status=1
@@ -90,13 +83,6 @@ if run via TECH_LEF="$out/no_via2.lef"; then
 else
   grep -o "layer_rc: no RESISTANCE.*" "$out/via.log" | head -1
   echo "Via2 without resistance: stopped as expected"
-fi
-if run edge TECH_LEF="$out/no_edge.lef"; then
-  echo "TopMetal1 without edge capacitance: loaded, expected to stop"
-  status=1
-else
-  grep -o "layer_rc: no edge.*" "$out/edge.log" | head -1
-  echo "TopMetal1 without edge capacitance: stopped as expected"
 fi
 
 if [ $status -eq 0 ]; then
