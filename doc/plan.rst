@@ -444,10 +444,10 @@ the low end of the planned lead. The earliest macro pin then lies about
 which leaves some 0.08 ns of the limit. A pin that leads by less is left,
 since a later macro clock costs no skew and gives hold more room.
 
-The global router keeps a clock net on its clock layers (Metal4 to
-TopMetal1) only while the net holds no register or macro clock pin; any
-such net is routed on the signal layers. The tap stage therefore hangs each macro clock pin through a
-buffer beside the pin, so that every long clock wire belongs to a trunk
+The global router keeps a clock net on Metal4 and Metal5 only while the
+net holds no register or macro clock pin; any such net is routed on the
+signal layers. The tap stage therefore hangs each macro clock pin
+through a buffer beside the pin, so that every long clock wire belongs to a trunk
 net, and it takes tree buffers whose loads lie more than 300 um away to the
 middle of those loads (run clk-1). A macro's lead after the tree is no
 promise for the routed design: the north banks' grew from 0.37 ns after the
@@ -456,15 +456,14 @@ moved by up to 0.09 ns either way from the tree to global route (trial
 clk-7 of run clk-1).
 
 Metal4 is blocked over the flat east banks and Metal5 runs across them, so
-a clock net from one east channel to the next had to go round a bank pair:
+a clock net from one east channel to the next has to go round a bank pair:
 up to 1,100 um of wire where the channels lie 260 um apart, and 0.23 to
-0.42 ns of slew at slow on six trunk nets. Clock nets may also take
-TopMetal1, which runs upright over the banks between the supply straps
-(100 um pitch, 4 um wide, so about 40 tracks of 2.28 um between two
-straps); signal nets stay on Metal2 to Metal5, which ``MAX_ROUTING_LAYER``
-names and the floorplan check holds. At 12.8 mohm per um TopMetal1 adds
-almost no delay. The estimates take its resistance and capacitance from
-the technology LEF, because the platform's file stops at Metal5.
+0.42 ns of slew at slow on six trunk nets (run clk-1). Signals, clocks
+among them, stay on Metal1 to Metal5; TopMetal1 is the grid's. With those
+nets on TopMetal1 a trial passed every own clock check (signoff-10), which
+confirms the cause but misses the layer target, so it was not kept. The
+cure within Metal5 is to cut each such wire where its detour turns, or to
+have fewer trunks cross between the channels.
 
 Clock pins must see a slew of 150 ps at the typical corner. In the kit's
 tables a buffer's output slew at the slow corner is 1.54 times that at

@@ -250,8 +250,13 @@ What is left for the clk_cap skew and the clock-path slew
   ``clknet_6_63``, ``clknet_4_15_0``): each runs between the east bank
   pairs or over 500 um of trunk.
 
-clk-10: clock nets on TopMetal1 over the east banks
-----------------------------------------------------
+clk-10: clock nets on TopMetal1 over the east banks (not adopted)
+-----------------------------------------------------------------
+
+Not adopted: the specification keeps signals, clocks among them, on Metal1
+to Metal5, and sign-off's ``routing/top_layer`` check counts nets above
+Metal5. The trial and signoff-10 measured the cause; b824a37 takes the
+clock nets back to Metal4 and Metal5.
 
 The six slow clock nets of clk-7 have one cause: each joins the two
 channels of an east bank pair (y 400 to 501 um and 760 to 861 um), and
@@ -265,8 +270,8 @@ database (clk-7's detailed route)::
    clknet_4_7__leaf_clk_cap       driver (1603, 794)  clkload3 (1588, 469)
    clknet_6_63__leaf_clk_cap_regs driver (1756, 782)  clkload50 (1539, 480)
 
-TopMetal1 runs upright over the banks between the supply straps, so the
-route stages now let clock nets take it (``set_routing_layers -clock
+TopMetal1 runs upright over the banks between the supply straps, so 441f786
+let clock nets take it (``set_routing_layers -clock
 Metal4-TopMetal1`` in ``flow/route_setup.tcl``); signal nets keep Metal2 to
 Metal5. The estimates take TopMetal1's wire values from the technology
 LEF (``flow/layer_rc.tcl``). Two global-route trials from the tree of
@@ -277,8 +282,8 @@ route is clk-7's to the figure), 4 threads:
   Metal5 in ``flow/fastroute.tcl``, with no TopMetal1 estimates. The
   floorplan check holds ``MAX_ROUTING_LAYER`` to Metal5, so it was not
   kept.
-- clk-10 is the committed form (441f786): ``MAX_ROUTING_LAYER`` stays
-  Metal5 and only the clock range reaches TopMetal1.
+- clk-10 is 441f786's form: ``MAX_ROUTING_LAYER`` stays Metal5 and only
+  the clock range reaches TopMetal1.
 
 Stage report at global route, func, slow, and the probe's worst clock
 nets (global-route estimates):
@@ -317,8 +322,9 @@ and in clk-10 the allocator grant paths into the crossbar records
 (-0.709 ns against -0.286 in rel3), since the crossbar's record clocks,
 the late end that gave those paths 0.04 ns of skew in their favour, now
 arrive earlier. The routed ECO repaired the same paths from -0.782 ns in
-release 1.1. The committed form went into a full ``make signoff`` (rel5),
-below.
+release 1.1. 441f786 went into a full ``make signoff`` (signoff-10,
+runs/signoff-10.rst), which was stopped once the layer target had been
+read.
 
 clk-11: the routed ECO's macro delays, estimated
 ------------------------------------------------
@@ -354,3 +360,53 @@ from global routes again kept the list; estimating from placement empties
 it (9c5e1e0, e8118c0). With that, the round's repair_design ran on clk-7's
 route and read setup -0.555 ns and one electrical miss, as release 1.1's
 first round read -1.517 ns at the same point before its setup repair.
+
+clk-12: the macro delays through the routed ECO and sign-off
+------------------------------------------------------------
+
+Trial clk-12 took the detailed route of rel3 (the ``make signoff`` of
+9238eda, stopped after its detailed route; its extraction reads -0.238 ns,
+TNS -0.3, as clk-7's did) through ``make eco`` and ``make signoff`` in a
+clone of 4075f93 whose ``flow/eco.tcl`` was e8118c0's (the re-estimate
+after the clock steps), 7 threads, with Metal4 and Metal5 as the clock
+layers. The ECO's lines (extracted after each round)::
+
+   extracted 5_2_1_drt.odb: setup -0.238 ns (TNS -0.3), hold 0.036 ns, 12 slew and capacitance violations
+   eco clock: output6922 (sg13g2_buf_1) drives a port at 0.299 ns, now sg13g2_buf_8
+   eco leads: 8 macro clock buffers moved to other taps or delay buffers added
+   eco clock steps: setup -0.238 ns (TNS -0.3), hold -0.008 ns (TNS -0.01)
+   extracted 5_2_2_eco_func.odb: setup -0.297 ns (TNS -1.7), hold 0.051 ns, 13 slew and capacitance violations
+   eco taps: 0 clock buffers moved
+   extracted 5_2_3_eco_func2.odb: setup 0.091 ns (TNS 0.0), hold 0.050 ns, 1 slew and capacitance violations
+   extracted 5_2_4_eco_func3.odb: setup 0.120 ns (TNS 0.0), hold 0.050 ns, 1 slew and capacitance violations
+   extracted 5_2_6_eco_shift.odb: setup 0.120 ns (TNS 0.0), hold 0.050 ns, 1 slew and capacitance violations
+
+``make signoff`` on the result (own checks on sign-off's extraction of the
+final database)::
+
+   CHECK func.slow.clk_cap.skew_ns PASS 0.552 0.6
+   CHECK func.slow.clk_drn.skew_ns PASS 0.568 0.6
+   CHECK func.slow.clk_cap_clk_drn.skew_ns PASS 0.482 0.6
+   CHECK func.slow.clock_slew_ns FAIL 0.340 0.23
+   CHECK layout.utilization_pct PASS 50.98 52
+   SIGNOFF FAIL hornshark_fca (not signed off): 27 passed; failed: clocks, electrical, rebuilt
+
+The macro delays take the own clk_cap skew from 0.792 ns (clk-7) to
+0.552 ns at slow; clk_drn stays 0.568 ns. Setup (+0.120 ns), hold, DRC,
+LVS, antennas and IR drop pass. Sign-off's three misses:
+
+- clocks: the clk_drn divider's clock pin at 235.85 ps at typical, against
+  150 ps. The first round's antenna repair had put ANTENNA_222 on the
+  divider's tap net, so the second round's taps step counted two sinks and
+  passed the net by. f168c69 no longer counts antenna diodes as sinks.
+- electrical: ``g_bank[6]``'s A_REN at 0.617 ns of slew at slow against
+  0.5952 ns. Its driver, a sg13g2_a21oi_1, has three more loads 400 um
+  away, and four rounds of repair_design left it. f168c69 adds a last
+  session, ``make eco-pins``, that puts a sg13g2_buf_4 beside such a pin.
+  On this trial's output it placed ``macro_pin_buffer_1`` at (660.6,
+  1583.9) um beside that pin (trial clk-13).
+- rebuilt: the committed models are release 1.1's.
+
+The own clock-path slew (0.340 ns at leaves 152, 155 and 156, and the
+divider) stays as clk-7 had it: that is for the TopMetal1 clock layers of
+clk-10, which this trial did not have.

@@ -449,3 +449,23 @@ of the run's last stage. Runs up to signoff-3 are on 8 threads, later ones on 7 
      - \-
      - \-
      - `clk-1 <clk-1.rst>`_
+   * - clk-1 clk-12
+     - 4075f93 with e8118c0's eco.tcl, make eco and make signoff from rel3's detailed route (9238eda, 7 threads)
+     - sign-off: SIGNOFF FAIL 27 passed, failed clocks (divider pin 235.85 ps at typical), electrical (one SRAM input slew), rebuilt; own clk_cap skew 0.552 ns, clk_drn 0.568 ns (pass), clock-path slew 0.340 ns
+     - +0.120
+     - 0.0
+     - +0.050
+     - 0
+     - 0 (kit DRC passes)
+     - 50.98% utilization
+     - `clk-1 <clk-1.rst>`_
+   * - signoff-10
+     - 441f786 moved to f168c69 (7 threads): clock nets on TopMetal1
+     - stopped in the third ECO round: the layer target keeps signals on Metal1 to Metal5; second round passes every own clock check (clk_cap skew 0.441 ns, clock-path slew 0.200 ns)
+     - -0.709 at global route; +0.049 after the second ECO round
+     - -35.1; 0.0
+     - +0.056
+     - 0
+     - 0 router violations
+     - 898,727 (global route)
+     - `signoff-10 <signoff-10.rst>`_

@@ -23,50 +23,59 @@ own checks still fail clk_cap skew (0.811 ns at slow), clk_drn skew
 hold +0.025 ns, and slew, capacitance, clock-pin slew, DRC, LVS, antennas,
 IR drop, utilization (51.21%) and the function checks pass.
 
-After the release, b597ef1 changes the clock tap stage at the causes that
-runs/clk-1.rst traces: macro clock pins on trunk nets made those nets leaf
-nets to the global router, which then routed them on Metal2 and Metal3;
-some tree buffers stood up to 840 um from their loads; and the clk_drn mux
-drove ten pins. Each macro pin now hangs through a buffer beside it, far
-tree buffers move to the middle of their loads, and the mux drives one
-buffer. On the release's placement (trial clk-7) global route reads func
-setup -0.505 ns (TNS -10.1) against -1.029 ns (TNS -42.9), and the detailed
-route extracts at -0.238 ns (TNS -0.3) against -0.782 ns (TNS -13.3), with
-clk_drn skew 0.569 ns (passing) and the clk_cap crossing 0.479 ns. clk_cap
-skew there is 0.792 ns because the north banks' clock pins lead the
-registers by up to 0.47 ns, while the registers alone span 0.45 ns. No
-`make signoff` of b597ef1 or later has run, so the release figures below
-stay those of release 1.1. The flow at HEAD is not the release's (b597ef1,
-and a0326cc, which also makes the ECO's tap step aim at the sink's pin): a
-`make signoff` of HEAD builds other models, so its `rebuilt` check fails
-until those are committed, as happened for release 1.1.
+After the release the clock work of runs/clk-1.rst went into the flow:
+
+- The clock tap stage (b597ef1) hangs each macro clock pin through a buffer
+  beside it, moves far tree buffers to the middle of their loads and gives
+  the clk_drn mux one buffer.
+- The routed ECO's first round (4075f93) delays every SRAM clock pin that
+  leads the register mean by more than 0.25 ns at slow, with buffers in
+  series before its pin buffer, to about 0.22 ns. On release 1.1's
+  placement (trial clk-12, `make eco` and `make signoff` from rel3's
+  detailed route) the final database passes the own clk_cap skew
+  (0.552 ns) and clk_drn skew (0.568 ns) at slow, against 0.792 and
+  0.569 ns before the delays. Its sign-off failed the clk_drn divider's
+  clock pin (235.85 ps at typical) and one SRAM input's slew (0.617 ns),
+  which f168c69 addresses, and `rebuilt`.
+- The own clock-path slew (0.340 ns at slow in clk-12) comes from six
+  clock trunks between the east channels that go round a bank pair.
+  Routed on TopMetal1 instead (signoff-10, runs/signoff-10.rst) they
+  passed every own clock check, but signals, clocks among them, belong on
+  Metal1 to Metal5, so b824a37 took them back; the check stays open.
+- signoff-11, a `make signoff` of b824a37 resumed from clk-12's first ECO
+  round (the flow up to there is the same), was running when this README
+  was written.
+
+The flow at HEAD is not release 1.1's, so a `make signoff` of HEAD builds
+other models and fails `rebuilt` until those are committed, as happened for
+release 1.1.
 
 ## Targets and results
 
 Release figures come from release-1.1 (1879c2b, 7 threads), read by
 `signoff run` or by the own checks on sign-off's extraction of the final
-database. The last column gives trial clk-7 (b597ef1's clock tap stage on
-the release's placement, 6 threads; runs/clk-1.rst): global route on its own
-estimates, and the detailed route before the routed ECO on the ECO's
-extraction, where it changed a figure.
+database. The last column gives trial clk-12 (the ECO's macro delays on
+release 1.1's placement, 7 threads; runs/clk-1.rst): its global route on
+its own estimates and its final database with the sign-off's extraction,
+where it changed a figure; these are not release figures.
 
-| Target | Specification | Release 1.1 (1879c2b) | After the release (clk-7) |
+| Target | Specification | Release 1.1 (1879c2b) | After the release (trial clk-12) |
 |---|---|---|---|
 | Outline | 2,000 um box, north-east quarter cut away | 2,000 um, die area 4,000,000 um2 | |
 | Setup, slow corner, func, after placement | WNS >= -0.42 ns (5% of the period) | -0.052 ns, TNS -0.1 ns | |
-| Setup, every mode and corner, routed | >= 0 | passes; func slow +0.046 ns (allocator grant into `u_crossbar.g_port[3].record_q[63]`), shift slow +16.296 ns | global route -0.505 ns (TNS -10.1) against the release's -1.029 (TNS -42.9); detailed route -0.238 ns (TNS -0.3) against -0.782 (TNS -13.3), before the ECO |
-| Hold, every mode and corner, routed | >= 0 | passes, worst +0.025 ns (shift, fast) | +0.036 ns at the detailed route |
+| Setup, every mode and corner, routed | >= 0 | passes; func slow +0.046 ns (allocator grant into `u_crossbar.g_port[3].record_q[63]`), shift slow +16.296 ns | global route -0.505 ns (TNS -10.1); detailed route -0.238 ns (TNS -0.3); final +0.120 ns, sign-off passes |
+| Hold, every mode and corner, routed | >= 0 | passes, worst +0.025 ns (shift, fast) | passes, worst +0.064 ns (shift, fast) |
 | Global route overflow | none before detailed routing | 0, with repair at global route | 0 |
-| Detailed route, DRC, LVS | clean | 0 router violations, kit DRC 0, LVS passes | 0 router violations; detailed route 1 h 11 min on 6 threads |
+| Detailed route, DRC, LVS | clean | 0 router violations, kit DRC 0, LVS passes | 0 router violations, DRC and LVS pass |
 | Antennas | ratio <= 200 | passes | |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass at every corner; worst slew at slow 0.529 ns against 0.595 (drain FIFO address) | 12 misses at the detailed route, before the ECO (27 in the release) |
-| Clock-pin slew at typical | <= 150 ps | 116.97 ps at the clk_drn divider | |
-| Clock-path slew, every tree pin | <= 0.23 ns (derived from 150 ps at typical) | 0.352 ns at slow (0.296 typical, 0.258 fast), not met | 0.343 ns at slow (0.294 typical, 0.261 fast), not met |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass at every corner; worst slew at slow 0.529 ns against 0.595 (drain FIFO address) | 1 miss: `g_bank[6]` A_REN 0.617 ns against 0.5952 at slow (for `make eco-pins`) |
+| Clock-pin slew at typical | <= 150 ps | 116.97 ps at the clk_drn divider | 235.85 ps at the clk_drn divider (the taps step passed its net by; fixed in f168c69) |
+| Clock-path slew, every tree pin | <= 0.23 ns (derived from 150 ps at typical) | 0.352 ns at slow (0.296 typical, 0.258 fast), not met | 0.340 ns at slow (0.292 typical, 0.259 fast), not met |
 | Uncertainty | setup 3% of period, hold 50 ps | in both SDCs | |
-| Skew | 0.6 ns per domain and clk_cap to clk_drn | clk_cap 0.811 ns and clk_drn 0.615 ns at slow, not met (0.522 and 0.405 at typical); crossing 0.532 ns | clk_cap 0.792 ns (north banks' pins lead by 0.47 ns; registers alone 0.45 ns), clk_drn 0.569 ns, crossing 0.479 ns |
-| Insertion delay, clk_cap and clk_drn | <= 3.0 ns with SRAM clock pins | clk_cap 2.031 ns, clk_drn 2.598 ns at slow | clk_cap 2.016 ns, clk_drn 2.451 ns |
-| Hold buffers | < 8% of standard-cell area | 4.63% inserted; 0.21% needed by the hold checks of some mode and corner | 2,270 hold cells at global route against 2,569 |
-| Utilization of the free area | 52% | 51.21% of the free L | |
+| Skew | 0.6 ns per domain and clk_cap to clk_drn | clk_cap 0.811 ns and clk_drn 0.615 ns at slow, not met (0.522 and 0.405 at typical); crossing 0.532 ns | clk_cap 0.552 ns, clk_drn 0.568 ns, crossing 0.482 ns at slow, met |
+| Insertion delay, clk_cap and clk_drn | <= 3.0 ns with SRAM clock pins | clk_cap 2.031 ns, clk_drn 2.598 ns at slow | clk_cap 2.016 ns, clk_drn 2.453 ns |
+| Hold buffers | < 8% of standard-cell area | 4.63% inserted; 0.21% needed by the hold checks of some mode and corner | 4.13% inserted; 1.01% needed |
+| Utilization of the free area | 52% | 51.21% of the free L | 50.98% |
 | Signal layers | Metal1 to Metal5 | set in the flow, held by the CI check | |
 | Static IR drop | <= 3% per rail | 0.25% (VSS), 0.21% (VDD) | |
 | Power | | 43.1 mW at typical on the bench workload | |
@@ -135,13 +144,7 @@ without overflow, setup and hold pass in both modes at every corner after
 the routed ECO, and slew, capacitance, antennas, DRC and LVS are clean.
 
 Open (each in `signoff/pending` with its figure): the own clk_cap and
-clk_drn skew and clock-path slew checks. b597ef1 rebuilds the clock tap
-stage (runs/clk-1.rst); on the release's placement it passes clk_drn skew
-at the detailed route, and the remaining clk_cap skew comes from the north
-banks' clock pins, which lead the registers by up to 0.47 ns once routed.
-The routed ECO's leads step (`make eco-leads`, not in `make eco`), which
-moves a macro's clock buffer to another tap on the extracted parasitics,
-took that skew to 0.738 ns on the same route (trial clk-8); the north banks
-4 and 5 found no later tap within reach. The clock nets that run between the
-east bank pairs still set the clock-path slew (0.340 ns). Flat timing
+clk_drn skew checks, which release 1.1 fails and trial clk-12's final
+database passes, and the own clock-path slew check, which both fail
+(0.352 and 0.340 ns at slow against 0.23). Flat timing
 across levels does not apply, because the block is one level.
