@@ -403,8 +403,12 @@ LVS, antennas and IR drop pass. Sign-off's three misses:
   0.5952 ns. Its driver, a sg13g2_a21oi_1, has three more loads 400 um
   away, and four rounds of repair_design left it. f168c69 adds a last
   session, ``make eco-pins``, that puts a sg13g2_buf_4 beside such a pin.
-  On this trial's output it placed ``macro_pin_buffer_1`` at (660.6,
-  1583.9) um beside that pin (trial clk-13).
+  On this trial's output (trial clk-13, 2 threads) the session's lines
+  were::
+
+     eco pins: macro_pin_buffer_1 (sg13g2_buf_4) beside g_bank[6].u_bank.u_sram.u_macro/A_REN at (660.6, 1583.9)
+     eco: 1 cells added or resized, 0 removed, 1 cells moved or changed, 2 nets to route
+     extracted 5_2_7_eco_pins.odb, hornshark_fca.sdc: setup 0.120 ns (TNS 0.0), hold 0.050 ns (TNS 0.00), 0 slew and capacitance violations
 - rebuilt: the committed models are release 1.1's.
 
 The own clock-path slew (0.340 ns at leaves 152, 155 and 156, and the

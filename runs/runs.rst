@@ -469,3 +469,13 @@ of the run's last stage. Runs up to signoff-3 are on 8 threads, later ones on 7 
      - 0 router violations
      - 898,727 (global route)
      - `signoff-10 <signoff-10.rst>`_
+   * - clk-1 clk-13
+     - f168c69's pins step on clk-12's routed ECO output (2 threads)
+     - one routed ECO session: a buffer beside ``g_bank[6]``'s A_REN; 0 slew and capacitance misses after it
+     - +0.120
+     - 0.0
+     - +0.050
+     - 0
+     - \-
+     - \-
+     - `clk-1 <clk-1.rst>`_
