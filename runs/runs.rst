@@ -479,3 +479,13 @@ of the run's last stage. Runs up to signoff-3 are on 8 threads, later ones on 7 
      - \-
      - \-
      - `clk-1 <clk-1.rst>`_
+   * - signoff-11
+     - b824a37, make signoff resumed from clk-12's first ECO round (7 threads)
+     - sign-off: SIGNOFF FAIL 29 passed, only rebuilt failed (release 1.1's models); own skew passes (clk_cap 0.552 ns, clk_drn 0.568 ns), own clock-path slew fails (0.340 ns)
+     - +0.106
+     - 0.0
+     - +0.070
+     - 0
+     - 0 (kit DRC passes)
+     - 901,594
+     - `signoff-11 <signoff-11.rst>`_

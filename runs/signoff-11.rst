@@ -46,7 +46,69 @@ This run, from the second round on::
    extracted 5_2_3_eco_func2.odb, hornshark_fca.sdc: setup 0.028 ns (TNS 0.0), hold 0.049 ns (TNS 0.00), 2 slew and capacitance violations
    eco: 8 cells added or resized, 0 removed, 8 cells moved or changed, 17 nets to route
    extracted 5_2_4_eco_func3.odb, hornshark_fca.sdc: setup 0.107 ns (TNS 0.0), hold 0.053 ns (TNS 0.00), 1 slew and capacitance violations
+   eco: nothing changed                              (fourth func round: repair_design left A_REN)
+   extracted 5_2_5_eco_func4.odb, hornshark_fca_shift.sdc: setup 16.852 ns (TNS 0.0), hold 0.078 ns (TNS 0.00), 1 slew and capacitance violations
+   eco: nothing changed                              (shift session)
+   extracted 5_2_6_eco_shift.odb, hornshark_fca.sdc: setup 0.107 ns (TNS 0.0), hold 0.053 ns (TNS 0.00), 1 slew and capacitance violations
+   eco pins: macro_pin_buffer_1 (sg13g2_buf_4) beside g_bank[6].u_bank.u_sram.u_macro/A_REN at (660.6, 1583.9)
+   eco: 1 cells added or resized, 0 removed, 1 cells moved or changed, 2 nets to route
+   extracted 5_2_7_eco_pins.odb, hornshark_fca.sdc: setup 0.106 ns (TNS 0.0), hold 0.053 ns (TNS 0.00), 0 slew and capacitance violations
+   extracted 5_2_7_eco_pins.odb, hornshark_fca_shift.sdc: setup 16.852 ns (TNS 0.0), hold 0.078 ns (TNS 0.00), 0 slew and capacitance violations
+
+``make eco-rounds`` ran from 03:05 to 04:28 UTC.
 
 The taps step now moves the divider's tap buffer, which the second round of
-clk-12 passed by. The miss left after the third round is ``g_bank[6]``'s
-A_REN slew, for the pins session.
+clk-12 passed by. The miss left after the third round, ``g_bank[6]``'s
+A_REN slew, went to the pins session, after which none is left.
+
+Verdict of make signoff
+-----------------------
+
+``make signoff`` (05:04 UTC; from ``make eco-rounds`` on, 2 h)::
+
+   FAIL  rebuilt      1 of 7 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       19 of 19 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF FAIL hornshark_fca (not signed off): 29 passed; failed: rebuilt; not applicable: lock, frozen, levels, record
+
+``rebuilt`` failed because the committed models were release 1.1's (955
+to about 1,100 entries differ per model). Every other check passed:
+
+- setup at slow, func: +0.106 ns, ``u_allocator.grant_base_q[1]`` to
+  ``u_crossbar.g_port[7].record_q[60]``; shift +16.852 ns
+- hold: +0.070 ns (func, fast, ``fail_valid[8]`` to
+  ``u_port_west.valid_q[8]``); shift fast +0.075 ns
+- slew and capacitance: 0 pins over at every corner; worst slew at slow
+  0.556 ns against 0.5952 at ``g_bank[7]``'s A_REN
+- clock-pin slew at typical: 100.21 ps against 150 (the divider's pin is
+  no longer the worst)
+- routing (0 nets above Metal5), DRC, LVS, antennas, IR drop (0.248% VDD,
+  0.237% VSS) and the function checks pass
+- standard-cell area 901,594 um2, power 43.35 mW
+
+Own checks (``scripts/signoff_own.sh`` on the final database with
+sign-off's SPEF)::
+
+   CHECK func.slow.clk_cap.skew_ns PASS 0.552 0.6
+   CHECK func.slow.clk_drn.skew_ns PASS 0.568 0.6
+   CHECK func.slow.clk_cap_clk_drn.skew_ns PASS 0.344 0.6
+   CHECK func.slow.clk_cap.insertion_ns PASS 2.013 3.0
+   CHECK func.slow.clk_drn.insertion_ns PASS 2.334 3.0
+   CHECK func.typ.clk_cap.skew_ns PASS 0.385 0.6
+   CHECK func.slow.clock_slew_ns FAIL 0.340 0.23
+   CHECK func.typ.clock_slew_ns FAIL 0.292 0.23
+   CHECK func.fast.clock_slew_ns FAIL 0.259 0.23
+   CHECK hold_buffers.union_pct PASS 1.00 8
+   CHECK layout.utilization_pct PASS 50.98 52
+   signoff_own: 6 failed, 75 s
+
+The six failures are the clock-path slew in both modes at the three
+corners, worst at ``clkbuf_leaf_152_clk_cap_regs/A`` under
+``clknet_6_60__leaf_clk_cap_regs``, one of the trunks that go round an east
+bank pair (runs/clk-1.rst). The scan flush, both four-state runs, the LEF
+and model checks and the hand-off fault tests passed. ``make signoff``
+exited with status 2 for ``rebuilt`` and the own slew check.

@@ -42,9 +42,14 @@ After the release the clock work of runs/clk-1.rst went into the flow:
   Routed on TopMetal1 instead (signoff-10, runs/signoff-10.rst) they
   passed every own clock check, but signals, clocks among them, belong on
   Metal1 to Metal5, so b824a37 took them back; the check stays open.
-- signoff-11, a `make signoff` of b824a37 resumed from clk-12's first ECO
-  round (the flow up to there is the same), was running when this README
-  was written.
+- signoff-11 (runs/signoff-11.rst) is the `make signoff` of b824a37,
+  resumed from clk-12's first ECO round (the flow up to there is the
+  same). Every check of `signoff` passed except `rebuilt` (29 passed),
+  since the committed models were release 1.1's; its models and
+  runs/signoff.csv are now committed. Setup +0.106 ns, hold +0.070 ns,
+  clock-pin slew 100.21 ps, no slew or capacitance miss, own clk_cap skew
+  0.552 ns and clk_drn 0.568 ns (passing), own clock-path slew 0.340 ns
+  (failing), utilization 50.98%.
 
 The flow at HEAD is not release 1.1's, so a `make signoff` of HEAD builds
 other models and fails `rebuilt` until those are committed, as happened for
