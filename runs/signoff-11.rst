@@ -112,3 +112,19 @@ corners, worst at ``clkbuf_leaf_152_clk_cap_regs/A`` under
 bank pair (runs/clk-1.rst). The scan flush, both four-state runs, the LEF
 and model checks and the hand-off fault tests passed. ``make signoff``
 exited with status 2 for ``rebuilt`` and the own slew check.
+
+Release verdict (release 1.2)
+-----------------------------
+
+The LEF and the six models that ``make signoff`` had built were copied
+into the clone's ``handoff/`` (the copy that ``make handoff-views`` makes),
+and the release run was made on the same build
+(``signoff run signoff/hornshark_fca.toml --release --out
+build/signoff/release``, 05:04 to 05:13 UTC)::
+
+   SIGNOFF PASS hornshark_fca: 31 passed; not applicable: lock, frozen, levels
+
+That makes signoff-11 release 1.2: b824a37's flow, with the models and
+``runs/signoff.csv`` committed in 74b3285. The block is still not signed
+off, because the own clock-path slew check fails (0.340 ns at slow against
+0.23), and the run was resumed, as above, not started from synthesis.
