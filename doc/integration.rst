@@ -463,34 +463,28 @@ The chip's LVS must do the same or bring the kit's netlist of the macros.
 Open items
 ----------
 
-The block is not signed off. Release 1.1 (the flow of commit 1879c2b, run
-release-1.1) passes every check of the sign-off: its release run, with the
+The block is not signed off. Release 1.2 (the flow of commit b824a37, run
+signoff-11) passes every check of the sign-off: its release run, with the
 Liberty models that it built in ``handoff/``, gave SIGNOFF PASS with 31
-checks passed. The project's own checks leave these items open, each in the
-sign-off's pending list with its figure. The last column gives trial clk-7
-of b597ef1's clock tap stage on the same placement, at the detailed route
-before the routed ECO (runs/clk-1.rst); its views are not handed off.
+checks passed, and the own skew checks pass (clk_cap 0.552 ns, clk_drn
+0.568 ns at slow). One own check leaves an item open, in the sign-off's
+pending list with its figure:
 
-============================  ===========================================  =================================
-Item                          Release 1.1                                  clk-7 (trial, before the ECO)
-============================  ===========================================  =================================
-Skew at the slow corner       clk_cap 0.811 ns and clk_drn 0.615 ns        clk_cap 0.792 ns, clk_drn
-                              against 0.6 ns (own check)                   0.569 ns
-Clock-path slew               0.352 ns at slow against the constraints'    0.343 ns
-                              0.23 ns, at a leaf buffer input (own check)
-============================  ===========================================  =================================
+============================  ==============================================================
+Item                          Release 1.2
+============================  ==============================================================
+Clock-path slew               0.340 ns at slow (0.292 typical, 0.259 fast) against the
+                              constraints' 0.23 ns, at a leaf buffer input (own check)
+============================  ==============================================================
 
-In clk-7 the registers alone span 0.45 ns at slow; the clk_cap skew comes
-from the north banks' clock pins, which lead the register mean by 0.47 ns
-once routed, against 0.30 ns after the tree. The clk_drn divider sits
-1,140 um from the clk_cap tap that clocks it, and the routed ECO moves the
-tap buffer halfway, which fixes its clock pin (116.97 ps at typical in
-release 1.1) but adds latency to every register below that tap (0.048 ns
-of clk_cap skew in eco-3). Placing the divider beside its tap before the
-trees are built would avoid both; this has not been tried.
+The slow edges are on six clock trunks between the east channels, which go
+round a bank pair on Metal4 and Metal5 (runs/clk-1.rst). The SRAM clock
+pins are clocked about 0.2 ns ahead of the register mean by delay buffers
+that the routed ECO adds (``clock_pin_delay_*``); a chip-level ECO that
+touches those nets changes the macros' lead and the skew.
 
 Hold passes in both modes at every corner, and DRC, LVS, antennas, IR drop,
-the grid and the utilization of 51.21% pass (release 1.1). Two things were not checked at all. No constraint set
+the grid and the utilization of 50.98% pass (release 1.2). Two things were not checked at all. No constraint set
 times the capture cycles of a scan test (``test_mode`` high, ``scan_en``
 low, 25 MHz), because the shift constraints hold ``scan_en`` at 1, so hold
 between the four trees in capture is unverified. The chip's own timing of
