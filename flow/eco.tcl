@@ -95,19 +95,31 @@ lassign [snapshot $block] cells_before nets_before
 set ::eco_moved_cells {}
 
 # Clock repeaters (step "clock")
-# The tree builder clusters sinks without regard to the macros, and some
-# tree nets run past an SRAM bank on the lower layers: in signoff-4 a leaf
-# buffer's input took 0.408 ns of slew at slow from a driver 340 um away,
-# and the clk_drn divider's clock pin 158.6 ps at typical over 1,150 um.
-# Where a clock net's sinks see more slew than ECO_CLOCK_SLEW (ns, worst
-# corner), a repeater of the tree's buffer drives those sinks from halfway
-# between the driver and their centre; the legalization below moves it off
-# any macro. A buffer that drives a clock output port slower than that is
-# sized up to sg13g2_buf_8 (clk_drn: 0.245 ns from a sg13g2_buf_1).
-# make eco leaves this step out: on signoff-4's database the repeaters took
-# the worst clock-path slew at slow from 0.408 to 0.375 ns, but clk_cap skew
-# from 0.789 to 0.836 ns (eco-2, trial C, before the port sizing was added;
-# the port sizing has not run). make eco-clock runs it.
+# Clock trunks that join the two east channels cross a bank pair. The
+# vertical layers under Metal5 are blocked over the SRAMs, so the routes go
+# round the pair's end: in release 1.2, clknet_6_60__leaf_clk_cap_regs ran
+# from its driver at (1,508, 488 um) east to x 1,940 um, up and back west to
+# leaves at y 790 um, about 1,200 um of Metal4 and Metal5, and those leaves
+# took 0.340 ns of slew at slow against the clock-path limit of 0.23 ns.
+# Two dummy loads of the tree builder (clkload3, clkload50) hung across a
+# pair from their drivers in the same way.
+# For a clock net whose sinks see more slew than ECO_CLOCK_SLEW (ns, worst
+# loaded corner), the step
+# - moves a far sink that is a dummy load (a cell whose output drives
+#   nothing) beside the net's driver, and
+# - drives the other far sinks through a repeater of the driver's cell,
+#   placed halfway along the net's global route from the driver to the
+#   farthest of them, where the route has the wire length of the detour.
+# A far sink within ECO_CLOCK_REACH um of route from the driver is left
+# alone: a repeater there would only add its delay. The legalization below
+# puts moved and added cells on rows, and the changed nets are routed
+# again. A net's route is taken from its guides: boxes on one layer or on
+# adjacent layers that touch are joined, at the Manhattan distance of their
+# centres.
+# The first version of this step (eco-2, trial C) put the repeater halfway
+# between the driver and the far sinks' centre, which over a bank pair the
+# legalization moved to the nearest row; on signoff-4 it took the worst
+# clock-path slew only from 0.408 to 0.375 ns.
 # An output port on a clock net: a buffer that drives it slower than the
 # limit is sized up to sg13g2_buf_8; returns 1 where it did
 proc clock_port_driver {net driver limit} {
@@ -130,9 +142,114 @@ proc clock_port_driver {net driver limit} {
   return 1
 }
 set ::clock_repeater_count 0
-proc clock_repeaters {block limit} {
+proc guide_route_point {net from to} {
+  # from, to: points {x y} in database units; returns {length point} with
+  # the route length from 'from' to 'to' and the point halfway along it
+  set boxes {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend boxes [list [[$guide getLayer] getRoutingLevel] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set count [llength $boxes]
+  if {$count == 0} {
+    return ""
+  }
+  # the box nearest each end point
+  set ends {}
+  foreach point [list $from $to] {
+    lassign $point px py
+    set best -1
+    set best_distance 0
+    for {set i 0} {$i < $count} {incr i} {
+      lassign [lindex $boxes $i] level x0 y0 x1 y1
+      set dx [expr {$px < $x0 ? $x0 - $px : ($px > $x1 ? $px - $x1 : 0)}]
+      set dy [expr {$py < $y0 ? $y0 - $py : ($py > $y1 ? $py - $y1 : 0)}]
+      if {$best < 0 || $dx + $dy < $best_distance} {
+        set best $i
+        set best_distance [expr {$dx + $dy}]
+      }
+    }
+    lappend ends $best
+  }
+  lassign $ends first last
+  # shortest path over touching boxes (Dijkstra on box centres)
+  set centres {}
+  foreach box $boxes {
+    lassign $box level x0 y0 x1 y1
+    lappend centres [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+  }
+  set distance [lrepeat $count -1]
+  set previous [lrepeat $count -1]
+  set done [lrepeat $count 0]
+  lset distance $first 0.0
+  while {1} {
+    set u -1
+    for {set i 0} {$i < $count} {incr i} {
+      if {![lindex $done $i] && [lindex $distance $i] >= 0
+          && ($u < 0 || [lindex $distance $i] < [lindex $distance $u])} {
+        set u $i
+      }
+    }
+    if {$u < 0 || $u == $last} break
+    lset done $u 1
+    lassign [lindex $boxes $u] ul ux0 uy0 ux1 uy1
+    lassign [lindex $centres $u] ucx ucy
+    for {set v 0} {$v < $count} {incr v} {
+      if {[lindex $done $v]} continue
+      lassign [lindex $boxes $v] vl vx0 vy0 vx1 vy1
+      if {abs($vl - $ul) > 1 || $vx0 > $ux1 || $vx1 < $ux0 || $vy0 > $uy1 || $vy1 < $uy0} continue
+      lassign [lindex $centres $v] vcx vcy
+      set d [expr {[lindex $distance $u] + abs($vcx - $ucx) + abs($vcy - $ucy)}]
+      if {[lindex $distance $v] < 0 || $d < [lindex $distance $v]} {
+        lset distance $v $d
+        lset previous $v $u
+      }
+    }
+  }
+  if {[lindex $distance $last] < 0} {
+    return ""
+  }
+  set path [list $last]
+  while {[lindex $path 0] != $first} {
+    set path [linsert $path 0 [lindex $previous [lindex $path 0]]]
+  }
+  set length [lindex $distance $last]
+  set half [expr {$length / 2.0}]
+  set walked 0.0
+  lassign [lindex $centres $first] x y
+  foreach i [lrange $path 1 end] {
+    lassign [lindex $centres $i] nx ny
+    set step [expr {abs($nx - $x) + abs($ny - $y)}]
+    if {$walked + $step >= $half && $step > 0} {
+      # along the leg, first in x and then in y
+      set rest [expr {$half - $walked}]
+      set along_x [expr {min($rest, abs($nx - $x))}]
+      set x [expr {$x + ($nx > $x ? $along_x : -$along_x)}]
+      set rest [expr {$rest - $along_x}]
+      set y [expr {$y + ($ny > $y ? $rest : -$rest)}]
+      return [list $length [list [expr {round($x)}] [expr {round($y)}]]]
+    }
+    set walked [expr {$walked + $step}]
+    set x $nx
+    set y $ny
+  }
+  return [list $length [list [expr {round($x)}] [expr {round($y)}]]]
+}
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc is_dummy_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+proc clock_repeaters {block limit reach} {
   set dbu [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster sg13g2_buf_16]
   set added 0
   set nets {}
   foreach net [$block getNets] {
@@ -146,55 +263,84 @@ proc clock_repeaters {block limit} {
         set driver $iterm
         continue
       }
-      if {![$iterm isInputSignal]} continue
+      if {![$iterm isInputSignal]
+          || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
       set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set slew [get_property $pin slew_max_rise]
-      set fall [get_property $pin slew_max_fall]
-      if {$fall > $slew} { set slew $fall }
-      if {$slew > $limit} { lappend far $iterm }
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $limit} { lappend far [list $iterm $slew] }
     }
-    if {$driver eq ""} continue
-    incr added [clock_port_driver $net $driver $limit]
-    if {[llength $far] == 0} continue
-    lassign [[$driver getInst] getLocation] drive_x drive_y
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $far {
-      lassign [[$iterm getInst] getLocation] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
+    if {$driver eq "" || [llength $far] == 0} continue
+    set driver_inst [$driver getInst]
+    if {[$driver_inst getName] in $::eco_moved_cells} continue
+    lassign [$driver_inst getLocation] drive_x drive_y
+    set repeat {}
+    foreach entry $far {
+      lassign $entry iterm slew
+      set inst [$iterm getInst]
+      if {[is_dummy_load $inst]} {
+        lassign [$inst getLocation] old_x old_y
+        $inst setLocation $drive_x $drive_y
+        $inst setPlacementStatus PLACED
+        lappend ::eco_moved_cells [$inst getName]
+        incr added
+        puts [format "eco clock: dummy load %s (slew %.3f ns) from (%.1f, %.1f) beside its driver %s" \
+          [$inst getName] $slew [expr {double($old_x) / $dbu}] [expr {double($old_y) / $dbu}] \
+          [$driver_inst getName]]
+      } else {
+        lappend repeat $entry
+      }
     }
-    set x [expr {round(($drive_x + $sum_x / [llength $far]) / 2.0)}]
-    set y [expr {round(($drive_y + $sum_y / [llength $far]) / 2.0)}]
+    if {[llength $repeat] == 0} continue
+    if {![string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} {
+      puts "eco clock: [$net getName] has far sinks, but its driver [$driver_inst getName] is no buffer"
+      continue
+    }
+    # the far sink with the longest route
+    set longest ""
+    foreach entry $repeat {
+      set route [guide_route_point $net [iterm_centre $driver] [iterm_centre [lindex $entry 0]]]
+      if {$route eq ""} {
+        puts "eco clock: [$net getName] has no guide route to [[[lindex $entry 0] getInst] getName]"
+        continue
+      }
+      if {$longest eq "" || [lindex $route 0] > [lindex $longest 0]} {
+        set longest $route
+      }
+    }
+    if {$longest eq ""} continue
+    lassign $longest length point
+    if {$length < $reach * $dbu} {
+      puts [format "eco clock: %s far sinks lie %.0f um of route from the driver, within %s um" \
+        [$net getName] [expr {$length / $dbu}] $reach]
+      continue
+    }
+    lassign $point x y
     set name clock_repeater_[incr ::clock_repeater_count]
-    set buffer [odb::dbInst_create $block $master $name]
+    set buffer [odb::dbInst_create $block [$driver_inst getMaster] $name]
     set out [odb::dbNet_create $block ${name}_net]
     $out setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $out
-    foreach iterm $far {
+    foreach entry $repeat {
+      set iterm [lindex $entry 0]
       $iterm disconnect
       $iterm connect $out
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts [format "eco clock: %s repeats %s for %d sinks at (%.1f, %.1f)" $name [$net getName] \
-      [llength $far] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    lappend ::eco_moved_cells $name
+    set names {}
+    foreach entry $repeat {
+      lappend names [format "%s %.3f" [[[lindex $entry 0] getInst] getName] [lindex $entry 1]]
+    }
+    puts [format "eco clock: %s (%s) repeats %s at (%.1f, %.1f), halfway along %.0f um of route, for %s" \
+      $name [[$driver_inst getMaster] getName] [$net getName] \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {$length / $dbu}] [join $names ", "]]
     incr added
   }
   global_connect
   return $added
 }
-# The step runs in a session of its own: the nets that it splits keep no
-# parasitics here, and the next session times them extracted.
-if {"clock" in $::env(ECO_REPAIR)} {
-  if {$::env(ECO_REPAIR) ne "clock"} {
-    error "eco: the clock step runs alone"
-  }
-  set changes [clock_repeaters $block $::env(ECO_CLOCK_SLEW)]
-  puts "eco clock: $changes repeaters and port drivers"
-}
-
 # Clock output ports (step "ports")
 # The clk_drn port's driver (output6922, sg13g2_buf_1, 166 um from the
 # port) gave the port 0.299 ns of slew at slow in trial clk-7, against the
@@ -281,6 +427,11 @@ proc clock_tap_moves {block limit} {
 }
 if {"taps" in $::env(ECO_REPAIR)} {
   puts "eco taps: [clock_tap_moves $block $::env(ECO_CLOCK_SLEW)] clock buffers moved"
+}
+# after the tap moves, which take the single-sink nets
+if {"clock" in $::env(ECO_REPAIR)} {
+  set changes [clock_repeaters $block $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_REACH)]
+  puts "eco clock: $changes repeaters and dummy loads moved"
 }
 
 # Macro clock leads (step "leads")

@@ -40,7 +40,9 @@ cts: | $(FLOW_RESULTS)/3_place.odb
 # routing; then detailed routing and the routed ECO: slew and capacitance,
 # setup and hold in func in up to four rounds, each on the extraction of
 # the one before (the first also sizes clock port drivers and delays the
-# macro clock pins that lead too far, the second moves long-wire clock taps, and the later
+# macro clock pins that lead too far, the second moves long-wire clock taps,
+# moves far dummy loads beside their drivers and puts repeaters halfway
+# along clock trunks that go round a bank pair, and the later
 # ones estimate changed nets from placement; a round whose input meets
 # setup, hold, slew and capacitance copies it), then hold in shift, whose setup has 16 ns to
 # spare. The shift session repairs no slew or capacitance: in signoff-5 its
@@ -66,11 +68,16 @@ ECO_SETUP_MOVES ?= sizeup,swap
 # 0.05 ns of margin where its extraction read -0.037 ns; the fifth, with
 # 0.1 ns, estimated +0.087 ns and read +0.030 ns (eco-3)
 ECO_SETUP_MARGIN ?= 0.1
-# Clock repeaters (make eco-clock) where a tree net's sinks see more slew
-# than this (ns, at the worst corner): under the clock-path limit of
-# 0.23 ns, and low enough to take the clk_drn divider's pin, 0.229 ns at
+# Clock tap moves and repeaters (second round) where a tree net's sinks see
+# more slew than this (ns, at the worst corner): under the clock-path limit
+# of 0.23 ns, and low enough to take the clk_drn divider's pin, 0.229 ns at
 # slow for 158.6 ps at typical
 ECO_CLOCK_SLEW ?= 0.20
+# A repeater only for far sinks more than this much route (um) from their
+# driver: in release 1.2 the nets over the slew above ran 700 to 1,200 um
+# round a bank pair, while the shortest of them, delaynet_16_clk_cap
+# (0.223 ns), reached its sinks straight along a channel
+ECO_CLOCK_REACH ?= 500
 # Macro clock lead that the leads step aims at (ns at slow): the low end
 # of the plan's 0.2 to 0.4 ns, so that the latest registers, 0.28 to
 # 0.31 ns after the mean in clk-7 and clk-8, stay within the 0.6 ns skew
@@ -78,7 +85,7 @@ ECO_MACRO_LEAD ?= 0.22
 ECO = ECO_IN=$(1).odb ECO_SPEF=$(FLOW_RESULTS)/$(1).spef ECO_OUT=$(2).odb ECO_SDC=$(3) \
   ECO_REPAIR="$(4)" ECO_ESTIMATES=$(or $(5),placement) ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN) ECO_SETUP_MOVES="$(ECO_SETUP_MOVES)" \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_MACRO_LEAD=$(ECO_MACRO_LEAD) \
+  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) ECO_MACRO_LEAD=$(ECO_MACRO_LEAD) \
   $(call FLOW_RUN,flow/eco.tcl,$(2))
 
 eco:
@@ -91,7 +98,7 @@ eco:
 # from the first round's database
 eco-rounds:
 	$(call EXTRACT,5_2_2_eco_func,$(FUNC_SDC),func)
-	$(call ECO,5_2_2_eco_func,5_2_3_eco_func2,$(FUNC_SDC),taps design setup hold)
+	$(call ECO,5_2_2_eco_func,5_2_3_eco_func2,$(FUNC_SDC),taps clock design setup hold)
 	$(call EXTRACT,5_2_3_eco_func2,$(FUNC_SDC),func)
 	$(call ECO,5_2_3_eco_func2,5_2_4_eco_func3,$(FUNC_SDC),design setup hold)
 	$(call EXTRACT,5_2_4_eco_func3,$(FUNC_SDC),func)
@@ -117,11 +124,12 @@ eco-leads:
 	$(call ECO,5_2_1_drt,5_2_2_eco_leads,$(FUNC_SDC),leads,global_routing)
 	$(call EXTRACT,5_2_2_eco_leads,$(FUNC_SDC),func)
 
-# The clock step of flow/eco.tcl, in a session of its own, as trial C of
-# eco-2 ran it; make eco leaves it out (eco-2: skew and slew got worse)
+# The clock step of flow/eco.tcl alone, in a session of its own on the
+# first round's result (5_2_2_eco_func.odb and its extraction), to read its
+# figures apart from the repair; make eco runs it in the second round
 eco-clock:
-	$(call ECO,5_2_1_drt,5_2_2_eco_clock,$(FUNC_SDC),clock,global_routing)
-	$(call EXTRACT,5_2_2_eco_clock,$(FUNC_SDC),func)
+	$(call ECO,5_2_2_eco_func,5_2_3_eco_clock,$(FUNC_SDC),clock)
+	$(call EXTRACT,5_2_3_eco_clock,$(FUNC_SDC),func)
 
 # Fill cells, the final database and the GDS
 finish: | $(FLOW_RESULTS)/5_2_route.odb
