@@ -43,9 +43,11 @@ proc slack_line {when} {
 
 # The input as the session's result
 # The detailed route stage leaves antennas to these sessions, so a session
-# that would copy an input with antenna violations stops instead.
+# that would copy an input with antenna violations stops instead, except
+# the clock session, which comes before the first round.
 proc keep_input {reason} {
-  if {[check_antennas]} {
+  # the clock session hands its input to the first round, which repairs them
+  if {$::env(ECO_REPAIR) ne "clock" && [check_antennas]} {
     error "eco: $reason, but the input has antenna violations"
   }
   puts "eco: $reason"
@@ -111,7 +113,12 @@ set ::eco_moved_cells {}
 #   placed halfway along the net's global route from the driver to the
 #   farthest of them, where the route has the wire length of the detour.
 # A far sink within ECO_CLOCK_REACH um of route from the driver is left
-# alone: a repeater there would only add its delay. The legalization below
+# alone: a repeater there would only add its delay. A net with a single
+# sink is left to the tap moves of the second round.
+# A repeater makes its far sinks later and the driver's other loads earlier,
+# by about 0.1 ns each way at slow (trial clk-14), so the step runs in a
+# session of its own before the first round, whose macro lead step then
+# reads the new arrivals extracted. The legalization below
 # puts moved and added cells on rows, and the changed nets are routed
 # again. A net's route is taken from its guides: boxes on one layer or on
 # adjacent layers that touch are joined, at the Manhattan distance of their
@@ -270,6 +277,15 @@ proc clock_repeaters {block limit reach} {
       if {$slew > $limit} { lappend far [list $iterm $slew] }
     }
     if {$driver eq "" || [llength $far] == 0} continue
+    # a net with one sink is the tap step's
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]
+          && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+        incr sinks
+      }
+    }
+    if {$sinks == 1 && [llength [$net getBTerms]] == 0} continue
     set driver_inst [$driver getInst]
     if {[$driver_inst getName] in $::eco_moved_cells} continue
     lassign [$driver_inst getLocation] drive_x drive_y

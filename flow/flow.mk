@@ -11,7 +11,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS)
 FLOW_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: synth floorplan place cts route eco eco-rounds eco-pins eco-leads eco-clock finish flow-ci flow-report flow-early flow-check-test \
+.PHONY: synth floorplan place cts route eco eco-rounds eco-pins eco-leads finish flow-ci flow-report flow-early flow-check-test \
   stage-report route-report
 
 # Stages
@@ -39,10 +39,12 @@ cts: | $(FLOW_RESULTS)/3_place.odb
 # Global route with repair and antenna repair, judged before detailed
 # routing; then detailed routing and the routed ECO: slew and capacitance,
 # setup and hold in func in up to four rounds, each on the extraction of
-# the one before (the first also sizes clock port drivers and delays the
-# macro clock pins that lead too far, the second moves long-wire clock taps,
-# moves far dummy loads beside their drivers and puts repeaters halfway
-# along clock trunks that go round a bank pair, and the later
+# the one before. A clock session comes first: it moves far dummy loads
+# beside their drivers and puts repeaters halfway along clock trunks that
+# go round a bank pair. Those change the arrivals of whole subtrees (trial
+# clk-14: -0.09 to +0.13 ns), so the first round, which also sizes clock
+# port drivers and delays the macro clock pins that lead too far, reads
+# them extracted. The second round moves long-wire clock taps, and the later
 # ones estimate changed nets from placement; a round whose input meets
 # setup, hold, slew and capacitance copies it), then hold in shift, whose setup has 16 ns to
 # spare. The shift session repairs no slew or capacitance: in signoff-5 its
@@ -68,7 +70,7 @@ ECO_SETUP_MOVES ?= sizeup,swap
 # 0.05 ns of margin where its extraction read -0.037 ns; the fifth, with
 # 0.1 ns, estimated +0.087 ns and read +0.030 ns (eco-3)
 ECO_SETUP_MARGIN ?= 0.1
-# Clock tap moves and repeaters (second round) where a tree net's sinks see
+# Clock repeaters (clock session) and tap moves (second round) where a tree net's sinks see
 # more slew than this (ns, at the worst corner): under the clock-path limit
 # of 0.23 ns, and low enough to take the clk_drn divider's pin, 0.229 ns at
 # slow for 158.6 ps at typical
@@ -91,14 +93,16 @@ ECO = ECO_IN=$(1).odb ECO_SPEF=$(FLOW_RESULTS)/$(1).spef ECO_OUT=$(2).odb ECO_SD
 eco:
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_1_drt.odb
 	$(call EXTRACT,5_2_1_drt,$(FUNC_SDC),func)
-	$(call ECO,5_2_1_drt,5_2_2_eco_func,$(FUNC_SDC),ports leads design setup hold,global_routing)
+	$(call ECO,5_2_1_drt,5_2_1_eco_clock,$(FUNC_SDC),clock,global_routing)
+	$(call EXTRACT,5_2_1_eco_clock,$(FUNC_SDC),func)
+	$(call ECO,5_2_1_eco_clock,5_2_2_eco_func,$(FUNC_SDC),ports leads design setup hold)
 	$(MAKE) eco-rounds
 
 # The rounds after the first, a target of its own so that a run can resume
 # from the first round's database
 eco-rounds:
 	$(call EXTRACT,5_2_2_eco_func,$(FUNC_SDC),func)
-	$(call ECO,5_2_2_eco_func,5_2_3_eco_func2,$(FUNC_SDC),taps clock design setup hold)
+	$(call ECO,5_2_2_eco_func,5_2_3_eco_func2,$(FUNC_SDC),taps design setup hold)
 	$(call EXTRACT,5_2_3_eco_func2,$(FUNC_SDC),func)
 	$(call ECO,5_2_3_eco_func2,5_2_4_eco_func3,$(FUNC_SDC),design setup hold)
 	$(call EXTRACT,5_2_4_eco_func3,$(FUNC_SDC),func)
@@ -123,13 +127,6 @@ eco-pins:
 eco-leads:
 	$(call ECO,5_2_1_drt,5_2_2_eco_leads,$(FUNC_SDC),leads,global_routing)
 	$(call EXTRACT,5_2_2_eco_leads,$(FUNC_SDC),func)
-
-# The clock step of flow/eco.tcl alone, in a session of its own on the
-# first round's result (5_2_2_eco_func.odb and its extraction), to read its
-# figures apart from the repair; make eco runs it in the second round
-eco-clock:
-	$(call ECO,5_2_2_eco_func,5_2_3_eco_clock,$(FUNC_SDC),clock)
-	$(call EXTRACT,5_2_3_eco_clock,$(FUNC_SDC),func)
 
 # Fill cells, the final database and the GDS
 finish: | $(FLOW_RESULTS)/5_2_route.odb
