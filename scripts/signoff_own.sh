@@ -1,5 +1,6 @@
 #!/bin/bash
-# Own sign-off checks: clock trees, hold buffers, utilization and notch
+# Own sign-off checks: clock trees, hold buffers, scan capture timing,
+# utilization and notch
 set -u
 cd "$(dirname "$0")/.."
 
@@ -44,8 +45,11 @@ export MACRO_HALO=${MACRO_HALO:-$(sed -n 's/^export MACRO_HALO *[?:]*= *//p' flo
 declare -A sdc=([func]=flow/hornshark_fca.sdc [shift]=flow/hornshark_fca_shift.sdc)
 modes="func shift"
 corners="slow typ fast"
+capture_sdc=${CAPTURE_SDC:-flow/hornshark_fca_capture.sdc}
+capture_corners=$corners
 if [ "$only" = layout ]; then
   modes=""
+  capture_corners=""
 fi
 start=$SECONDS
 
@@ -62,6 +66,15 @@ for mode in $modes; do
       openroad -threads 1 -no_init -exit scripts/signoff_own/timing.tcl \
       >"$out/${mode}_$corner.log" 2>&1 &
   done
+done
+# Scan capture: setup and hold only, the trees being the shift mode's
+for corner in $capture_corners; do
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n
+  done
+  CHECK_MODE=capture CHECK_CORNER=$corner CHECK_SDC=$capture_sdc \
+    openroad -threads 1 -no_init -exit scripts/signoff_own/capture.tcl \
+    >"$out/capture_$corner.log" 2>&1 &
 done
 wait
 
@@ -101,6 +114,17 @@ for mode in $modes; do
       $tag.clk_cap.skew_ns $tag.clk_drn.skew_ns $tag.clk_ts.skew_ns $tag.clk_reg.skew_ns \
       $tag.clk_cap_clk_drn.skew_ns $tag.clock_slew_ns $tag.hold_buffer_pct
   done
+done
+
+for corner in $capture_corners; do
+  log=$out/capture_$corner.log
+  grep -h "^NOTE" "$log"
+  grep -h "^\[ERROR\|^Error" "$log"
+  if ! grep -q "^DONE capture.$corner" "$log"; then
+    echo "CHECK capture.$corner.session FAIL incomplete -"
+    failed=$((failed + 1))
+  fi
+  report "$log" capture.$corner.setup_ns capture.$corner.hold_ns
 done
 
 # Hold buffers by mode and corner

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 placed=${PLACED_ODB:-build/flow/results/ihp-sg13g2/hornshark_fca/base/3_place.odb}
 routed=${ROUTED_ODB:-build/flow/results/ihp-sg13g2/hornshark_fca/base/6_final.odb}
 work=${FAULT_WORK:-build/checks/fault}
-cases=${*:-missing placed tree layout hold}
+cases=${*:-missing placed tree layout hold capture}
 passed=0
 failed=0
 
@@ -33,15 +33,15 @@ wanted() {
 
 for case in $cases; do
   case $case in
-    missing|placed|tree|layout|hold) ;;
-    *) echo "unknown case $case, expected missing placed tree layout hold"; exit 2 ;;
+    missing|placed|tree|layout|hold|capture) ;;
+    *) echo "unknown case $case, expected missing placed tree layout hold capture"; exit 2 ;;
   esac
 done
 if { wanted placed || wanted tree || wanted layout; } && [ ! -r "$placed" ]; then
   echo "no placed database $placed"
   exit 1
 fi
-if wanted hold && [ ! -r "$routed" ]; then
+if { wanted hold || wanted capture; } && [ ! -r "$routed" ]; then
   echo "no routed database $routed"
   exit 1
 fi
@@ -211,6 +211,23 @@ if wanted hold; then
   scripts/signoff_own.sh --odb "$routed" --out "$work/hold_loose" --only timing \
     --limit hold_buffer_pct="$loose" >"$work/hold_loose.txt"
   expect "$work/hold_loose.txt" hold_buffers.union_pct PASS
+fi
+
+# Scan capture
+# The capture constraints with a hold uncertainty of 1 ns and a setup
+# uncertainty of 39 ns, one ns short of the scan period, fail both checks on
+# the routed database; the capture constraints themselves pass there.
+if wanted capture; then
+  cat >"$work/capture_fault.sdc" <<SDC
+source $(pwd)/flow/hornshark_fca_capture.sdc
+set_clock_uncertainty -hold 1.0 [all_clocks]
+set_clock_uncertainty -setup 39.0 [all_clocks]
+SDC
+  CAPTURE_SDC=$work/capture_fault.sdc scripts/signoff_own.sh --odb "$routed" --out "$work/capture" \
+    --only timing >"$work/capture.txt"
+  expect "$work/capture.txt" capture.fast.hold_ns FAIL
+  expect "$work/capture.txt" capture.slow.setup_ns FAIL
+  expect "$work/capture.txt" func.slow.clock_tree_built PASS
 fi
 
 echo "signoff_own_fault: $passed passed, $failed failed, $((SECONDS - start)) s"
