@@ -414,3 +414,64 @@ LVS, antennas and IR drop pass. Sign-off's three misses:
 The own clock-path slew (0.340 ns at leaves 152, 155 and 156, and the
 divider) stays as clk-7 had it: that is for the TopMetal1 clock layers of
 clk-10, which this trial did not have.
+
+clk-14: clock repeaters halfway along the detour
+------------------------------------------------
+
+The clock-path slew left in release 1.2 (0.340 ns at slow, leaves 152, 155
+and 156) comes from trunks between the two east channels. The vertical
+layers under Metal5 are blocked over the SRAMs and Metal5 runs across, so
+a trunk from the lower channel (y 400 to 501 um) to the upper one (y 760
+to 861 um) goes round the end of a bank pair: the global route of
+``clknet_6_60__leaf_clk_cap_regs`` runs from its driver at (1,508, 488 um)
+east on Metal5 to x 1,940 um, up on Metal4 and back west to y 790 um. The
+loads there are sg13g2_buf_16 inputs, and every driver is a
+sg13g2_buf_16 already; the slew comes from about 1,200 um of wire.
+
+0948196 rewrote the routed ECO's clock step (``flow/eco.tcl``, step
+"clock"): a far sink that is a dummy load of the tree builder (a cell whose
+output drives nothing) moves beside its driver, and the other far sinks of
+a net are driven through a repeater of the driver's cell, placed halfway
+along the net's global route (its guides, joined where they touch) to the
+farthest of them. Trial clk-14 ran the step alone in one ECO session on
+release 1.2's last routed ECO database (``5_2_7_eco_pins.odb`` of
+signoff-11, 4 threads), then extraction and the own timing checks on the
+flow's per-corner SPEF::
+
+   eco clock: clock_repeater_1 (sg13g2_buf_16) repeats clknet_2_1_0_clk_cap at (1940.4, 520.2), halfway along 1192 um of route, for clkbuf_4_7__f_clk_cap 0.270
+   eco clock: dummy load clkload3 (slew 0.259 ns) from (1588.3, 468.7) beside its driver clkbuf_4_7__f_clk_cap
+   eco clock: clock_repeater_2 (sg13g2_buf_16) repeats clknet_4_15_0_clk_cap_regs at (1926.0, 630.0), halfway along 1181 um of route, for clkbuf_6_63__f_clk_cap_regs 0.228, clkbuf_6_61__f_clk_cap_regs 0.240
+   eco clock: clock_repeater_3 (sg13g2_buf_16) repeats clknet_6_60__leaf_clk_cap_regs at (1926.0, 640.8), halfway along 1274 um of route, for clkbuf_leaf_156_clk_cap_regs 0.339, clkbuf_leaf_155_clk_cap_regs 0.337, clkbuf_leaf_152_clk_cap_regs 0.340
+   eco clock: dummy load clkload50 (slew 0.252 ns) from (1539.4, 480.1) beside its driver clkbuf_6_63__f_clk_cap_regs
+   eco clock: clock_repeater_4 (sg13g2_buf_16) repeats delaynet_16_clk_cap at (1134.0, 529.2), halfway along 835 um of route, for clkbuf_4_6__f_clk_cap 0.221
+   eco: 4 cells added or resized, 0 removed, 6 cells moved or changed, 10 nets to route
+   CHECK func.slow.clock_slew_ns PASS 0.201 0.23
+   CHECK func.slow.clk_cap.skew_ns FAIL 0.667 0.6
+   CHECK func.slow.clk_cap_clk_drn.skew_ns PASS 0.419 0.6
+
+The slew passes at every corner (0.201 ns at slow, at the root buffer
+``clkbuf_0_clk_cap``), but the clk_cap skew went from 0.552 to 0.667 ns.
+The probe on both databases (slow SPEF) shows why: a repeater makes its far
+sinks later and its driver's other loads earlier, by about 0.1 ns each way.
+
+============================================  ==========  ============
+Inputs (tree buffers)                         Change      Cause
+============================================  ==========  ============
+``clkbuf_4_7__f_clk_cap``                     +0.128 ns   repeater 1
+``clkbuf_6_61``, ``clkbuf_6_63``              +0.12 ns    repeater 2
+leaves 152, 155, 156; ``clkbuf_4_6``          +0.09 ns    repeaters 3, 4
+subtrees under ``delaybuf_16_clk_cap``        -0.09 ns    its driver lost the 1,192 um detour
+============================================  ==========  ============
+
+The earliest sinks, the A_CLK pins of the drain FIFO and banks 0 and 1,
+lie under ``delaybuf_16`` and moved from 1.397 to 1.316 ns, while the
+macro lead step, which had set them about 0.22 ns ahead of the register
+mean, had already run in the first round. The late end moved from 1.916 to
+1.951 ns. With the pins re-aimed at 0.22 ns the span would be about 1.43
+to 1.95 ns, 0.52 ns.
+
+da5215b therefore runs the step in a session of its own on the detailed
+route, before the first round, whose leads step then reads the moved
+arrivals extracted; the step leaves nets with a single sink to the
+second round's tap moves. Trial setup and hold on the clk-14 database
+(flow's SPEF): func slow setup +0.073 ns, fast hold +0.048 ns.

@@ -489,3 +489,13 @@ of the run's last stage. Runs up to signoff-3 are on 8 threads, later ones on 7 
      - 0 (kit DRC passes)
      - 901,594
      - `signoff-11 <signoff-11.rst>`_
+   * - clk-1 clk-14
+     - 0948196's clock step alone on signoff-11's last routed ECO database (4 threads)
+     - one routed ECO session: 4 clock repeaters, 2 dummy loads moved; own clock-path slew 0.201 ns (pass), clk_cap skew 0.667 ns (fail, the macro leads set before the repeaters)
+     - +0.073 (flow's SPEF)
+     - 0.0
+     - +0.048
+     - 0
+     - 0 router violations
+     - \-
+     - `clk-1 <clk-1.rst>`_
