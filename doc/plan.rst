@@ -461,9 +461,18 @@ up to 1,100 um of wire where the channels lie 260 um apart, and 0.23 to
 0.42 ns of slew at slow on six trunk nets (run clk-1). Signals, clocks
 among them, stay on Metal1 to Metal5; TopMetal1 is the grid's. With those
 nets on TopMetal1 a trial passed every own clock check (signoff-10), which
-confirms the cause but misses the layer target, so it was not kept. The
-cure within Metal5 is to cut each such wire where its detour turns, or to
-have fewer trunks cross between the channels.
+confirms the cause but misses the layer target, so it was not kept.
+Within Metal5 the routed ECO cuts each such wire: a session of its own on
+the detailed route, before the first round, drives the far sinks of every
+clock net over 0.225 ns of slew through a repeater of the driver's cell,
+placed halfway along the net's global route when that is longer than
+500 um, and moves a far dummy load of the tree builder beside its driver.
+A repeater makes its far sinks about 0.1 ns later and the driver's other
+loads about 0.1 ns earlier at slow (trial clk-14 of run clk-1), so it comes
+before the first round, whose macro lead step reads the new arrivals
+extracted, and it takes only nets within 5 ps of the limit or over it:
+with a threshold of 0.20 ns, a repeater on a net at 0.221 ns made the
+latest clk_cap registers 0.105 ns later (run signoff-12).
 
 Clock pins must see a slew of 150 ps at the typical corner. In the kit's
 tables a buffer's output slew at the slow corner is 1.54 times that at

@@ -105,7 +105,7 @@ set ::eco_moved_cells {}
 # took 0.340 ns of slew at slow against the clock-path limit of 0.23 ns.
 # Two dummy loads of the tree builder (clkload3, clkload50) hung across a
 # pair from their drivers in the same way.
-# For a clock net whose sinks see more slew than ECO_CLOCK_SLEW (ns, worst
+# For a clock net whose sinks see more slew than ECO_REPEAT_SLEW (ns, worst
 # loaded corner), the step
 # - moves a far sink that is a dummy load (a cell whose output drives
 #   nothing) beside the net's driver, and
@@ -446,7 +446,7 @@ if {"taps" in $::env(ECO_REPAIR)} {
 }
 # after the tap moves, which take the single-sink nets
 if {"clock" in $::env(ECO_REPAIR)} {
-  set changes [clock_repeaters $block $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_REACH)]
+  set changes [clock_repeaters $block $::env(ECO_REPEAT_SLEW) $::env(ECO_CLOCK_REACH)]
   puts "eco clock: $changes repeaters and dummy loads moved"
 }
 

@@ -70,15 +70,20 @@ ECO_SETUP_MOVES ?= sizeup,swap
 # 0.05 ns of margin where its extraction read -0.037 ns; the fifth, with
 # 0.1 ns, estimated +0.087 ns and read +0.030 ns (eco-3)
 ECO_SETUP_MARGIN ?= 0.1
-# Clock repeaters (clock session) and tap moves (second round) where a tree net's sinks see
+# Clock tap moves (second round) where a single-sink clock net's sink sees
 # more slew than this (ns, at the worst corner): under the clock-path limit
 # of 0.23 ns, and low enough to take the clk_drn divider's pin, 0.229 ns at
 # slow for 158.6 ps at typical
 ECO_CLOCK_SLEW ?= 0.20
+# Clock repeaters (clock session) where a clock net's sinks see more slew
+# than this (ns, at the worst corner), within 5 ps of the clock-path limit:
+# each repeater moves whole subtrees by about 0.1 ns, and in signoff-12 one
+# on delaynet_16_clk_cap, at 0.221 ns, made the latest clk_cap registers
+# 0.105 ns later, for a clk_cap skew of 0.607 ns after the first round
+ECO_REPEAT_SLEW ?= 0.225
 # A repeater only for far sinks more than this much route (um) from their
-# driver: in release 1.2 the nets over the slew above ran 700 to 1,200 um
-# round a bank pair, while the shortest of them, delaynet_16_clk_cap
-# (0.223 ns), reached its sinks straight along a channel
+# driver: in release 1.2 the nets over the slew above ran 1,180 to 1,270 um
+# round a bank pair
 ECO_CLOCK_REACH ?= 500
 # Macro clock lead that the leads step aims at (ns at slow): the low end
 # of the plan's 0.2 to 0.4 ns, so that the latest registers, 0.28 to
@@ -87,7 +92,7 @@ ECO_MACRO_LEAD ?= 0.22
 ECO = ECO_IN=$(1).odb ECO_SPEF=$(FLOW_RESULTS)/$(1).spef ECO_OUT=$(2).odb ECO_SDC=$(3) \
   ECO_REPAIR="$(4)" ECO_ESTIMATES=$(or $(5),placement) ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN) ECO_SETUP_MOVES="$(ECO_SETUP_MOVES)" \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) ECO_MACRO_LEAD=$(ECO_MACRO_LEAD) \
+  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_REPEAT_SLEW=$(ECO_REPEAT_SLEW) ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) ECO_MACRO_LEAD=$(ECO_MACRO_LEAD) \
   $(call FLOW_RUN,flow/eco.tcl,$(2))
 
 eco:
