@@ -499,3 +499,13 @@ of the run's last stage. Runs up to signoff-3 are on 8 threads, later ones on 7 
      - 0 router violations
      - \-
      - `clk-1 <clk-1.rst>`_
+   * - signoff-12
+     - 2d443f5, make eco and make signoff resumed from the detailed route (7 threads): the clock session at 0.20 ns
+     - sign-off: SIGNOFF FAIL 29 passed, only rebuilt failed; release run with its models SIGNOFF PASS 31 passed; own clock-path slew 0.202 ns (pass), clk_cap skew 0.607 ns (fail)
+     - +0.106
+     - 0.0
+     - +0.059
+     - 0
+     - 0 (kit DRC passes)
+     - 901,722
+     - `signoff-12 <signoff-12.rst>`_
