@@ -484,9 +484,16 @@ that the routed ECO adds (``clock_pin_delay_*``); a chip-level ECO that
 touches those nets changes the macros' lead and the skew.
 
 Hold passes in both modes at every corner, and DRC, LVS, antennas, IR drop,
-the grid and the utilization of 50.98% pass (release 1.2). Two things were not checked at all. No constraint set
-times the capture cycles of a scan test (``test_mode`` high, ``scan_en``
-low, 25 MHz), because the shift constraints hold ``scan_en`` at 1, so hold
-between the four trees in capture is unverified. The chip's own timing of
-the drain port against the forwarded ``clk_drn`` must be run with the
-chip's SDC, since the models count the drain arcs from ``clk_cap``.
+the grid and the utilization of 50.98% pass (release 1.2). The capture
+cycles of a scan test (``test_mode`` high, ``scan_en`` low, 25 MHz) are
+timed by the own checks against ``flow/hornshark_fca_capture.sdc``, the
+shift constraints with ``scan_en`` low, in setup and hold at every corner:
+on release 1.2's build hold is +0.067 ns at fast (``fail_valid[8]`` to
+``u_port_west.valid_q[8]``) and setup +16.852 ns at slow. These are no
+hand-off mode: the sign-off's modes are func and shift, and the chip's scan
+timing must use its own capture constraints. Static timing there also
+times the scan inputs of the scan flops, which capture does not use, so
+its figures are pessimistic. One thing was not checked at all: the chip's
+own timing of the drain port against the forwarded ``clk_drn`` must be run
+with the chip's SDC, since the models count the drain arcs from
+``clk_cap``.

@@ -50,7 +50,25 @@ Since release 1.1 the clock work of runs/clk-1.rst went into the flow:
   0.552 ns and clk_drn 0.568 ns (passing), own clock-path slew 0.340 ns
   (failing), utilization 50.98%.
 
-The flow at HEAD is release 1.2's, and its models are committed.
+Since release 1.2 (runs/clk-1.rst clk-14, runs/signoff-12.rst):
+
+- The routed ECO opens with a clock session of its own on the detailed
+  route (0948196, da5215b, c0b83d8). Clock trunks whose sinks see more than
+  0.225 ns of slew get a repeater halfway along their global route round
+  the bank pair, and far dummy loads of the tree builder move beside their
+  drivers. The first round's macro lead step then reads the moved arrivals
+  extracted. In signoff-12 (2d443f5, the session at 0.20 ns) sign-off's
+  release run passed (31 passed) and the own clock-path slew passed
+  (0.202 ns at slow), but a repeater on a net at 0.221 ns took the clk_cap
+  skew to 0.607 ns; c0b83d8 leaves such nets alone.
+- The own checks time the scan capture cycles (`test_mode` high,
+  `scan_en` low) in setup and hold at every corner
+  (`flow/hornshark_fca_capture.sdc`, 2d443f5). On release 1.2's build hold
+  is +0.067 ns at fast and setup +16.852 ns at slow.
+- signoff-13 runs c0b83d8's `make eco` and `make signoff` from the
+  detailed route of a clean `make signoff` of 2d443f5 (same flow up to
+  there). Until its models are committed, the models in `handoff/` are
+  release 1.2's, so `make signoff` of HEAD fails `rebuilt`.
 
 ## Targets and results
 
@@ -131,8 +149,9 @@ Figures of release 1.2 (signoff-11): setup at slow +0.106 ns, hold
 typical, DRC, LVS, antennas, IR drop (0.248%), utilization 50.98%, power
 43.35 mW; own clk_cap skew 0.552 ns and clk_drn skew 0.568 ns at slow
 (passing, against 0.811 and 0.615 ns in release 1.1). Open: own clock-path
-slew 0.340 ns at slow (0.292 typical, 0.259 fast) against 0.23; scan
-capture timing is not constrained (doc/integration.rst, Open items).
+slew 0.340 ns at slow (0.292 typical, 0.259 fast) against 0.23. The scan
+capture check, added since, passes on release 1.2's build (hold +0.067 ns
+at fast).
 Release 1.1 (1879c2b, runs/release-1.1.rst) left the own skew checks open
 as well; release 1.0 (2c25192) also setup, slew and capacitance.
 
