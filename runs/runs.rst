@@ -509,3 +509,13 @@ of the run's last stage. Runs up to signoff-3 are on 8 threads, later ones on 7 
      - 0 (kit DRC passes)
      - 901,722
      - `signoff-12 <signoff-12.rst>`_
+   * - signoff-13
+     - c0b83d8, make eco and make signoff from the detailed route of a clean make signoff of 2d443f5 (7 threads)
+     - under way; after the first ECO round own clk_cap skew 0.541 ns (pass, flow's SPEF)
+     - -0.623 after the first round (extracted)
+     - -5.7
+     - +0.049
+     - 0
+     - \-
+     - \-
+     - `signoff-13 <signoff-13.rst>`_

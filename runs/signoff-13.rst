@@ -1,0 +1,59 @@
+signoff-13: make signoff of c0b83d8, from a clean make signoff's detailed route
+=================================================================================
+
+signoff-13 has two parts, each in a clean clone, 7 threads, empty
+``HOME``:
+
+- the ``make signoff`` of 2d443f5 from synthesis (05:59 UTC), stopped by
+  hand in its clock session at 08:05, once c0b83d8 had changed that
+  session. Its detailed route ``5_2_1_drt.odb`` has the same checksum
+  (6c4b0f90...) as rel3's (9238eda) and signoff-12's, and so has its
+  ``4_cts.odb`` (bf049ab5...) as rel3's.
+- the ``make eco`` and ``make signoff`` of c0b83d8 on a copy of that build
+  without anything after the detailed route, from 08:09 UTC, then the copy
+  of the built LEF and models into ``handoff/`` (what ``make
+  handoff-views`` copies) and ``signoff run --release``.
+
+From 2d443f5 to c0b83d8 only the clock session's threshold
+(``ECO_REPEAT_SLEW`` in ``flow/flow.mk`` and ``flow/eco.tcl``) and
+documents changed, so the first part is c0b83d8's flow up to the detailed
+route.
+
+Routed ECO
+----------
+
+The clock session and the first round::
+
+   extracted 5_2_1_drt.odb, hornshark_fca.sdc: setup -0.238 ns (TNS -0.3), hold 0.036 ns (TNS 0.00), 12 slew and capacitance violations
+   eco clock: clock_repeater_1 (sg13g2_buf_16) repeats clknet_2_1_0_clk_cap at (1940.4, 520.2), halfway along 1192 um of route, for clkbuf_4_7__f_clk_cap 0.264
+   eco clock: dummy load clkload3 (slew 0.274 ns) from (1588.3, 468.7) beside its driver clkbuf_4_7__f_clk_cap
+   eco clock: clock_repeater_2 (sg13g2_buf_16) repeats clknet_4_15_0_clk_cap_regs at (1926.0, 630.0), halfway along 1181 um of route, for clkbuf_6_63__f_clk_cap_regs 0.232, clkbuf_6_61__f_clk_cap_regs 0.244
+   eco clock: clock_repeater_3 (sg13g2_buf_16) repeats clknet_6_60__leaf_clk_cap_regs at (1926.0, 640.8), halfway along 1274 um of route, for clkbuf_leaf_156_clk_cap_regs 0.342, clkbuf_leaf_155_clk_cap_regs 0.340, clkbuf_leaf_152_clk_cap_regs 0.343
+   eco clock: dummy load clkload50 (slew 0.255 ns) from (1539.4, 480.1) beside its driver clkbuf_6_63__f_clk_cap_regs
+   eco: 3 cells added or resized, 0 removed, 5 cells moved or changed, 8 nets to route
+   extracted 5_2_1_eco_clock.odb, hornshark_fca.sdc: setup -0.263 ns (TNS -0.5), hold 0.049 ns (TNS 0.00), 20 slew and capacitance violations
+   eco clock: output6922 (sg13g2_buf_1) drives a port at 0.299 ns, now sg13g2_buf_8
+   eco leads: g_bank\[0\]... lead 0.274 ns, one sg13g2_buf_16, 0.188 ns estimated
+   eco leads: g_bank\[1\]... lead 0.280 ns, one sg13g2_buf_16, 0.193 ns estimated
+   eco leads: g_bank\[4\]... lead 0.389 ns, one sg13g2_buf_1, 0.260 ns estimated
+   eco leads: g_bank\[5\]... lead 0.395 ns, sg13g2_buf_1 and sg13g2_buf_2, 0.194 ns estimated
+   eco leads: g_bank\[6\]... lead 0.473 ns, sg13g2_buf_1 and sg13g2_buf_4, 0.248 ns estimated
+   eco leads: g_bank\[7\]... lead 0.475 ns, sg13g2_buf_1 and sg13g2_buf_16, 0.191 ns estimated
+   eco leads: u_drain.u_sram_hi.u_macro/A_CLK lead 0.262 ns, no buffer brings it nearer 0.22 ns
+   eco leads: u_drain.u_sram_lo... lead 0.313 ns, one sg13g2_buf_8, 0.226 ns estimated
+   eco setup: setup 0.059 ns (TNS 0.0), hold -0.005 ns (TNS -0.01)
+   eco: 92 cells added or resized, 0 removed, 92 cells moved or changed, 173 nets to route
+   extracted 5_2_2_eco_func.odb, hornshark_fca.sdc: setup -0.623 ns (TNS -5.7), hold 0.049 ns (TNS 0.00), 23 slew and capacitance violations
+
+Without the repeater on ``delaynet_16_clk_cap`` the session adds three
+repeaters and moves two dummy loads. The own timing checks on the first
+round's result, on the flow's per-corner SPEF (the divider's pin is the
+second round's tap move)::
+
+   CHECK func.slow.clk_cap.skew_ns PASS 0.541 0.6
+   CHECK func.slow.clk_drn.skew_ns PASS 0.567 0.6
+   CHECK func.slow.clk_cap_clk_drn.skew_ns PASS 0.484 0.6
+   CHECK func.slow.clock_slew_ns FAIL 0.315 0.23     (u_clocks.drn_divider$_DFF_P_/CLK)
+
+The run was in its second ECO round (from 10:55 UTC) when this part of
+the record landed.
