@@ -55,5 +55,21 @@ second round's tap move)::
    CHECK func.slow.clk_cap_clk_drn.skew_ns PASS 0.484 0.6
    CHECK func.slow.clock_slew_ns FAIL 0.315 0.23     (u_clocks.drn_divider$_DFF_P_/CLK)
 
-The run was in its second ECO round (from 10:55 UTC) when this part of
-the record landed.
+From the second round on::
+
+   eco taps: clock_tap_buffer_divider (sg13g2_buf_8) from (517.0, 971.5) to (571.2, 590.5), between delaybuf_26_clk_cap and u_clocks.drn_divider$_DFF_P_, sink slew 0.315 ns
+   eco: 12 cells added or resized, 0 removed, 13 cells moved or changed, 29 nets to route
+   extracted 5_2_3_eco_func2.odb, hornshark_fca.sdc: setup -0.002 ns (TNS -0.0), hold 0.049 ns (TNS 0.00), 1 slew and capacitance violations
+   eco: 10 cells added or resized, 0 removed, 10 cells moved or changed, 21 nets to route
+   extracted 5_2_4_eco_func3.odb, hornshark_fca.sdc: setup 0.102 ns (TNS 0.0), hold 0.062 ns (TNS 0.00), 1 slew and capacitance violations
+   eco: nothing changed                              (fourth func round and shift session)
+   extracted 5_2_6_eco_shift.odb, hornshark_fca.sdc: setup 0.102 ns (TNS 0.0), hold 0.062 ns (TNS 0.00), 1 slew and capacitance violations
+   eco pins: macro_pin_buffer_1 (sg13g2_buf_4) beside g_bank[6].u_bank.u_sram.u_macro/A_REN at (660.6, 1583.9)
+   eco: 1 cells added or resized, 0 removed, 1 cells moved or changed, 2 nets to route
+
+The own timing checks on the shift session's result (flow's SPEF) all
+passed, with clk_cap skew 0.594 ns at slow and clock-path slew 0.227 ns
+at ``clkbuf_4_6__f_clk_cap/A`` (``delaynet_16_clk_cap``, the net that the
+clock session now leaves alone). The skew grew from 0.541 ns after the
+first round to 0.594 ns over the later rounds; which of their changes
+moved it has not been traced.
