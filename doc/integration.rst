@@ -463,33 +463,33 @@ The chip's LVS must do the same or bring the kit's netlist of the macros.
 Open items
 ----------
 
-The block is not signed off. Release 1.2 (the flow of commit b824a37, run
-signoff-11) passes every check of the sign-off: its release run, with the
-Liberty models that it built in ``handoff/``, gave SIGNOFF PASS with 31
-checks passed, and the own skew checks pass (clk_cap 0.552 ns, clk_drn
-0.568 ns at slow). One own check leaves an item open, in the sign-off's
-pending list with its figure:
+Release 1.3 (the flow of commit c0b83d8, run signoff-13) passes every
+check of the sign-off: its release run, with the Liberty models that it
+built in ``handoff/``, gave SIGNOFF PASS with 31 checks passed. Every own
+check passes too, two of them by a few picoseconds:
 
 ============================  ==============================================================
-Item                          Release 1.2
+Item                          Release 1.3
 ============================  ==============================================================
-Clock-path slew               0.340 ns at slow (0.292 typical, 0.259 fast) against the
-                              constraints' 0.23 ns, at a leaf buffer input (own check)
+clk_cap skew                  0.594 ns at slow against 0.6 ns (own check)
+Clock-path slew               0.227 ns at slow (0.181 typical, 0.151 fast) against the
+                              constraints' 0.23 ns, at ``clkbuf_4_6__f_clk_cap/A`` (own check)
 ============================  ==============================================================
 
-The slow edges are on six clock trunks between the east channels, which go
-round a bank pair on Metal4 and Metal5 (runs/clk-1.rst). The SRAM clock
-pins are clocked about 0.2 ns ahead of the register mean by delay buffers
-that the routed ECO adds (``clock_pin_delay_*``); a chip-level ECO that
-touches those nets changes the macros' lead and the skew.
+The clock trunks between the east channels, which go round a bank pair on
+Metal4 and Metal5, are cut by repeaters (``clock_repeater_*``) halfway
+along the detour (runs/clk-1.rst, runs/signoff-13.rst). The SRAM clock
+pins are clocked 0.16 to 0.26 ns ahead of the register mean by delay
+buffers that the routed ECO adds (``clock_pin_delay_*``). A chip-level ECO
+that touches those nets, or the trunks from the clk_cap port, changes the
+macros' lead and the skew, which has 6 ps to spare.
 
 Hold passes in both modes at every corner, and DRC, LVS, antennas, IR drop,
-the grid and the utilization of 50.98% pass (release 1.2). The capture
+the grid and the utilization of 50.99% pass (release 1.3). The capture
 cycles of a scan test (``test_mode`` high, ``scan_en`` low, 25 MHz) are
 timed by the own checks against ``flow/hornshark_fca_capture.sdc``, the
 shift constraints with ``scan_en`` low, in setup and hold at every corner:
-on release 1.2's build hold is +0.067 ns at fast (``fail_valid[8]`` to
-``u_port_west.valid_q[8]``) and setup +16.852 ns at slow. These are no
+in release 1.3 hold is +0.070 ns at fast and setup +16.792 ns at slow. These are no
 hand-off mode: the sign-off's modes are func and shift, and the chip's scan
 timing must use its own capture constraints. Static timing there also
 times the scan inputs of the scan flops, which capture does not use, so

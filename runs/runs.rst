@@ -511,11 +511,11 @@ of the run's last stage. Runs up to signoff-3 are on 8 threads, later ones on 7 
      - `signoff-12 <signoff-12.rst>`_
    * - signoff-13
      - c0b83d8, make eco and make signoff from the detailed route of a clean make signoff of 2d443f5 (7 threads)
-     - under way; after the first ECO round own clk_cap skew 0.541 ns (pass, flow's SPEF)
-     - -0.623 after the first round (extracted)
-     - -5.7
-     - +0.049
+     - release 1.3: make signoff SIGNOFF FAIL 29 passed, only rebuilt failed (release 1.2's models); release run with its models SIGNOFF PASS 31 passed; every own check passes (clk_cap skew 0.594 ns, clock-path slew 0.227 ns)
+     - +0.102
+     - 0.0
+     - +0.060
      - 0
-     - \-
-     - \-
+     - 0 (kit DRC passes)
+     - 901,762
      - `signoff-13 <signoff-13.rst>`_

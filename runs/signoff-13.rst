@@ -73,3 +73,83 @@ at ``clkbuf_4_6__f_clk_cap/A`` (``delaynet_16_clk_cap``, the net that the
 clock session now leaves alone). The skew grew from 0.541 ns after the
 first round to 0.594 ns over the later rounds; which of their changes
 moved it has not been traced.
+
+The probe (slow SPEF) traces the growth to the second round's tap move.
+The divider's tap buffer hangs on ``delaynet_26_clk_cap``, the trunk from
+``delaybuf_26_clk_cap`` by the clk_cap port that feeds the whole register
+tree; moving it 380 um south took that net's slew from 0.055 to 0.094 ns
+and every register of ``clk_cap_regs`` 0.048 ns later (leaves 152, 155 and
+156 from 1.894 to 1.942 ns), while the SRAM pins, on the other branch,
+stayed (earliest 1.377 ns). Release 1.2 made the same move.
+
+``make eco`` ran from 08:09 to 11:59 UTC.
+
+Verdict of make signoff
+-----------------------
+
+``make signoff`` (11:59 to 12:38 UTC)::
+
+   SIGNOFF FAIL hornshark_fca (not signed off): 29 passed; failed: rebuilt; not applicable: lock, frozen, levels, record
+
+``rebuilt`` failed because the committed models were release 1.2's. The
+sign-off's figures:
+
+- setup at slow, func: +0.102 ns, ``u_allocator.grant_base_q[1]`` to
+  ``u_crossbar.g_port[7].record_q[60]``; shift +16.792 ns
+- hold: +0.060 ns (func, fast, ``fail_mask[53]`` to
+  ``u_port_west.mask_q[53]``); shift fast +0.065 ns
+- slew and capacitance: 0 pins over at every corner; worst slew at slow
+  0.556 ns against 0.5952 at ``g_bank[7]``'s A_REN
+- clock-pin slew at typical: 100.68 ps against 150
+- routing (0 nets above Metal5), DRC, LVS, antennas (0 nets), IR drop
+  (0.198% VDD, 0.237% VSS) and the function checks pass
+- standard-cell area 901,762 um2, power 43.41 mW
+
+Own checks (``scripts/signoff_own.sh`` on the final database with
+sign-off's SPEF)::
+
+   CHECK func.slow.clk_cap.skew_ns PASS 0.594 0.6
+   CHECK func.slow.clk_drn.skew_ns PASS 0.568 0.6
+   CHECK func.slow.clk_cap_clk_drn.skew_ns PASS 0.418 0.6
+   CHECK func.slow.clk_cap.insertion_ns PASS 2.041 3.0
+   CHECK func.slow.clk_drn.insertion_ns PASS 2.312 3.0
+   CHECK func.typ.clk_cap.skew_ns PASS 0.394 0.6
+   CHECK func.slow.clock_slew_ns PASS 0.227 0.23
+   CHECK func.typ.clock_slew_ns PASS 0.181 0.23
+   CHECK func.fast.clock_slew_ns PASS 0.151 0.23
+   CHECK capture.slow.hold_ns PASS 0.272 0
+   CHECK capture.fast.hold_ns PASS 0.070 0
+   CHECK capture.slow.setup_ns PASS 16.792 0
+   CHECK hold_buffers.union_pct PASS 1.00 8
+   CHECK layout.utilization_pct PASS 50.99 52
+   CHECK layout.notch_objects PASS 0 0
+   signoff_own: 0 failed, 102 s
+
+The scan flush, both four-state runs, the LEF and model checks and the
+hand-off fault tests passed. ``make signoff`` exited with status 2 for
+``rebuilt`` alone.
+
+Two margins are thin: the clk_cap skew has 6 ps (above) and the
+clock-path slew 3 ps, at ``clkbuf_4_6__f_clk_cap/A`` on
+``delaynet_16_clk_cap``, the net that the clock session leaves alone
+(0.221 ns at the detailed route). The SRAM clk_cap pins lead the register
+mean by 0.16 to 0.26 ns at slow (probe, flow's extraction of the shift
+session).
+
+Release verdict (release 1.3)
+-----------------------------
+
+The LEF and the six models that ``make signoff`` had built were copied
+into the clone's ``handoff/`` (the copy that ``make handoff-views`` makes),
+and the release run was made on the same build
+(``signoff run signoff/hornshark_fca.toml --release --out
+build/signoff/release``, 12:38 to 12:48 UTC)::
+
+   SIGNOFF PASS hornshark_fca: 31 passed; not applicable: lock, frozen, levels
+
+That makes signoff-13 release 1.3: c0b83d8's flow, with its models and
+``runs/signoff.csv`` committed with this record. Every own check passes.
+The run was not one ``make signoff`` from synthesis: its first part was
+the clean ``make signoff`` of 2d443f5, whose flow up to the detailed route
+is c0b83d8's, and the second part resumed from that detailed route, as
+set out at the top. The routed layout is runs/release-1.3-route.png.

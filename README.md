@@ -7,20 +7,24 @@ them in time order through a 512-record drain FIFO to the result bridge. A
 register port sets a fail quota per site, and a site that reaches it raises
 stop-on-fail. It is one flat block in IHP SG13G2 with an L-shaped outline.
 
-![Routed layout, release 1.2](runs/release-1.2-route.png)
+![Routed layout, release 1.3](runs/release-1.3-route.png)
 
-**Release 1.2 is the flow of commit b824a37, and the block is not signed
-off.** Its `make signoff` (signoff-11, runs/signoff-11.rst) ran in a clean
-clone, resumed from the first routed ECO round of trial clk-12, whose flow
-up to there is b824a37's. Every check of `signoff` passed except `rebuilt`,
-because the committed models were release 1.1's; with the models that run
-built copied into the clone's `handoff/`, the release run on the same build
-ended SIGNOFF PASS (31 passed), and those models are committed. The own
-skew checks now pass (clk_cap 0.552 ns, clk_drn 0.568 ns at slow); the own
-clock-path slew check fails (0.340 ns at slow against 0.23), so the block
-is not signed off. Setup at slow is +0.106 ns, hold +0.070 ns, and slew,
-capacitance, clock-pin slew, DRC, LVS, antennas, IR drop, utilization
-(50.98%) and the function checks pass.
+**Release 1.3 is the flow of commit c0b83d8. Every check of `signoff`
+and every own check passes on it.** Its sign-off (signoff-13,
+runs/signoff-13.rst) ran in clean clones on 7 threads with an empty HOME:
+a clean `make signoff` of 2d443f5 from synthesis through the detailed
+route (the same flow up to there; the database has the same checksum as
+rel3's and signoff-12's), then c0b83d8's `make eco` and `make signoff`
+from there. It was not one `make signoff` from synthesis, because the
+clock session changed while the first run was in it. `make signoff` passed
+every check but `rebuilt` (29 passed), since the committed models were
+release 1.2's. With the models that run built copied into `handoff/`, the
+release run on the same build ended SIGNOFF PASS (31 passed), and those
+models and runs/signoff.csv are committed. Setup at slow is +0.102 ns,
+hold +0.060 ns, and slew, capacitance, clock-pin slew, DRC, LVS,
+antennas, IR drop and utilization (50.99%) pass. The own clk_cap skew
+(0.594 ns) and clock-path slew (0.227 ns at slow) pass with 6 and 3 ps to
+spare.
 
 Since release 1.1 the clock work of runs/clk-1.rst went into the flow:
 
@@ -65,43 +69,45 @@ Since release 1.2 (runs/clk-1.rst clk-14, runs/signoff-12.rst):
   `scan_en` low) in setup and hold at every corner
   (`flow/hornshark_fca_capture.sdc`, 2d443f5). On release 1.2's build hold
   is +0.067 ns at fast and setup +16.852 ns at slow.
-- signoff-13 runs c0b83d8's `make eco` and `make signoff` from the
-  detailed route of a clean `make signoff` of 2d443f5 (same flow up to
-  there). Until its models are committed, the models in `handoff/` are
-  release 1.2's, so `make signoff` of HEAD fails `rebuilt`.
+- signoff-13 (release 1.3) ran c0b83d8's `make eco` and `make signoff`
+  from the detailed route of a clean `make signoff` of 2d443f5 (same flow
+  up to there); its models are committed in `handoff/`.
 
 ## Targets and results
 
-The middle column comes from release-1.1 (1879c2b, 7 threads) and the last
-from release 1.2 (signoff-11, b824a37, 7 threads), read by `signoff run` or
-by the own checks on sign-off's extraction of the final database; the last
-column's global and detailed route figures are those of the same flow on
-trial clk-7 and rel3, where it changed a figure.
+The middle column comes from release 1.2 (signoff-11, b824a37, 7 threads)
+and the last from release 1.3 (signoff-13, c0b83d8, 7 threads), read by
+`signoff run` or by the own checks on sign-off's extraction of the final
+database; an empty cell in the last column means the figure did not
+change. Release 1.2's global and detailed route figures are those of the
+same flow on trial clk-7 and rel3, which signoff-13's detailed route
+repeats (same database checksum).
 
-| Target | Specification | Release 1.1 (1879c2b) | Release 1.2 (b824a37, signoff-11) |
+| Target | Specification | Release 1.2 (b824a37, signoff-11) | Release 1.3 (c0b83d8, signoff-13) |
 |---|---|---|---|
-| Outline | 2,000 um box, north-east quarter cut away | 2,000 um, die area 4,000,000 um2 | |
-| Setup, slow corner, func, after placement | WNS >= -0.42 ns (5% of the period) | -0.052 ns, TNS -0.1 ns | |
-| Setup, every mode and corner, routed | >= 0 | passes; func slow +0.046 ns (allocator grant into `u_crossbar.g_port[3].record_q[63]`), shift slow +16.296 ns | passes; func slow +0.106 ns (allocator grant into `u_crossbar.g_port[7].record_q[60]`), shift slow +16.852 ns; global route -0.505 ns, detailed route -0.238 ns before the ECO |
-| Hold, every mode and corner, routed | >= 0 | passes, worst +0.025 ns (shift, fast) | passes, worst +0.070 ns (func, fast) |
-| Global route overflow | none before detailed routing | 0, with repair at global route | 0 |
-| Detailed route, DRC, LVS | clean | 0 router violations, kit DRC 0, LVS passes | 0 router violations, DRC and LVS pass |
-| Antennas | ratio <= 200 | passes | |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass at every corner; worst slew at slow 0.529 ns against 0.595 (drain FIFO address) | pass at every corner; worst slew at slow 0.556 ns against 0.5952 (`g_bank[7]` A_REN) |
-| Clock-pin slew at typical | <= 150 ps | 116.97 ps at the clk_drn divider | 100.21 ps |
-| Clock-path slew, every tree pin | <= 0.23 ns (derived from 150 ps at typical) | 0.352 ns at slow (0.296 typical, 0.258 fast), not met | 0.340 ns at slow (0.292 typical, 0.259 fast), not met |
-| Uncertainty | setup 3% of period, hold 50 ps | in both SDCs | |
-| Skew | 0.6 ns per domain and clk_cap to clk_drn | clk_cap 0.811 ns and clk_drn 0.615 ns at slow, not met (0.522 and 0.405 at typical); crossing 0.532 ns | clk_cap 0.552 ns, clk_drn 0.568 ns, crossing 0.344 ns at slow, met (0.385 and 0.376 at typical) |
-| Insertion delay, clk_cap and clk_drn | <= 3.0 ns with SRAM clock pins | clk_cap 2.031 ns, clk_drn 2.598 ns at slow | clk_cap 2.013 ns, clk_drn 2.334 ns at slow |
-| Hold buffers | < 8% of standard-cell area | 4.63% inserted; 0.21% needed by the hold checks of some mode and corner | 1.00% needed by the hold checks of some mode and corner |
-| Utilization of the free area | 52% | 51.21% of the free L | 50.98% |
-| Signal layers | Metal1 to Metal5 | set in the flow, held by the CI check | |
-| Static IR drop | <= 3% per rail | 0.25% (VSS), 0.21% (VDD) | 0.248% (VDD), 0.237% (VSS) |
-| Power | | 43.1 mW at typical on the bench workload | 43.35 mW |
-| Drain throughput | >= 995 permille | 1000 | |
-| Size | about 31,000 cells planned | 38,944 logic cells at depth 2, the plan's size corrected to it (35,050 at depth 1, 45,822 at depth 3; place-6, synth-depth) | |
-| Mutants | 26 of 30, 14 of 20 in control logic | pass | |
-| Coverage | 90% lines and branches | 100% | |
+| Outline | 2,000 um box, north-east quarter cut away | 2,000 um, die area 4,000,000 um2 |  |
+| Setup, slow corner, func, after placement | WNS >= -0.42 ns (5% of the period) | -0.052 ns, TNS -0.1 ns |  |
+| Setup, every mode and corner, routed | >= 0 | passes; func slow +0.106 ns (allocator grant into `u_crossbar.g_port[7].record_q[60]`), shift slow +16.852 ns; global route -0.505 ns, detailed route -0.238 ns before the ECO | passes; func slow +0.102 ns (allocator grant into `u_crossbar.g_port[7].record_q[60]`), shift slow +16.792 ns |
+| Hold, every mode and corner, routed | >= 0 | passes, worst +0.070 ns (func, fast) | passes, worst +0.060 ns (func, fast) |
+| Scan capture (own check) | setup and hold >= 0, test_mode high, scan_en low | not timed then | passes; hold +0.070 ns at fast, setup +16.792 ns at slow |
+| Global route overflow | none before detailed routing | 0 |  |
+| Detailed route, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass |
+| Antennas | ratio <= 200 | passes | passes |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass at every corner; worst slew at slow 0.556 ns against 0.5952 (`g_bank[7]` A_REN) | pass at every corner; worst slew at slow 0.556 ns against 0.5952 (`g_bank[7]` A_REN) |
+| Clock-pin slew at typical | <= 150 ps | 100.21 ps | 100.68 ps |
+| Clock-path slew, every tree pin | <= 0.23 ns (derived from 150 ps at typical) | 0.340 ns at slow (0.292 typical, 0.259 fast), not met | 0.227 ns at slow (0.181 typical, 0.151 fast), met, at `clkbuf_4_6__f_clk_cap/A` |
+| Uncertainty | setup 3% of period, hold 50 ps | in both SDCs |  |
+| Skew | 0.6 ns per domain and clk_cap to clk_drn | clk_cap 0.552 ns, clk_drn 0.568 ns, crossing 0.344 ns at slow, met (0.385 and 0.376 at typical) | clk_cap 0.594 ns, clk_drn 0.568 ns, crossing 0.418 ns at slow, met (0.394 and 0.376 at typical) |
+| Insertion delay, clk_cap and clk_drn | <= 3.0 ns with SRAM clock pins | clk_cap 2.013 ns, clk_drn 2.334 ns at slow | clk_cap 2.041 ns, clk_drn 2.312 ns at slow |
+| Hold buffers | < 8% of standard-cell area | 1.00% needed by the hold checks of some mode and corner | 1.00% needed by the hold checks of some mode and corner |
+| Utilization of the free area | 52% | 50.98% | 50.99% |
+| Signal layers | Metal1 to Metal5 | set in the flow, held by the CI check |  |
+| Static IR drop | <= 3% per rail | 0.248% (VDD), 0.237% (VSS) | 0.198% (VDD), 0.237% (VSS) |
+| Power | | 43.35 mW at typical on the bench workload | 43.41 mW |
+| Drain throughput | >= 995 permille | 1000 |  |
+| Size | about 31,000 cells planned | 38,944 logic cells at depth 2, the plan's size corrected to it (35,050 at depth 1, 45,822 at depth 3; place-6, synth-depth) |  |
+| Mutants | 26 of 30, 14 of 20 in control logic | pass |  |
+| Coverage | 90% lines and branches | 100% |  |
 
 ## Tools
 
@@ -136,24 +142,22 @@ failing test, named in its commit.
 
 | | |
 |---|---|
-| Release | 1.2 |
-| Commit | b824a37 (flow); its Liberty models and `runs/signoff.csv` are committed in 74b3285 with runs/signoff-11.rst |
-| Run | signoff-11: `make signoff` of b824a37 in a clean clone, 7 threads, resumed from the first routed ECO round of trial clk-12, whose flow up to there is b824a37's; then `signoff run signoff/hornshark_fca.toml --release` (runs/signoff-11.rst) |
-| Verdict of `make signoff` | SIGNOFF FAIL hornshark_fca (not signed off): 29 passed; failed: rebuilt (the committed models were release 1.1's); the target also exits non-zero because the own clock-path slew check fails |
+| Release | 1.3 |
+| Commit | c0b83d8 (flow); its Liberty models and `runs/signoff.csv` are committed with runs/signoff-13.rst |
+| Run | signoff-13: a clean `make signoff` of 2d443f5 through the detailed route, then `make eco` and `make signoff` of c0b83d8 on that build, 7 threads, empty HOME; then `signoff run signoff/hornshark_fca.toml --release` (runs/signoff-13.rst) |
+| Verdict of `make signoff` | SIGNOFF FAIL hornshark_fca (not signed off): 29 passed; failed: rebuilt (the committed models were release 1.2's); every own check passed |
 | Verdict of the release run | SIGNOFF PASS hornshark_fca: 31 passed, on the same build with the new models in `handoff/` |
 | Views | GDS, LEF, six Liberty models (func and shift at slow, typ, fast), SPEF per corner, netlists with and without supplies, standalone SDCs; the LEF and the models are committed in `handoff/` |
-| Signed off | no: the own clock-path slew check fails (0.340 ns at slow against 0.23) |
+| Signed off | by `signoff` (release run) and by every own check; the sign-off run was resumed from a clean run's detailed route, as above |
 
-Figures of release 1.2 (signoff-11): setup at slow +0.106 ns, hold
-+0.070 ns, no slew, capacitance or fanout miss, clock-pin slew 100.21 ps at
-typical, DRC, LVS, antennas, IR drop (0.248%), utilization 50.98%, power
-43.35 mW; own clk_cap skew 0.552 ns and clk_drn skew 0.568 ns at slow
-(passing, against 0.811 and 0.615 ns in release 1.1). Open: own clock-path
-slew 0.340 ns at slow (0.292 typical, 0.259 fast) against 0.23. The scan
-capture check, added since, passes on release 1.2's build (hold +0.067 ns
-at fast).
-Release 1.1 (1879c2b, runs/release-1.1.rst) left the own skew checks open
-as well; release 1.0 (2c25192) also setup, slew and capacitance.
+Figures of release 1.3 (signoff-13): setup at slow +0.102 ns, hold
++0.060 ns, no slew, capacitance or fanout miss, clock-pin slew 100.68 ps at
+typical, DRC, LVS, antennas, IR drop (0.237%), utilization 50.99%, power
+43.41 mW; own clk_cap skew 0.594 ns, clk_drn skew 0.568 ns, crossing
+0.418 ns and clock-path slew 0.227 ns at slow, scan capture hold +0.070 ns
+at fast. Release 1.2 (b824a37, runs/signoff-11.rst) left the own
+clock-path slew open (0.340 ns); release 1.1 (1879c2b) also the skew
+checks, and release 1.0 (2c25192) also setup, slew and capacitance.
 
 ## Status
 
@@ -161,15 +165,15 @@ Closed: specification, ordering models, reference model, RTL of every unit,
 testbench with full coverage and every mutant bar met, constraints for both
 modes, scan, CI floorplan and scan check, own checks for the targets that
 `signoff` does not measure, `make signoff` to GDS with the whole sign-off
-and the hand-off views, and release 1.2 (b824a37), which every check of
+and the hand-off views, and release 1.3 (c0b83d8), which every check of
 `signoff` passes. On the 2,000 um outline global route ends without
 overflow, setup and hold pass in both modes at every corner after the
-routed ECO, slew, capacitance, antennas, DRC and LVS are clean, and the own
-skew checks pass.
+routed ECO, slew, capacitance, antennas, DRC and LVS are clean, and every
+own check passes: skew, insertion delay, clock-path slew, hold buffers,
+scan capture timing, utilization, the notch, the scan flush and the
+four-state runs.
 
-Open (in `signoff/pending` with its figure): the own clock-path slew check,
-0.340 ns at slow against 0.23, set by six clock trunks between the east
-channels that go round a bank pair on Metal4 and Metal5 (runs/clk-1.rst).
-Routed on TopMetal1 they met it (signoff-10), but that misses the signal
-layer target. Flat timing across levels does not apply, because the block
-is one level.
+Open: nothing in `signoff/pending` but the macro clock lead figure. Thin
+margins: clk_cap skew 0.594 ns against 0.6 and clock-path slew 0.227 ns
+against 0.23 at slow (runs/signoff-13.rst). Flat timing across levels does
+not apply, because the block is one level.
