@@ -463,10 +463,11 @@ The chip's LVS must do the same or bring the kit's netlist of the macros.
 Open items
 ----------
 
-Release 1.3 (the flow of commit c0b83d8, run signoff-13) passes every
-check of the sign-off: its release run, with the Liberty models that it
-built in ``handoff/``, gave SIGNOFF PASS with 31 checks passed. Every own
-check passes too, two of them by a few picoseconds:
+Release 1.3 (commit d634563, whose flow is c0b83d8's) passes every check
+of the sign-off: one ``make signoff`` of it from a clean checkout (run
+signoff-14) gave SIGNOFF PASS, and so did the release run on the same
+build, with 31 checks passed. Every own check passes too, two of them by a
+few picoseconds:
 
 ============================  ==============================================================
 Item                          Release 1.3
@@ -478,7 +479,7 @@ Clock-path slew               0.227 ns at slow (0.181 typical, 0.151 fast) again
 
 The clock trunks between the east channels, which go round a bank pair on
 Metal4 and Metal5, are cut by repeaters (``clock_repeater_*``) halfway
-along the detour (runs/clk-1.rst, runs/signoff-13.rst). The SRAM clock
+along the detour (runs/clk-1.rst, runs/signoff-13.rst, runs/signoff-14.rst). The SRAM clock
 pins are clocked 0.16 to 0.26 ns ahead of the register mean by delay
 buffers that the routed ECO adds (``clock_pin_delay_*``). A chip-level ECO
 that touches those nets, or the trunks from the clk_cap port, changes the

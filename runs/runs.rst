@@ -519,3 +519,13 @@ of the run's last stage. Runs up to signoff-3 are on 8 threads, later ones on 7 
      - 0 (kit DRC passes)
      - 901,762
      - `signoff-13 <signoff-13.rst>`_
+   * - signoff-14
+     - d634563, one make signoff from a clean checkout (7 threads, empty HOME), then the release run
+     - release 1.3 signed off in one run: make signoff SIGNOFF PASS 30 passed (rebuilt passes on the committed models), release run SIGNOFF PASS 31 passed; every own check passes; every stage database has signoff-13's checksum
+     - +0.102
+     - 0.0
+     - +0.060
+     - 0
+     - 0 (kit DRC passes)
+     - 901,762
+     - `signoff-14 <signoff-14.rst>`_

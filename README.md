@@ -9,22 +9,17 @@ stop-on-fail. It is one flat block in IHP SG13G2 with an L-shaped outline.
 
 ![Routed layout, release 1.3](runs/release-1.3-route.png)
 
-**Release 1.3 is the flow of commit c0b83d8. Every check of `signoff`
-and every own check passes on it.** Its sign-off (signoff-13,
-runs/signoff-13.rst) ran in clean clones on 7 threads with an empty HOME:
-a clean `make signoff` of 2d443f5 from synthesis through the detailed
-route (the same flow up to there; the database has the same checksum as
-rel3's and signoff-12's), then c0b83d8's `make eco` and `make signoff`
-from there. It was not one `make signoff` from synthesis, because the
-clock session changed while the first run was in it. `make signoff` passed
-every check but `rebuilt` (29 passed), since the committed models were
-release 1.2's. With the models that run built copied into `handoff/`, the
-release run on the same build ended SIGNOFF PASS (31 passed), and those
-models and runs/signoff.csv are committed. Setup at slow is +0.102 ns,
-hold +0.060 ns, and slew, capacitance, clock-pin slew, DRC, LVS,
-antennas, IR drop and utilization (50.99%) pass. The own clk_cap skew
-(0.594 ns) and clock-path slew (0.227 ns at slow) pass with 6 and 3 ps to
-spare.
+**Release 1.3 is commit d634563 (its flow is c0b83d8's). Every check of
+`signoff` and every own check passes on it.** One `make signoff` of
+d634563 from a clean checkout (signoff-14, runs/signoff-14.rst), on 7
+threads with an empty HOME, ran from synthesis to the own checks without a
+stop and ended SIGNOFF PASS (30 passed), with every own check passing; the
+release run on the same build ended SIGNOFF PASS (31 passed). Each of its
+stage databases has the checksum of signoff-13's (runs/signoff-13.rst),
+which ran the same flow in two parts. Setup at slow is +0.102 ns, hold
++0.060 ns, and slew, capacitance, clock-pin slew, DRC, LVS, antennas, IR
+drop and utilization (50.99%) pass. The own clk_cap skew (0.594 ns) and
+clock-path slew (0.227 ns at slow) pass with 6 and 3 ps to spare.
 
 Since release 1.1 the clock work of runs/clk-1.rst went into the flow:
 
@@ -72,18 +67,22 @@ Since release 1.2 (runs/clk-1.rst clk-14, runs/signoff-12.rst):
 - signoff-13 (release 1.3) ran c0b83d8's `make eco` and `make signoff`
   from the detailed route of a clean `make signoff` of 2d443f5 (same flow
   up to there); its models are committed in `handoff/`.
+- signoff-14 is one `make signoff` of d634563 from a clean checkout. It
+  rebuilt the same databases and models, so `rebuilt` passes against the
+  committed models and `make signoff` itself ends SIGNOFF PASS.
 
 ## Targets and results
 
 The middle column comes from release 1.2 (signoff-11, b824a37, 7 threads)
-and the last from release 1.3 (signoff-13, c0b83d8, 7 threads), read by
-`signoff run` or by the own checks on sign-off's extraction of the final
+and the last from release 1.3 (signoff-14, d634563, 7 threads, one `make
+signoff` from a clean checkout; signoff-13 gave the same databases), read
+by `signoff run` or by the own checks on sign-off's extraction of the final
 database; an empty cell in the last column means the figure did not
 change. Release 1.2's global and detailed route figures are those of the
-same flow on trial clk-7 and rel3, which signoff-13's detailed route
+same flow on trial clk-7 and rel3, which signoff-14's detailed route
 repeats (same database checksum).
 
-| Target | Specification | Release 1.2 (b824a37, signoff-11) | Release 1.3 (c0b83d8, signoff-13) |
+| Target | Specification | Release 1.2 (b824a37, signoff-11) | Release 1.3 (d634563, signoff-14) |
 |---|---|---|---|
 | Outline | 2,000 um box, north-east quarter cut away | 2,000 um, die area 4,000,000 um2 |  |
 | Setup, slow corner, func, after placement | WNS >= -0.42 ns (5% of the period) | -0.052 ns, TNS -0.1 ns |  |
@@ -143,14 +142,14 @@ failing test, named in its commit.
 | | |
 |---|---|
 | Release | 1.3 |
-| Commit | c0b83d8 (flow); its Liberty models and `runs/signoff.csv` are committed with runs/signoff-13.rst |
-| Run | signoff-13: a clean `make signoff` of 2d443f5 through the detailed route, then `make eco` and `make signoff` of c0b83d8 on that build, 7 threads, empty HOME; then `signoff run signoff/hornshark_fca.toml --release` (runs/signoff-13.rst) |
-| Verdict of `make signoff` | SIGNOFF FAIL hornshark_fca (not signed off): 29 passed; failed: rebuilt (the committed models were release 1.2's); every own check passed |
-| Verdict of the release run | SIGNOFF PASS hornshark_fca: 31 passed, on the same build with the new models in `handoff/` |
+| Commit | d634563 (flow of c0b83d8, with release 1.3's Liberty models and `runs/signoff.csv` committed) |
+| Run | signoff-14: one `make signoff` from a clean checkout, 7 threads, empty HOME; then `signoff run signoff/hornshark_fca.toml --release` on the same build (runs/signoff-14.rst) |
+| Verdict of `make signoff` | SIGNOFF PASS hornshark_fca: 30 passed (lock, frozen, levels and record apply to release runs only); every own check passed |
+| Verdict of the release run | SIGNOFF PASS hornshark_fca: 31 passed |
 | Views | GDS, LEF, six Liberty models (func and shift at slow, typ, fast), SPEF per corner, netlists with and without supplies, standalone SDCs; the LEF and the models are committed in `handoff/` |
-| Signed off | by `signoff` (release run) and by every own check; the sign-off run was resumed from a clean run's detailed route, as above |
+| Signed off | by `signoff` (`make signoff` and the release run) and by every own check |
 
-Figures of release 1.3 (signoff-13): setup at slow +0.102 ns, hold
+Figures of release 1.3 (signoff-14, the same as signoff-13's): setup at slow +0.102 ns, hold
 +0.060 ns, no slew, capacitance or fanout miss, clock-pin slew 100.68 ps at
 typical, DRC, LVS, antennas, IR drop (0.237%), utilization 50.99%, power
 43.41 mW; own clk_cap skew 0.594 ns, clk_drn skew 0.568 ns, crossing
@@ -165,8 +164,8 @@ Closed: specification, ordering models, reference model, RTL of every unit,
 testbench with full coverage and every mutant bar met, constraints for both
 modes, scan, CI floorplan and scan check, own checks for the targets that
 `signoff` does not measure, `make signoff` to GDS with the whole sign-off
-and the hand-off views, and release 1.3 (c0b83d8), which every check of
-`signoff` passes. On the 2,000 um outline global route ends without
+and the hand-off views, and release 1.3 (d634563), on which one `make
+signoff` from a clean checkout passes every check of `signoff`. On the 2,000 um outline global route ends without
 overflow, setup and hold pass in both modes at every corner after the
 routed ECO, slew, capacitance, antennas, DRC and LVS are clean, and every
 own check passes: skew, insertion delay, clock-path slew, hold buffers,
@@ -175,5 +174,5 @@ four-state runs.
 
 Open: nothing in `signoff/pending` but the macro clock lead figure. Thin
 margins: clk_cap skew 0.594 ns against 0.6 and clock-path slew 0.227 ns
-against 0.23 at slow (runs/signoff-13.rst). Flat timing across levels does
+against 0.23 at slow (runs/signoff-14.rst). Flat timing across levels does
 not apply, because the block is one level.
