@@ -9,124 +9,96 @@ stop-on-fail. It is one flat block in IHP SG13G2 with an L-shaped outline.
 
 ![Routed layout, release 1.3](runs/release-1.3-route.png)
 
-**Release 1.3 is commit d634563 (its flow is c0b83d8's). Every check of
-`signoff` and every own check passes on it.** One `make signoff` of
-d634563 from a clean checkout (signoff-14, runs/signoff-14.rst), on 7
-threads with an empty HOME, ran from synthesis to the own checks without a
-stop and ended SIGNOFF PASS (30 passed), with every own check passing; the
-release run on the same build ended SIGNOFF PASS (31 passed). Each of its
-stage databases has the checksum of signoff-13's (runs/signoff-13.rst),
-which ran the same flow in two parts. Setup at slow is +0.102 ns, hold
-+0.060 ns, and slew, capacitance, clock-pin slew, DRC, LVS, antennas, IR
-drop and utilization (50.99%) pass. The own clk_cap skew (0.594 ns) and
-clock-path slew (0.227 ns at slow) pass with 6 and 3 ps to spare.
+## Release 1.3
 
-Since release 1.1 the clock work of runs/clk-1.rst went into the flow:
+Release 1.3 is signed off by the `signoff` command and by every own check.
+It was built and checked in one run from a clean checkout, and the table
+below gives that run and its verdicts. Earlier releases and the changes
+between them are kept in the [release log](runs/release-log.rst).
 
-- The clock tap stage (b597ef1) hangs each macro clock pin through a buffer
-  beside it, moves far tree buffers to the middle of their loads and gives
-  the clk_drn mux one buffer.
-- The routed ECO's first round (4075f93) delays every SRAM clock pin that
-  leads the register mean by more than 0.25 ns at slow, with buffers in
-  series before its pin buffer, to about 0.22 ns. On release 1.1's
-  placement (trial clk-12, `make eco` and `make signoff` from rel3's
-  detailed route) the final database passes the own clk_cap skew
-  (0.552 ns) and clk_drn skew (0.568 ns) at slow, against 0.792 and
-  0.569 ns before the delays. Its sign-off failed the clk_drn divider's
-  clock pin (235.85 ps at typical) and one SRAM input's slew (0.617 ns),
-  which f168c69 addresses, and `rebuilt`.
-- The own clock-path slew (0.340 ns at slow in clk-12) comes from six
-  clock trunks between the east channels that go round a bank pair.
-  Routed on TopMetal1 instead (signoff-10, runs/signoff-10.rst) they
-  passed every own clock check, but signals, clocks among them, belong on
-  Metal1 to Metal5, so b824a37 took them back; the check stays open.
-- signoff-11 (runs/signoff-11.rst) is the `make signoff` of b824a37,
-  resumed from clk-12's first ECO round (the flow up to there is the
-  same). Every check of `signoff` passed except `rebuilt` (29 passed),
-  since the committed models were release 1.1's; its models and
-  runs/signoff.csv are now committed. Setup +0.106 ns, hold +0.070 ns,
-  clock-pin slew 100.21 ps, no slew or capacitance miss, own clk_cap skew
-  0.552 ns and clk_drn 0.568 ns (passing), own clock-path slew 0.340 ns
-  (failing), utilization 50.98%.
+| | |
+|---|---|
+| Commit | d634563 (the flow of c0b83d8, with release 1.3's Liberty models and `runs/signoff.csv`) |
+| Run | signoff-14 (runs/signoff-14.rst): one `make signoff` from a clean checkout on 7 threads with an empty HOME, then `signoff run signoff/hornshark_fca.toml --release` on the same build |
+| Verdict of `make signoff` | SIGNOFF PASS hornshark_fca, 30 passed (lock, frozen, levels and record apply to release runs only), and every own check passed |
+| Verdict of the release run | SIGNOFF PASS hornshark_fca, 31 passed |
+| Views | GDS, LEF, six Liberty models (func and shift at slow, typ and fast), SPEF per corner, netlists with and without supplies, and standalone SDCs per mode |
+| Committed views | the LEF and the six Liberty models in `handoff/`, which sign-off compares with every rebuild |
 
-Since release 1.2 (runs/clk-1.rst clk-14, runs/signoff-12.rst):
+## Build and test
 
-- The routed ECO opens with a clock session of its own on the detailed
-  route (0948196, da5215b, c0b83d8). Clock trunks whose sinks see more than
-  0.225 ns of slew get a repeater halfway along their global route round
-  the bank pair, and far dummy loads of the tree builder move beside their
-  drivers. The first round's macro lead step then reads the moved arrivals
-  extracted. In signoff-12 (2d443f5, the session at 0.20 ns) sign-off's
-  release run passed (31 passed) and the own clock-path slew passed
-  (0.202 ns at slow), but a repeater on a net at 0.221 ns took the clk_cap
-  skew to 0.607 ns; c0b83d8 leaves such nets alone.
-- The own checks time the scan capture cycles (`test_mode` high,
-  `scan_en` low) in setup and hold at every corner
-  (`flow/hornshark_fca_capture.sdc`, 2d443f5). On release 1.2's build hold
-  is +0.067 ns at fast and setup +16.852 ns at slow.
-- signoff-13 (release 1.3) ran c0b83d8's `make eco` and `make signoff`
-  from the detailed route of a clean `make signoff` of 2d443f5 (same flow
-  up to there); its models are committed in `handoff/`.
-- signoff-14 is one `make signoff` of d634563 from a clean checkout. It
-  rebuilt the same databases and models, so `rebuilt` passes against the
-  committed models and `make signoff` itself ends SIGNOFF PASS.
+The project builds from its own checkout and these installed tools:
+
+- the `signoff` command, which is the project's sign-off (`signoff help`)
+- OpenROAD, and OpenROAD-flow-scripts at `$FLOW_HOME`
+- Yosys with its built-in slang front end
+- Verilator and Icarus Verilog
+- KLayout
+- the IHP SG13G2 kit at `$PDK_ROOT`
+- Python 3 (standard library only) for the reference model and the clock probe
+- Debian's `rumur` package, for `make model` only
+
+Before the first run, `build/` must be made by hand as a link to an empty
+folder on a scratch disk. It is never committed. The flow writes several GB
+there, and every result is rebuilt from the committed files, so a run should
+start with the folder empty. HOME may be empty, as it was in signoff-14.
+
+| Target | What it runs | Results |
+|---|---|---|
+| `make ci` | The test command, which `.ci/run` calls at every landing. It runs `signoff lock`, the reference model's self-test, the testbench with mutants and coverage (`signoff run --only lock,design,bench,mutants,coverage`), and beside it the flow through global placement with the constraint and floorplan checks. Then come `signoff run --early` on the placed database and the fault tests of the floorplan check and of the layer RC settings. It takes about 4 minutes (220 s at the last landing). | `build/ci`, one log per step |
+| `make bench` | the testbench on the RTL | `build/signoff/bench` |
+| `make mutants` | the testbench with the mutants | `build/signoff/mutants` |
+| `make coverage` | line and branch coverage | `build/signoff/coverage` |
+| `make signoff` | Synthesis to GDS with the routed ECO, the hand-off views, `signoff run --record`, the own checks, the scan flush, the four-state runs on the RTL and on the final database, and the fault tests of the hand-off checks. Every step runs, and the target fails if any of them failed. It takes about 5 h 50 min on 7 threads (signoff-14 ran from 13:01 to 18:48 UTC, with the detailed route done after 1 h 30 min). | `build/signoff/full` for the sign-off report, and `build/checks` for the own checks (`signoff_own`, `scan_flush`, `xcheck_rtl`, `xcheck_final`, `model`, `lef_fault`, `model_fault`) |
+| `make handoff` | the hand-off views from the final database, with the LEF and model checks | `build/handoff`, `build/checks/model` |
+| `make handoff-views` | `make handoff`, then a copy of the built LEF and Liberty models into `handoff/` | `handoff/` |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | one stage of the flow each (`cts` includes hold repair in shift, `route` global and detailed routing and the routed ECO, `finish` fill and GDS) | `build/flow/results/ihp-sg13g2/hornshark_fca/base`, with reports and logs in `build/flow/reports/...` and `build/flow/logs/...` under the same path |
+| `make eco`, `eco-rounds`, `eco-pins` | the routed ECO from the detailed route, from its second round, or from its last session | as for the stages |
+| `make model` | the Murphi ordering models, outside CI | `build/model` |
+
+A stage target restarts from the last saved database of the stage before
+(for example, `make route` reads `4_cts.odb`), so a failed stage can be run
+again without the ones before it. Note that the last ECO session writes its
+result over the detailed route in `5_2_route.odb`, so `make eco` on its own
+gives the right result only after a fresh `make route`, which runs the ECO
+itself.
+
+`FLOW_THREADS` sets the flow's thread count and defaults to 7. Runs repeat
+exactly only at a fixed thread count, so every sign-off run uses 7.
 
 ## Targets and results
 
-The middle column comes from release 1.2 (signoff-11, b824a37, 7 threads)
-and the last from release 1.3 (signoff-14, d634563, 7 threads, one `make
-signoff` from a clean checkout; signoff-13 gave the same databases), read
-by `signoff run` or by the own checks on sign-off's extraction of the final
-database; an empty cell in the last column means the figure did not
-change. Release 1.2's global and detailed route figures are those of the
-same flow on trial clk-7 and rel3, which signoff-14's detailed route
-repeats (same database checksum).
+The results are those of release 1.3 (signoff-14, d634563, 7 threads),
+read by `signoff run` or by the own checks on sign-off's extraction of the
+final database. The setup figures at global route and detailed route come
+from the same flow on trial clk-7 and rel3 (runs/clk-1.rst), and
+signoff-14's detailed route database has the same checksum as rel3's.
 
-| Target | Specification | Release 1.2 (b824a37, signoff-11) | Release 1.3 (d634563, signoff-14) |
-|---|---|---|---|
-| Outline | 2,000 um box, north-east quarter cut away | 2,000 um, die area 4,000,000 um2 |  |
-| Setup, slow corner, func, after placement | WNS >= -0.42 ns (5% of the period) | -0.052 ns, TNS -0.1 ns |  |
-| Setup, every mode and corner, routed | >= 0 | passes; func slow +0.106 ns (allocator grant into `u_crossbar.g_port[7].record_q[60]`), shift slow +16.852 ns; global route -0.505 ns, detailed route -0.238 ns before the ECO | passes; func slow +0.102 ns (allocator grant into `u_crossbar.g_port[7].record_q[60]`), shift slow +16.792 ns |
-| Hold, every mode and corner, routed | >= 0 | passes, worst +0.070 ns (func, fast) | passes, worst +0.060 ns (func, fast) |
-| Scan capture (own check) | setup and hold >= 0, test_mode high, scan_en low | not timed then | passes; hold +0.070 ns at fast, setup +16.792 ns at slow |
-| Global route overflow | none before detailed routing | 0 |  |
-| Detailed route, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass |
-| Antennas | ratio <= 200 | passes | passes |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass at every corner; worst slew at slow 0.556 ns against 0.5952 (`g_bank[7]` A_REN) | pass at every corner; worst slew at slow 0.556 ns against 0.5952 (`g_bank[7]` A_REN) |
-| Clock-pin slew at typical | <= 150 ps | 100.21 ps | 100.68 ps |
-| Clock-path slew, every tree pin | <= 0.23 ns (derived from 150 ps at typical) | 0.340 ns at slow (0.292 typical, 0.259 fast), not met | 0.227 ns at slow (0.181 typical, 0.151 fast), met, at `clkbuf_4_6__f_clk_cap/A` |
-| Uncertainty | setup 3% of period, hold 50 ps | in both SDCs |  |
-| Skew | 0.6 ns per domain and clk_cap to clk_drn | clk_cap 0.552 ns, clk_drn 0.568 ns, crossing 0.344 ns at slow, met (0.385 and 0.376 at typical) | clk_cap 0.594 ns, clk_drn 0.568 ns, crossing 0.418 ns at slow, met (0.394 and 0.376 at typical) |
-| Insertion delay, clk_cap and clk_drn | <= 3.0 ns with SRAM clock pins | clk_cap 2.013 ns, clk_drn 2.334 ns at slow | clk_cap 2.041 ns, clk_drn 2.312 ns at slow |
-| Hold buffers | < 8% of standard-cell area | 1.00% needed by the hold checks of some mode and corner | 1.00% needed by the hold checks of some mode and corner |
-| Utilization of the free area | 52% | 50.98% | 50.99% |
-| Signal layers | Metal1 to Metal5 | set in the flow, held by the CI check |  |
-| Static IR drop | <= 3% per rail | 0.248% (VDD), 0.237% (VSS) | 0.198% (VDD), 0.237% (VSS) |
-| Power | | 43.35 mW at typical on the bench workload | 43.41 mW |
-| Drain throughput | >= 995 permille | 1000 |  |
-| Size | about 31,000 cells planned | 38,944 logic cells at depth 2, the plan's size corrected to it (35,050 at depth 1, 45,822 at depth 3; place-6, synth-depth) |  |
-| Mutants | 26 of 30, 14 of 20 in control logic | pass |  |
-| Coverage | 90% lines and branches | 100% |  |
-
-## Tools
-
-The project needs the installed `signoff` command (its sign-off), OpenROAD and
-OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with its built-in slang front end,
-Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit (`$PDK_ROOT`).
-`make model` needs Debian's `rumur` package.
-
-## RTL freeze
-
-The RTL is frozen at 7babbde, the last commit that changed `rtl/`. The runs
-through the tree, routing and sign-off (r4a, signoff-1 to signoff-4, route-4,
-release-1.0, eco-2, eco-3, release-1.1, clk-1) called for no RTL change:
-their misses were in the floorplan, the grid, the clock trees, repair,
-routing and the parasitics the ECO worked on. The worst routed path of
-release 1.0 (-0.920 ns, 11% of the period) runs through the allocator's
-grant logic into the crossbar records, where a gate drove a long net; in
-release 1.1 the same path passes at +0.046 ns after two rounds of the routed
-ECO. From here on an RTL change needs a reason from a report, a review or a
-failing test, named in its commit.
+| Target | Specification | Release 1.3 (d634563, signoff-14) |
+|---|---|---|
+| Outline | 2,000 um box, north-east quarter cut away | 2,000 um, die area 4,000,000 um2 |
+| Setup, slow corner, func, after placement | WNS >= -0.42 ns (5% of the period) | -0.052 ns, TNS -0.1 ns |
+| Setup, every mode and corner, routed | >= 0 | passes; func slow +0.102 ns (allocator grant into `u_crossbar.g_port[7].record_q[60]`), shift slow +16.792 ns; global route -0.505 ns, detailed route -0.238 ns before the ECO |
+| Hold, every mode and corner, routed | >= 0 | passes, worst +0.060 ns (func, fast) |
+| Scan capture (own check) | setup and hold >= 0, test_mode high, scan_en low | passes; hold +0.070 ns at fast, setup +16.792 ns at slow |
+| Global route overflow | none before detailed routing | 0 |
+| Detailed route, DRC, LVS | clean | 0 router violations, DRC and LVS pass |
+| Antennas | ratio <= 200 | passes |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass at every corner; worst slew at slow 0.556 ns against 0.5952 (`g_bank[7]` A_REN) |
+| Clock-pin slew at typical | <= 150 ps | 100.68 ps |
+| Clock-path slew, every tree pin | <= 0.23 ns (derived from 150 ps at typical) | 0.227 ns at slow (0.181 typical, 0.151 fast), met, at `clkbuf_4_6__f_clk_cap/A` |
+| Uncertainty | setup 3% of period, hold 50 ps | in both SDCs |
+| Skew | 0.6 ns per domain and clk_cap to clk_drn | clk_cap 0.594 ns, clk_drn 0.568 ns, crossing 0.418 ns at slow, met (0.394 and 0.376 at typical) |
+| Insertion delay, clk_cap and clk_drn | <= 3.0 ns with SRAM clock pins | clk_cap 2.041 ns, clk_drn 2.312 ns at slow |
+| Hold buffers | < 8% of standard-cell area | 1.00% needed by the hold checks of some mode and corner |
+| Utilization of the free area | 52% | 50.99% |
+| Signal layers | Metal1 to Metal5 | set in the flow, held by the CI check |
+| Static IR drop | <= 3% per rail | 0.198% (VDD), 0.237% (VSS) |
+| Power | | 43.41 mW at typical on the bench workload |
+| Drain throughput | >= 995 permille | 1000 |
+| Size | about 31,000 cells planned | 38,944 logic cells at depth 2, the plan's size corrected to it (35,050 at depth 1, 45,822 at depth 3; place-6, synth-depth) |
+| Mutants | 26 of 30, 14 of 20 in control logic | pass |
+| Coverage | 90% lines and branches | 100% |
 
 ## Documents
 
@@ -136,43 +108,24 @@ failing test, named in its commit.
 - `doc/design_review.rst`: review cases and what covers each
 - `doc/model.rst`: the ordering models
 - `runs/runs.rst`: the table of runs and a record of each deciding run
-
-## Release
-
-| | |
-|---|---|
-| Release | 1.3 |
-| Commit | d634563 (flow of c0b83d8, with release 1.3's Liberty models and `runs/signoff.csv` committed) |
-| Run | signoff-14: one `make signoff` from a clean checkout, 7 threads, empty HOME; then `signoff run signoff/hornshark_fca.toml --release` on the same build (runs/signoff-14.rst) |
-| Verdict of `make signoff` | SIGNOFF PASS hornshark_fca: 30 passed (lock, frozen, levels and record apply to release runs only); every own check passed |
-| Verdict of the release run | SIGNOFF PASS hornshark_fca: 31 passed |
-| Views | GDS, LEF, six Liberty models (func and shift at slow, typ, fast), SPEF per corner, netlists with and without supplies, standalone SDCs; the LEF and the models are committed in `handoff/` |
-| Signed off | by `signoff` (`make signoff` and the release run) and by every own check |
-
-Figures of release 1.3 (signoff-14, the same as signoff-13's): setup at slow +0.102 ns, hold
-+0.060 ns, no slew, capacitance or fanout miss, clock-pin slew 100.68 ps at
-typical, DRC, LVS, antennas, IR drop (0.237%), utilization 50.99%, power
-43.41 mW; own clk_cap skew 0.594 ns, clk_drn skew 0.568 ns, crossing
-0.418 ns and clock-path slew 0.227 ns at slow, scan capture hold +0.070 ns
-at fast. Release 1.2 (b824a37, runs/signoff-11.rst) left the own
-clock-path slew open (0.340 ns); release 1.1 (1879c2b) also the skew
-checks, and release 1.0 (2c25192) also setup, slew and capacitance.
+- `runs/release-log.rst`: the releases, their runs and verdicts, and what changed between them
 
 ## Status
 
-Closed: specification, ordering models, reference model, RTL of every unit,
-testbench with full coverage and every mutant bar met, constraints for both
-modes, scan, CI floorplan and scan check, own checks for the targets that
-`signoff` does not measure, `make signoff` to GDS with the whole sign-off
-and the hand-off views, and release 1.3 (d634563), on which one `make
-signoff` from a clean checkout passes every check of `signoff`. On the 2,000 um outline global route ends without
-overflow, setup and hold pass in both modes at every corner after the
-routed ECO, slew, capacitance, antennas, DRC and LVS are clean, and every
-own check passes: skew, insertion delay, clock-path slew, hold buffers,
-scan capture timing, utilization, the notch, the scan flush and the
-four-state runs.
+The RTL is frozen at 7babbde, the last commit that changed `rtl/`. An RTL
+change now needs a reason from a report, a review or a failing test, named
+in its commit.
 
-Open: nothing in `signoff/pending` but the macro clock lead figure. Thin
-margins: clk_cap skew 0.594 ns against 0.6 and clock-path slew 0.227 ns
-against 0.23 at slow (runs/signoff-14.rst). Flat timing across levels does
-not apply, because the block is one level.
+The only entry left in `signoff/pending` is an own figure, the macro clock
+lead. In release 1.3 (signoff-13's clock probe, on databases that
+signoff-14 repeats) the SRAM clk_cap pins lead the clk_cap register mean by
+0.16 to 0.26 ns at slow. Six banks lie under the plan's 0.2 to 0.4 ns,
+which costs no skew and gives hold more room.
+
+Two own checks pass with thin margins in signoff-14 (runs/signoff-14.rst).
+The clk_cap skew is 0.594 ns against 0.6 ns, and the clock-path slew is
+0.227 ns against 0.23 ns at slow. The rise of the clk_cap skew from
+0.541 ns after the first ECO round to 0.594 ns (signoff-13) comes from
+the second round's move of the divider's tap buffer, and it has not been
+worked on. Flat timing across levels does not apply, because the block is
+one level.
