@@ -5,7 +5,7 @@ SHELL := /bin/bash
 CONFIG := signoff/hornshark_fca.toml
 BUILD := build
 
-.PHONY: all lock bench mutants coverage ci signoff handoff handoff-fault handoff-views clean
+.PHONY: all lock bench mutants coverage ci signoff signoff-base handoff handoff-fault handoff-views clean
 
 all: bench
 
@@ -26,11 +26,27 @@ coverage:
 ci:
 	bash scripts/ci_checks.sh
 
-# Whole sign-off from a clean build: the flow to GDS, the hand-off views,
-# the signoff command, then the project's own checks. The views come first
-# because sign-off compares the committed ones with them. Every step runs,
-# and the target fails if any of them failed.
-signoff: finish
+# Whole sign-off of release 1.4 from a clean build: release 1.3's flow to
+# its final database, whose checksum must be release 1.3's, then the first
+# ECO to GDS, its hand-off views, the signoff command on the ECO's
+# configuration, and the project's own checks on the ECO's final database.
+# The views come before sign-off because it compares the committed ones with
+# them. Every step runs, and the target fails if any of them failed.
+signoff: | $(FLOW_RESULTS)/6_final.odb
+	status=0; \
+	$(MAKE) eco1 || status=1; \
+	$(MAKE) eco1-handoff || status=1; \
+	signoff run $(ECO1_CONFIG) --record --out $(BUILD)/signoff/eco1 || status=1; \
+	$(MAKE) eco1-own || status=1; \
+	$(MAKE) eco1-floorplan || status=1; \
+	bash scripts/scan_flush.sh $(ECO1_RESULTS)/6_final.odb $(ECO1_REPORTS)/scan_chains.rpt $(ECO1)/checks/scan_flush || status=1; \
+	bash scripts/xcheck.sh --rtl $(ECO1)/src/rtl --out $(ECO1)/checks/xcheck_rtl || status=1; \
+	bash scripts/xcheck.sh --out $(ECO1)/checks/xcheck_final $(ECO1_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) eco1-handoff-fault || status=1; \
+	exit $$status
+
+# Sign-off of release 1.3 alone, on the frozen flow's final database
+signoff-base: finish
 	status=0; \
 	$(MAKE) handoff || status=1; \
 	signoff run $(CONFIG) --record --out $(BUILD)/signoff/full || status=1; \
@@ -63,6 +79,7 @@ handoff-views: handoff
 include model/models.mk
 include flow/flow.mk
 include scripts/signoff_own.mk
+include eco/eco1.mk
 
 clean:
 	rm -rf $(BUILD)/signoff $(BUILD)/flow $(BUILD)/model $(BUILD)/ci

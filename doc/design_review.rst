@@ -5,7 +5,9 @@ The plan was reviewed twice by readers who had only the requirements and the
 plan. Each worked concrete cases through it and reported the faults that it
 could show. The table keeps every fault that held, with its fix and the test
 or run that covers it. Cases R1 to R12 come from the first round and S1 to S5
-from the second, which read the plan after the first fixes.
+from the second, which read the plan after the first fixes. Cases E1 to E5
+come from a third reading, of the plan for release 1.4, the PEAK register
+made as an ECO on release 1.3's layout.
 
 Severity is high where records are lost or corrupted or the block cannot
 meet a target, and medium where a corner case or a budget is wrong.
@@ -182,3 +184,70 @@ Second round
        fail stops the site when the new count is at least a nonzero quota, and
        a register write takes effect before a fail decided at the same edge.
      - Bench run ``registers``; reference model.
+
+Release 1.4 ECO
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The PEAK run and the patched files go into the root design file, which
+       the frozen flow also reads. The base then synthesizes the patched RTL,
+       its final database loses release 1.3's checksum, and the frozen
+       configuration's bench runs the PEAK test on unpatched RTL and fails.
+     - high
+     - The root design file and ``rtl/`` stay as they are. ``eco/source.sh``
+       applies the patches in ``eco/`` to a copy under ``build/eco1/src`` and
+       writes the copy's own design file there, which the ECO's configuration
+       names. The patched bench has twelve runs.
+     - ``make signoff`` stops unless the base's final database has release
+       1.3's checksum (67dbcf7056c2). ``make ci`` runs the bench, mutants and
+       coverage of both designs.
+   * - E2
+     - A second configuration that includes the frozen design's limits fails
+       the lock check, which wants the locked limits of its own name.
+     - high
+     - The ECO's configuration includes ``hornshark_fca_eco1.limits.toml``,
+       the same limits under the ECO's name. Its rows in the record come from
+       a ``--record`` run.
+     - ``signoff lock`` and the lock check of the ECO's configuration in
+       ``make ci``.
+   * - E3
+     - Release 1.4's views committed where the frozen configuration's
+       ``[[rebuilt]]`` entries look make it compare 1.3's built models with
+       1.4's committed ones, and the LEF and model checks test the base
+       database.
+     - high
+     - Each configuration compares its own release's views. Release 1.4's are
+       built into ``build/eco1/handoff`` and kept in ``handoff/eco1``, and the
+       hand-off checks run on the ECO's database.
+     - ``rebuilt`` in the ECO's sign-off; the LEF check against release 1.3's
+       pins.
+   * - E4
+     - 22 new flops hung on one clk_cap leaf near the mean give it a fanout of
+       30 against the kit's limit of eight, and the added load delays every
+       sink below it, with 6 ps of skew to spare.
+     - high
+     - The new registers join ungated clk_cap leaves with spare fanout whose
+       sinks lie at least 0.05 ns inside both ends of the arrivals, a few to
+       a leaf. The patch predicts the skew from the extracted arrivals before
+       routing.
+     - Own skew, clock-path slew and insertion checks and sign-off's
+       electrical check on the ECO's database.
+   * - E5
+     - The chain nearest the register file can be chain 7, whose clk_reg
+       registers sit beside it. Chain 7 crosses trees, and the floorplan
+       check fails a clk_cap register in it. The chain change was only in
+       the run record.
+     - medium
+     - The new flops join the chain (0 to 6) of the nearest register-file
+       flop, right after it. The chain report goes into the hand-off views
+       and the integration notes.
+     - Floorplan and scan check and scan flush on the ECO's database.

@@ -114,14 +114,26 @@ register's value.
 =========  ==========  ===========  ======  ================================================================
 Address    Name        Reset        Access  Bits
 =========  ==========  ===========  ======  ================================================================
-0x00       ID          0x4643_0001  RO      [31:0] block identifier
+0x00       ID          0x4643_0002  RO      [31:0] block identifier (0x4643_0001 before release 1.4)
 0x01       STOP        0            RO      [15:0] bit s: site s is stopped
 0x02       CLEAR       0            WO      [15:0] 1 in bit s clears COUNT, LOST and the stop of site s; reads 0
 0x03       LEVEL       0            RO      [11:0] records in the ring, 0 to 2,048; [25:16] records in the drain FIFO, 0 to 512
+0x04       PEAK        0            RW      [11:0] highest ring level; [25:16] highest drain FIFO level; a write of any data
+                                            restarts both (release 1.4; reads 0 before)
 0x10+s     QUOTA[s]    0            RW      [15:0] fail quota of site s, 0 for no limit; [31:16] read 0
 0x20+s     COUNT[s]    0            RO      [15:0] fails counted at site s, saturating at 65,535
 0x30+s     LOST[s]     0            RO      [15:0] counted fails of site s that were lost, saturating at 65,535
 =========  ==========  ===========  ======  ================================================================
+
+PEAK keeps the highest levels that LEVEL has shown. The level at a clk_cap
+edge is the value that a read of LEVEL at that edge returns. At every edge
+each field of PEAK takes the higher of its value and that edge's level, so
+a read of PEAK returns the highest level at any earlier edge since reset or
+since the last write to PEAK. A write to PEAK, whatever its data, sets both
+fields to the levels of its access edge. For example, a ring that filled to
+2,048 and has drained to 900 reads 2,048 in PEAK[11:0]. A write then sets
+that field to 900, and a read a few edges later returns 900 while the ring
+keeps draining. PEAK is new in release 1.4 and reads 0 in earlier releases.
 
 Fails, quotas and stops
 -----------------------
@@ -198,7 +210,11 @@ Clear and a fail of that site at one edge               The clear takes effect f
                                                         reads 1 afterwards, also when the site was stopped before.
 Clear at the edge where a fail reaches the quota        The clear takes effect first. COUNT becomes 1 and the site does
                                                         not stop unless its quota is 1.
-Read of COUNT, LOST, STOP or LEVEL at an update edge    The read returns the value before that edge.
+Read of COUNT, LOST, STOP, LEVEL or PEAK at an update   The read returns the value before that edge.
+edge
+Write to PEAK at an edge where a level is a new peak    The write takes effect first, so each field holds that edge's
+                                                        level, the new peak included. The other field also restarts
+                                                        from its level, which may be below its old peak.
 Records of one capture cycle                            Any order among them, all before the next cycle's records.
 Register request while ``rst_cap_n`` is asserted        The request waits and is performed once the reset has ended,
                                                         with its own address and data. A request already performed
@@ -219,9 +235,9 @@ asserted alone or together, at any time.
 Reset            Minimum length      Effect
 ===============  ==================  ==================================================================================
 ``rst_cap_n``    16 clk_cap cycles   Ring, ingress FIFOs, epoch queue and drain FIFO are emptied and their records lost.
-                                     QUOTA, COUNT, LOST and the stops read 0, ``fail_stop`` is low and ``drn_valid`` is
-                                     low. Fails are ignored and ``drn_ready`` is not read. The clk_reg side and the
-                                     time base carry on.
+                                     QUOTA, COUNT, LOST, PEAK and the stops read 0, ``fail_stop`` is low and
+                                     ``drn_valid`` is low. Fails are ignored and ``drn_ready`` is not read. The clk_reg
+                                     side and the time base carry on.
 ``rst_reg_n``    3 clk_reg cycles    ``reg_ack`` is low and ``reg_req`` is ignored. A transfer whose request had
                                      already crossed may be performed once, with its own address and data, or not at
                                      all. Capture, drain and registers are not affected.
@@ -294,4 +310,10 @@ reset_alone       each reset alone in traffic, a write held over ``rst_cap_n``, 
                   ring full and in traffic
 reset_min         both resets at their minimum lengths, alone and together, from random traffic
 reset_transfer    each reset in each clk_reg cycle of a write and of a read
+peak              (release 1.4) PEAK through a burst that fills the ring to 2,048 with ``drn_ready`` low, the
+                  drain FIFO's peak, a write in mid-burst while the ring drains, a write at the edge of a
+                  new ring peak, and ``rst_cap_n``
 ================  ======================================================================================
+
+The peak run belongs to release 1.4's bench. On a release 1.3 block it fails,
+because PEAK reads 0 there.

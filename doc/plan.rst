@@ -240,10 +240,11 @@ ignores writes.
 =======  ==========  ======  ===================================================
 Address  Name        Access  Contents
 =======  ==========  ======  ===================================================
-0x00     ID          RO      0x4643_0001
+0x00     ID          RO      0x4643_0002 (0x4643_0001 before release 1.4)
 0x01     STOP        RO      bit s: site s is stopped
 0x02     CLEAR       WO      1 in bit s clears the fail count, lost count and stop of site s; reads 0
 0x03     LEVEL       RO      [11:0] records in the ring (W - D); [25:16] records in the drain FIFO as clk_cap sees it
+0x04     PEAK        RW      highest LEVEL fields since reset or the last write, which restarts both (release 1.4)
 0x10+s   QUOTA[s]    RW      [15:0] quota of site s, 0 for no limit
 0x20+s   COUNT[s]    RO      [15:0] fails counted at site s since the last clear or reset
 0x30+s   LOST[s]     RO      [15:0] fails lost at site s since the last clear or reset
@@ -252,6 +253,13 @@ Address  Name        Access  Contents
 A read returns the register as it stood before the clk_cap edge at which
 the access is performed, so a count that changes at that edge reads its old
 value.
+
+PEAK was added in release 1.4 as an ECO on release 1.3's layout. Two
+registers in the register file hold the peaks. At each clk_cap edge a field
+loads its level when the level is higher, or when the edge performs a write
+to PEAK, so the write and a new peak at one edge give the same result. The
+levels are the ones that LEVEL reads, so PEAK adds no path into the drain
+or the ring.
 
 Clocks
 ------

@@ -1,0 +1,669 @@
+# Functional patch of an ECO on a final database
+# PATCH_IN and PATCH_OUT name databases in the results folder, PATCH_PLAN the
+# plan of eco/cone_patch.py, PATCH_SPEF the input's extraction (one copy per
+# corner beside it) and PATCH_REPORT the summary that the sign-off record
+# quotes.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(PATCH_IN)
+set ::clock_tree_built 1
+read_sdc $::env(PATCH_SDC)
+set_propagated_clock [all_clocks]
+set ::hornshark_wire_scale $::env(WIRE_SCALE)
+set flow_dir [file join [file dirname [file dirname [file normalize [info script]]]] flow]
+source $flow_dir/layer_rc.tcl
+if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+source $::env(FASTROUTE_TCL)
+source $flow_dir/route_setup.tcl
+if {$::env(PATCH_SPEF) eq ""} {
+  estimate_parasitics -placement
+} else {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [file rootname $::env(PATCH_SPEF)]_$corner.spef
+  }
+}
+package require json
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report [open $::env(PATCH_REPORT) w]
+proc say {text} {
+  puts $text
+  puts $::report $text
+}
+
+# Names
+# The database escapes the brackets of names that Verilog wrote escaped, so
+# objects are looked up by their names without the escapes.
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+set inst_by_name [dict create]
+foreach inst [$block getInsts] {
+  dict set inst_by_name [plain [$inst getName]] $inst
+}
+set net_by_name [dict create]
+foreach net [$block getNets] {
+  dict set net_by_name [plain [$net getName]] $net
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getNet] ne "NULL"} {
+    dict set net_by_name [plain [$bterm getName]] [$bterm getNet]
+  }
+}
+
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Cells and connections before the patch
+proc snapshot {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set nets [dict create]
+  foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $cells $nets]
+}
+
+# Clock arrivals before the patch
+# The clk_cap tree is walked from its port through buffers, inverters and
+# clock gates, as the own clock check walks it. Arrivals are the late ones at
+# slow on the extracted parasitics.
+puts "patch: arrivals from [clock format [clock seconds] -format %T]"
+sta::worst_slack -max
+proc arrival_at {iterm} {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {$pin eq ""} {
+    return ""
+  }
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals clk_cap slow]} {
+    return ""
+  }
+  return [expr {[dict get $arrivals clk_cap slow] * 1e9}]
+}
+proc slew_at {iterm} {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {$pin eq ""} {
+    return 0.0
+  }
+  return [get_property $pin slew_max_rise]
+}
+
+set root_muxes {u_clocks.u_drn_mux.u_cell u_clocks.u_ts_mux.u_cell u_clocks.u_reg_mux.u_cell}
+set clock_sinks {}
+set leaf_nets [dict create]
+set queue [list [list [[$block findBTerm clk_cap] getNet] 0]]
+set visited [dict create]
+while {[llength $queue]} {
+  set queue [lassign $queue item]
+  lassign $item net gated
+  if {[dict exists $visited $net]} continue
+  dict set visited $net 1
+  set sinks 0
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if {[plain [$inst getName]] in $root_muxes} continue
+    set gate [expr {[regexp {^sg13g2_s?lgcp_} [$master getName]] && $pin eq "CLK"}]
+    if {[regexp {^sg13g2_(buf|inv)_} [$master getName]] || $gate} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] [expr {$gated || $gate}]]
+        }
+      }
+    } elseif {[$master isBlock] || [$master isSequential]} {
+      lappend clock_sinks $iterm
+      incr sinks
+    }
+  }
+  # the new registers take the ungated clock, as the register file's do
+  set driver [driver_of $net]
+  if {!$gated && $sinks > 0 && $driver ne "" && [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+    dict set leaf_nets $net 1
+  }
+}
+
+# The clk_drn divider sits on an early tap by design and stays out of the skew.
+set divider_inst ""
+set divider_net [$block findNet u_clocks.drn_divider]
+if {$divider_net ne "NULL"} {
+  set divider_inst [[driver_of $divider_net] getInst]
+}
+set earliest ""
+set latest ""
+set ::sink_arrival [dict create]
+foreach iterm $clock_sinks {
+  if {[$iterm getInst] eq $divider_inst} continue
+  set time [arrival_at $iterm]
+  if {$time eq ""} continue
+  dict set ::sink_arrival $iterm $time
+  if {$earliest eq "" || $time < $earliest} {
+    set earliest $time
+    set earliest_pin $iterm
+  }
+  if {$latest eq "" || $time > $latest} {
+    set latest $time
+    set latest_pin $iterm
+  }
+}
+say [format "patch: clk_cap before, %d sinks, earliest %.3f ns (%s), latest %.3f ns (%s), skew %.3f ns" \
+  [llength $clock_sinks] $earliest [plain [[$earliest_pin getInst] getName]] \
+  $latest [plain [[$latest_pin getInst] getName]] [expr {$latest - $earliest}]]
+
+# Plan
+set file [open $::env(PATCH_PLAN)]
+set plan [json::json2dict [read $file]]
+close $file
+
+lassign [snapshot $block] cells_before nets_before
+remove_fillers
+global_route -start_incremental
+
+# New nets and cells
+proc plan_net {reference} {
+  lassign $reference side name
+  if {$side eq "start"} {
+    if {![dict exists $::net_by_name $name]} {
+      error "patch: start net $name is not in the database"
+    }
+    return [dict get $::net_by_name $name]
+  }
+  if {![dict exists $::net_by_name $name]} {
+    set net [odb::dbNet_create $::block [escaped $name]]
+    if {$net eq "NULL"} {
+      error "patch: cannot create net $name"
+    }
+    dict set ::net_by_name $name $net
+  }
+  return [dict get $::net_by_name $name]
+}
+
+set new_cells {}
+foreach cell [dict get $plan cells] {
+  set master [$db findMaster [dict get $cell master]]
+  if {$master eq "NULL"} {
+    error "patch: no master [dict get $cell master]"
+  }
+  set inst [odb::dbInst_create $block $master [dict get $cell name]]
+  dict for {pin reference} [dict get $cell pins] {
+    [$inst findITerm $pin] connect [plan_net $reference]
+  }
+  lappend new_cells $inst
+}
+
+# Registers
+# A new register becomes the scan twin of its cell, with its scan pins
+# stitched below. A changed register keeps its cell and takes the new cone.
+set scan_twin {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+set new_registers {}
+set old_data_nets {}
+foreach register [dict get $plan registers] {
+  set name [dict get $register name]
+  if {[dict get $register kind] eq "new"} {
+    if {![dict exists $scan_twin [dict get $register master]]} {
+      error "patch: no scan twin for [dict get $register master]"
+    }
+    if {[dict get $register clock] ne "clk_cap"} {
+      error "patch: $name is clocked by [dict get $register clock]; only the ungated clk_cap tree is tapped"
+    }
+    set master [$db findMaster [dict get $scan_twin [dict get $register master]]]
+    set inst [odb::dbInst_create $block $master [escaped $name]]
+    dict for {pin reference} [dict get $register pins] {
+      [$inst findITerm $pin] connect [plan_net $reference]
+    }
+    [$inst findITerm Q] connect [plan_net [list new [dict get $register q]]]
+    lappend new_registers $inst
+    lappend new_cells $inst
+  } else {
+    set inst [dict get $inst_by_name $name]
+    set data [$inst findITerm D]
+    lappend old_data_nets [$data getNet]
+    $data disconnect
+    $data connect [plan_net [dict get $register pins D]]
+  }
+}
+say "patch: [llength $new_cells] cells added, [llength $new_registers] of them registers,\
+  [llength $old_data_nets] registers take new data cones"
+
+# Sweep
+# The old cones of the changed registers lose their loads. A combinational
+# cell whose outputs drive nothing is removed, then the same is asked of its
+# inputs' drivers.
+set swept {}
+set touched {}
+set work [lmap net $old_data_nets {$net getName}]
+while {[llength $work]} {
+  set work [lassign $work name]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [loads_of $net]] > 0 || [llength [$net getBTerms]] > 0} continue
+  set driver [driver_of $net]
+  if {$driver eq ""} continue
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master isBlock]} continue
+  set busy 0
+  foreach iterm [$inst getITerms] {
+    set other [$iterm getNet]
+    if {[$iterm isOutputSignal] && $other ne "NULL" && $other ne $net} {
+      if {[llength [loads_of $other]] > 0 || [llength [$other getBTerms]] > 0} {
+        set busy 1
+      }
+    }
+  }
+  if {$busy} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend touched [[$iterm getNet] getName]
+      if {[$iterm isInputSignal]} {
+        lappend work [[$iterm getNet] getName]
+      }
+    }
+  }
+  lappend swept [plain [$inst getName]]
+  odb::dbInst_destroy $inst
+}
+
+# nets that the swept cells leave without pins
+set dead 0
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    incr dead
+  }
+}
+say "patch: $dead nets left without pins removed"
+say "patch: [llength $swept] cells swept"
+set file [open [file rootname $::env(PATCH_REPORT)]_swept.txt w]
+puts $file [join [lsort $swept] "\n"]
+close $file
+
+# Placement
+# Each new cell starts at the mean of the pins it joins on old nets and of
+# its new neighbours, repeated until the cells settle. The legalization
+# below puts them in the nearest free sites.
+proc net_anchor {net} {
+  set xs 0.0
+  set ys 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $::placed_new [$iterm getInst]]} {
+      lassign [dict get $::placed_new [$iterm getInst]] x y
+    } else {
+      lassign [iterm_centre $iterm] x y
+    }
+    set xs [expr {$xs + $x}]
+    set ys [expr {$ys + $y}]
+    incr count
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2.0}]
+    set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr count
+  }
+  return [list $xs $ys $count]
+}
+set placed_new [dict create]
+set xs 0.0
+set ys 0.0
+set count 0
+foreach inst [$block getInsts] {
+  if {[string match "u_regfile.*" [plain [$inst getName]]] && [$inst getPlacementStatus] ne "NONE"} {
+    lassign [inst_centre $inst] x y
+    set xs [expr {$xs + $x}]
+    set ys [expr {$ys + $y}]
+    incr count
+  }
+}
+set unit_centre [list [expr {$xs / $count}] [expr {$ys / $count}]]
+foreach inst $new_cells {
+  dict set placed_new $inst $unit_centre
+}
+for {set pass 0} {$pass < 20} {incr pass} {
+  foreach inst $new_cells {
+    set xs 0.0
+    set ys 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      if {[[$iterm getMTerm] getName] in {SCD SCE CLK}} continue
+      lassign [net_anchor $net] net_x net_y net_count
+      # the cell's own pin is not its anchor
+      lassign [dict get $placed_new $inst] own_x own_y
+      set net_x [expr {$net_x - $own_x}]
+      set net_y [expr {$net_y - $own_y}]
+      incr net_count -1
+      if {$net_count <= 0} continue
+      set xs [expr {$xs + $net_x / $net_count}]
+      set ys [expr {$ys + $net_y / $net_count}]
+      incr count
+    }
+    if {$count > 0} {
+      dict set placed_new $inst [list [expr {$xs / $count}] [expr {$ys / $count}]]
+    }
+  }
+}
+dict for {inst spot} $placed_new {
+  lassign $spot x y
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Clock taps
+# Each new register joins a clk_cap leaf with spare fanout (the kit's limit
+# of eight) whose sinks lie at least ECO_CLOCK_CLEARANCE ns inside the
+# earliest and the latest clk_cap arrival, so that neither end of the skew
+# moves. The nearest such leaf is taken. The new sink is predicted at the
+# leaf's latest arrival plus its wire: 1 ps per 10 um.
+set clearance $::env(ECO_CLOCK_CLEARANCE)
+set leaves {}
+dict for {net _} $leaf_nets {
+  set loads [loads_of $net]
+  set spare [expr {8 - [llength $loads]}]
+  if {$spare <= 0} continue
+  set low ""
+  set high ""
+  set slew 0.0
+  foreach iterm $loads {
+    if {![dict exists $::sink_arrival $iterm]} continue
+    set time [dict get $::sink_arrival $iterm]
+    if {$low eq "" || $time < $low} { set low $time }
+    if {$high eq "" || $time > $high} { set high $time }
+    set slew [expr {max($slew, [slew_at $iterm])}]
+  }
+  if {$low eq "" || $low < $earliest + $clearance || $high > $latest - $clearance} continue
+  if {$slew > $::env(ECO_CLOCK_SLEW)} continue
+  lappend leaves [list $net $spare $high [iterm_centre [driver_of $net]]]
+}
+say "patch: [llength $leaves] clk_cap leaves with spare fanout inside the skew"
+set predicted_low $earliest
+set predicted_high $latest
+set taps [dict create]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $new_registers] {
+  lassign [inst_centre $inst] x y
+  set best ""
+  set best_distance ""
+  foreach leaf $leaves {
+    lassign $leaf net spare high centre
+    if {[dict exists $taps $net] && [dict get $taps $net] >= $spare} continue
+    lassign $centre lx ly
+    set distance [expr {(abs($lx - $x) + abs($ly - $y)) / $dbu}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "patch: no clk_cap leaf left for [$inst getName]"
+  }
+  lassign $best net spare high
+  dict incr taps $net
+  [$inst findITerm CLK] connect $net
+  set predicted [expr {$high + $best_distance / 10000.0}]
+  set predicted_low [expr {min($predicted_low, $predicted)}]
+  set predicted_high [expr {max($predicted_high, $predicted)}]
+  say [format "patch: %s on %s, %.0f um from its driver, predicted %.3f ns" \
+    [plain [$inst getName]] [plain [$net getName]] $best_distance $predicted]
+}
+say [format "patch: clk_cap skew predicted %.3f ns (before %.3f ns)" \
+  [expr {$predicted_high - $predicted_low}] [expr {$latest - $earliest}]]
+
+# Scan
+# The new registers join the chain of the nearest register-file scan flop in
+# chains 0 to 6, right after it, in nearest-neighbour order.
+proc chain_input {inst} {
+  foreach pin {SCD D A} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+# Chain number of a scan flop, found back through the chain to its scan-in
+# buffer. Lockup latches and the shift mode's hold buffers pass it on.
+proc chain_of {inst} {
+  for {set step 0} {$step < 20000} {incr step} {
+    set input [chain_input $inst]
+    if {$input eq "" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set driver [driver_of [$input getNet]]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[regexp {^scan_in_buffer_(\d+)$} [$inst getName] -> chain]} {
+      return $chain
+    }
+  }
+  return ""
+}
+# The pin that carries the chain on from a scan flop's output: the next scan
+# input, lockup latch or scan-out buffer, reached through the shift mode's
+# hold buffers and delay cells alone
+proc chain_pin {net} {
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SCD" || [string match scan_out_buffer_* [$inst getName]]
+        || [string match scan_lockup_* [$inst getName]]} {
+      return $iterm
+    }
+    if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set found [chain_pin [$output getNet]]
+          if {$found ne ""} {
+            return $found
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+lassign [list 0.0 0.0] cx cy
+foreach inst $new_registers {
+  lassign [inst_centre $inst] x y
+  set cx [expr {$cx + $x / [llength $new_registers]}]
+  set cy [expr {$cy + $y / [llength $new_registers]}]
+}
+set anchor ""
+set anchor_distance ""
+foreach inst [$block getInsts] {
+  if {![string match "u_regfile.*" [plain [$inst getName]]] || [$inst findITerm SCD] eq "NULL"} continue
+  if {$inst in $new_registers} continue
+  lassign [inst_centre $inst] x y
+  set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+  if {$anchor eq "" || $distance < $anchor_distance} {
+    set anchor $inst
+    set anchor_distance $distance
+  }
+}
+set chain [chain_of $anchor]
+if {$chain eq "" || $chain > 6} {
+  error "patch: register-file flop [$anchor getName] is on chain '$chain', not one of 0 to 6"
+}
+set anchor_net [[$anchor findITerm Q] getNet]
+set successor [chain_pin $anchor_net]
+if {$successor eq ""} {
+  error "patch: no chain successor after [$anchor getName]"
+}
+set enable_net [[$anchor findITerm SCE] getNet]
+set order {}
+set left $new_registers
+lassign [inst_centre $anchor] x y
+while {[llength $left]} {
+  set best ""
+  foreach inst $left {
+    lassign [inst_centre $inst] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  lappend order $best
+  set left [lsearch -all -inline -not -exact $left $best]
+  lassign [inst_centre $best] x y
+}
+# The new flops go in ahead of that pin, so that every other load of the
+# anchor's output, and the buffers before the pin, stay as they are.
+set previous [$successor getNet]
+foreach inst $order {
+  [$inst findITerm SCE] connect $enable_net
+  [$inst findITerm SCD] connect $previous
+  set previous [[$inst findITerm Q] getNet]
+}
+$successor disconnect
+$successor connect $previous
+say "patch: chain $chain takes [llength $order] registers after [plain [$anchor getName]],\
+  before [plain [[$successor getInst] getName]]"
+say "patch: chain $chain order [join [lmap inst $order {plain [$inst getName]}] { }]"
+
+# Chain report
+# The start's report gains the new registers on their chain. Every chain is
+# then traced from its scan-in buffer and must hold the reported length.
+proc chain_next {net} {
+  set iterm [chain_pin $net]
+  if {$iterm eq ""} {
+    return ""
+  }
+  return [$iterm getInst]
+}
+proc chain_length {block chain} {
+  set buffer [$block findInst scan_in_buffer_$chain]
+  set net [[$buffer findITerm X] getNet]
+  set length 0
+  for {set step 0} {$step < 20000} {incr step} {
+    set inst [chain_next $net]
+    if {$inst eq "" || [string match scan_out_buffer_* [$inst getName]]} {
+      return $length
+    }
+    if {[$inst findITerm SCD] ne "NULL"} {
+      incr length
+    }
+    set net [[$inst findITerm Q] getNet]
+  }
+  error "patch: chain $chain does not end"
+}
+set file [open $::env(PATCH_SCAN_REPORT)]
+set lines [split [string trimright [read $file] "\n"] "\n"]
+close $file
+set file [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+foreach line $lines {
+  if {[regexp {^(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\S+)\s+(\S+)\s+(\S+)$} $line -> number length lockups wire domains first last]} {
+    if {$number == $chain} {
+      incr length [llength $order]
+      if {[plain [[$successor getInst] getName]] eq "scan_out_buffer_$chain"} {
+        set last [[lindex $order end] getName]
+      }
+    }
+    set traced [chain_length $block $number]
+    if {$traced != $length} {
+      error "patch: chain $number holds $traced scan flops, the report $length"
+    }
+    set line [format "%-5d %6d %7d %9s  %-24s %s  %s" $number $length $lockups $wire $domains $first $last]
+  }
+  puts $file $line
+}
+close $file
+say "patch: chain lengths traced and written to scan_chains.rpt"
+
+# Legalization of the new cells
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $placed_new $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set moved_far 0
+dict for {inst spot} $placed_new {
+  lassign $spot x y
+  lassign [$inst getLocation] lx ly
+  set moved_far [expr {max($moved_far, (abs($lx - $x) + abs($ly - $y)) / $dbu)}]
+}
+say [format "patch: new cells legalized, farthest %.1f um from their start" $moved_far]
+
+# Nets to route again
+lassign [snapshot $block] cells_after nets_after
+set dirty 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [dict get $nets_after $name]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr dirty
+}
+say "patch: $dirty nets to route"
+global_connect
+write_db $::env(RESULTS_DIR)/[file rootname $::env(PATCH_OUT)]_placed.odb
+
+# Incremental routing
+global_route -end_incremental
+set tag [file rootname $::env(PATCH_OUT)]
+set route_args [list -output_drc $::env(REPORTS_DIR)/${tag}_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < 2} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/${tag}_antennas.log
+if {![design_is_routed]} {
+  error "patch: the design has unrouted nets"
+}
+close $report
+write_db $::env(RESULTS_DIR)/$::env(PATCH_OUT)
