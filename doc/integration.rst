@@ -498,3 +498,11 @@ its figures are pessimistic. One thing was not checked at all: the chip's
 own timing of the drain port against the forwarded ``clk_drn`` must be run
 with the chip's SDC, since the models count the drain arcs from
 ``clk_cap``.
+
+Release 1.4 is on its way as an ECO on release 1.3's layout. It adds the
+PEAK register at 0x04 and changes ID to 0x4643_0002 (see the register map
+in the interface description). The ECO keeps every port, pin and placed cell
+of release 1.3 and adds its 23 new registers to one of the clk_cap scan
+chains 0 to 6. Its views are not handed off yet, so the views above are
+release 1.3's, and the chain lengths and the cells and nets touched will be
+given here with them.

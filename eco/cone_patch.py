@@ -426,6 +426,15 @@ def main():
             result = ["new", net]
         elif value in by_value:
             result = ["start", min(by_value[value], key=rank)]
+        elif value ^ MASK in by_value and value not in (0, MASK):
+            # the complement of an old net costs one inverter
+            counter["net"] += 1
+            new_net = f"{PREFIX}_net_{counter['net']}"
+            counter["cell"] += 1
+            cells.append({"name": f"{PREFIX}_cell_{counter['cell']}", "master": "sg13g2_inv_1",
+                          "from": "complement",
+                          "pins": {"A": ["start", min(by_value[value ^ MASK], key=rank)], "Y": ["new", new_net]}})
+            result = ["new", new_net]
         else:
             result = None
         if result is None:

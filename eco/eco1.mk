@@ -120,3 +120,23 @@ eco1-own:
 
 $(FLOW_RESULTS)/6_final.odb:
 	$(MAKE) finish
+
+# make signoff in two parts, for machines on which it outlasts a working
+# session. The first part runs release 1.3's flow through the routed ECO's
+# first round, with the same commands as make route; the second resumes
+# there (make eco-rounds), finishes release 1.3 and runs make signoff.
+.PHONY: signoff-part1 signoff-part2
+signoff-part1: | $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+	$(MAKE) stage-report route-report STAGE=5_1_grt
+	$(ORFS) do-5_2_route
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_1_drt.odb
+	$(call EXTRACT,5_2_1_drt,$(FUNC_SDC),func)
+	$(call ECO,5_2_1_drt,5_2_1_eco_clock,$(FUNC_SDC),clock,global_routing)
+	$(call EXTRACT,5_2_1_eco_clock,$(FUNC_SDC),func)
+	$(call ECO,5_2_1_eco_clock,5_2_2_eco_func,$(FUNC_SDC),ports leads design setup hold)
+
+signoff-part2: | $(FLOW_RESULTS)/5_2_2_eco_func.odb
+	$(MAKE) eco-rounds
+	$(MAKE) finish
+	$(MAKE) signoff

@@ -419,6 +419,7 @@ dict for {net _} $leaf_nets {
 say "patch: [llength $leaves] clk_cap leaves with spare fanout inside the skew"
 set predicted_low $earliest
 set predicted_high $latest
+set predicted_arrival [dict create]
 set taps [dict create]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $new_registers] {
   lassign [inst_centre $inst] x y
@@ -441,6 +442,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   dict incr taps $net
   [$inst findITerm CLK] connect $net
   set predicted [expr {$high + $best_distance / 10000.0}]
+  dict set predicted_arrival $inst $predicted
   set predicted_low [expr {min($predicted_low, $predicted)}]
   set predicted_high [expr {max($predicted_high, $predicted)}]
   say [format "patch: %s on %s, %.0f um from its driver, predicted %.3f ns" \
@@ -451,7 +453,9 @@ say [format "patch: clk_cap skew predicted %.3f ns (before %.3f ns)" \
 
 # Scan
 # The new registers join the chain of the nearest register-file scan flop in
-# chains 0 to 6, right after it, in nearest-neighbour order.
+# chains 0 to 6, right after it. They are stitched from the latest predicted
+# clock arrival to the earliest, so that no link between them launches on an
+# earlier clock than it captures on, which would cost shift-mode hold.
 proc chain_input {inst} {
   foreach pin {SCD D A} {
     set iterm [$inst findITerm $pin]
@@ -532,23 +536,10 @@ if {$successor eq ""} {
   error "patch: no chain successor after [$anchor getName]"
 }
 set enable_net [[$anchor findITerm SCE] getNet]
-set order {}
-set left $new_registers
-lassign [inst_centre $anchor] x y
-while {[llength $left]} {
-  set best ""
-  foreach inst $left {
-    lassign [inst_centre $inst] ix iy
-    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  lappend order $best
-  set left [lsearch -all -inline -not -exact $left $best]
-  lassign [inst_centre $best] x y
-}
+set order [lsort -command {apply {{a b} {
+  set difference [expr {[dict get $::predicted_arrival $b] - [dict get $::predicted_arrival $a]}]
+  expr {$difference > 0 ? 1 : $difference < 0 ? -1 : [string compare [$a getName] [$b getName]]}
+}}} $new_registers]
 # The new flops go in ahead of that pin, so that every other load of the
 # anchor's output, and the buffers before the pin, stay as they are.
 set previous [$successor getNet]

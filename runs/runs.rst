@@ -529,3 +529,23 @@ of the run's last stage. Runs up to signoff-3 are on 8 threads, later ones on 7 
      - 0 (kit DRC passes)
      - 901,762
      - `signoff-14 <signoff-14.rst>`_
+   * - grt-1
+     - 01e4d28
+     - global route three times from one tree database
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - `grt-1 <grt-1.rst>`_
+   * - eco1-1
+     - 737fdad, earlier state
+     - PEAK ECO patch on release 1.3's detailed route, routing
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `eco1-1 <eco1-1.rst>`_

@@ -1,0 +1,82 @@
+eco1-1: the PEAK ECO tried on release 1.3's detailed route
+==========================================================
+
+Release 1.4 adds the PEAK register as an ECO on release 1.3's final
+database. That database takes about five hours to build, so the ECO's
+scripts were first tried on an earlier database of the same build: the
+detailed route of a clean build of 01e4d28 (5_2_1_drt.odb, 6c4b0f90b984,
+the same as signoff-14's) with its extraction, standing in for 6_final.odb.
+It has the same netlist apart from the routed ECO's later repairs, and its
+clock tree lacks the clock session's repeaters and the macro lead delays,
+so its clk_cap skew is 0.755 ns against the final database's 0.594 ns. The
+trial ran ``make eco1-patch`` with ``ECO1_START_MD5`` set to the stand-in's
+checksum, on 7 threads, beside the clean build, with the scripts of 737fdad
+as they stood before the two fixes named below.
+
+The trial used the first RTL patch, in which a write to PEAK landed one
+clk_cap edge before the other writes. The new bench run caught that
+(a write returned the new value, 01ff0798 where 02000800 was expected),
+and the patch now registers the write strobe as the register file does for
+QUOTA and CLEAR, which adds one flop. The physical figures below are those
+of the first patch.
+
+Functional patch
+----------------
+
+``eco/cone_patch.py`` simulated the start netlist and the patched copy's
+synthesis on 4,096 random patterns at every register output, macro output
+and input port. One register that synthesis names by number only
+(``u_allocator._19004_``) took another number in the new netlist and was
+paired by unit and cell. Then 5,972 registers matched, 22 were new (the
+peak fields) and 22 changed (``u_reg_port.read_data`` bits 0 to 11 and 16
+to 25, the bits that PEAK and the new ID reach). No output port differed.
+
+=========================================  ===============  ================
+Figure                                     First RTL patch  Current patch
+=========================================  ===============  ================
+New registers                              22               23
+Changed registers                          22               22
+Cells copied (registers aside)             314              279
+Cells swept from the old cones             183              128
+Nets to route                              621              506
+=========================================  ===============  ================
+
+The current patch was planned and applied, without routing, on the tree
+stage's database of the same build, whose netlist differs from the detailed
+route's only by the repairs of global routing. It is smaller because a net
+whose values are the complement of an old net now costs one inverter
+instead of its cone, and more of the old cone stays in use. The scan step
+now stitches the new flops from the latest predicted clock arrival to the
+earliest, so that no link between them costs shift-mode hold.
+
+Placement, clocks and scan
+--------------------------
+
+The 336 new cells started at the mean of the pins that they join and were
+legalized with every other cell locked: none failed, and the farthest moved
+160.6 um from its start. The tap step found 62 ungated clk_cap leaves with
+spare fanout whose sinks lie at least 0.05 ns inside both ends of the
+arrivals, and hung the 22 registers on 10 of them, 123 to 411 um from the
+leaf drivers. It predicted no change of the skew (0.755 ns before and
+after, the new sinks at 1.53 to 1.67 ns against 1.165 to 1.920 ns). An
+earlier draft took any leaf with spare fanout, and picked the gated clocks
+of the ingress entries, which would have stopped the peaks whenever an
+entry was idle; the step now walks only the ungated part of the tree.
+
+The nearest register-file flop, ``u_regfile.clear[13]``, is on chain 4,
+and its chain goes on through a shift-mode hold buffer (``rebuffer31169``).
+The trial put the new flops between the flop and that buffer, which is
+right only while the buffer drives nothing but the chain. The script now
+puts them just ahead of the next scan pin itself, behind any such buffers,
+so every other load of the flop's output stays as it was. The traced chain
+lengths matched the report.
+
+Routing
+-------
+
+The detailed router reroutes the whole block from its guides, as it does in
+every session of the routed ECO, and then works on the violations. The
+patch session started with 5,169 violations against 887 in the frozen
+flow's clock session, which changes 8 nets. They fell to 57 after six
+iterations, and the stubborn-tile iterations then ran on one thread for
+over an hour.

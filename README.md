@@ -25,6 +25,26 @@ between them are kept in the [release log](runs/release-log.rst).
 | Views | GDS, LEF, six Liberty models (func and shift at slow, typ and fast), SPEF per corner, netlists with and without supplies, and standalone SDCs per mode |
 | Committed views | the LEF and the six Liberty models in `handoff/`, which sign-off compares with every rebuild |
 
+## Release 1.4, in progress
+
+Release 1.4 adds the PEAK register (address 0x04, the highest ring and
+drain FIFO levels since reset or the last write) and raises ID to
+0x4643_0002. It is made as an ECO on release 1.3's final database, so the
+frozen RTL, `design.json` and flow scripts stay as they are and `make`
+still rebuilds release 1.3 from them. The RTL, model and bench changes are
+patches in `eco/` that `eco/source.sh` applies to a copy under
+`build/eco1/src`, and the ECO's sign-off configuration is
+`signoff/hornshark_fca_eco1.toml`.
+
+Release 1.4 is not signed off. The specification, the patches and the ECO
+scripts are in place, and CI runs the bench, mutants and coverage of the
+patched copy. What it still misses is one `make signoff` from a clean
+checkout of one commit, in one or two parts, that builds release 1.3's
+database with its checksum, runs the ECO on it and ends SIGNOFF PASS for
+the ECO's configuration with every own check passing, and then the release
+run. Until then the hand-off views of release 1.4 are not committed. The
+ECO has been tried only on release 1.3's detailed route (runs/eco1-1.rst).
+
 ## Build and test
 
 The project builds from its own checkout and these installed tools:
@@ -45,15 +65,18 @@ start with the folder empty. HOME may be empty, as it was in signoff-14.
 
 | Target | What it runs | Results |
 |---|---|---|
-| `make ci` | The test command, which `.ci/run` calls at every landing. It runs `signoff lock`, the reference model's self-test, the testbench with mutants and coverage (`signoff run --only lock,design,bench,mutants,coverage`), and beside it the flow through global placement with the constraint and floorplan checks. Then come `signoff run --early` on the placed database and the fault tests of the floorplan check and of the layer RC settings. It takes about 4 minutes (220 s at the last landing). | `build/ci`, one log per step |
+| `make ci` | The test command, which `.ci/run` calls at every landing. It runs `signoff lock`, the reference model's self-test, the testbench with mutants and coverage (`signoff run --only lock,design,bench,mutants,coverage`) of release 1.3 and of release 1.4's patched copy, and beside it the flow through global placement with the constraint and floorplan checks. Then come `signoff run --early` on the placed database and the fault tests of the floorplan check and of the layer RC settings. It takes about 4 minutes (220 s at the last landing). | `build/ci`, one log per step |
 | `make bench` | the testbench on the RTL | `build/signoff/bench` |
 | `make mutants` | the testbench with the mutants | `build/signoff/mutants` |
 | `make coverage` | line and branch coverage | `build/signoff/coverage` |
-| `make signoff` | Synthesis to GDS with the routed ECO, the hand-off views, `signoff run --record`, the own checks, the scan flush, the four-state runs on the RTL and on the final database, and the fault tests of the hand-off checks. Every step runs, and the target fails if any of them failed. It takes about 5 h 50 min on 7 threads (signoff-14 ran from 13:01 to 18:48 UTC, with the detailed route done after 1 h 30 min). | `build/signoff/full` for the sign-off report, and `build/checks` for the own checks (`signoff_own`, `scan_flush`, `xcheck_rtl`, `xcheck_final`, `model`, `lef_fault`, `model_fault`) |
+| `make signoff` | Release 1.4 from a clean build. It builds release 1.3 to its final database and stops unless that database has release 1.3's checksum. It then runs the ECO to GDS (`make eco1`), writes release 1.4's hand-off views (`make eco1-handoff`), runs `signoff run signoff/hornshark_fca_eco1.toml --record` and the own checks, the floorplan and scan check, the scan flush, and the four-state runs on the ECO's database, and the fault tests of the hand-off checks. Every step runs, and the target fails if any of them failed. Release 1.3's part took about 5 h 50 min on 7 threads in signoff-14; the ECO is not yet timed in a full run. | `build/signoff/eco1` for the sign-off report, `build/eco1/checks` for the own checks, `build/eco1/handoff` for the views |
+| `make signoff-base` | release 1.3's sign-off alone, as `make signoff` ran it for signoff-14 | `build/signoff/full`, `build/checks` |
+| `make signoff-part1`, `make signoff-part2` | `make signoff` in two parts: release 1.3's flow through the routed ECO's first round, then the rest. Both parts must run from one commit with `build/` kept. | as for `make signoff` |
 | `make handoff` | the hand-off views from the final database, with the LEF and model checks | `build/handoff`, `build/checks/model` |
 | `make handoff-views` | `make handoff`, then a copy of the built LEF and Liberty models into `handoff/` | `handoff/` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | one stage of the flow each (`cts` includes hold repair in shift, `route` global and detailed routing and the routed ECO, `finish` fill and GDS) | `build/flow/results/ihp-sg13g2/hornshark_fca/base`, with reports and logs in `build/flow/reports/...` and `build/flow/logs/...` under the same path |
 | `make eco`, `eco-rounds`, `eco-pins` | the routed ECO from the detailed route, from its second round, or from its last session | as for the stages |
+| `make eco1-source`, `eco1-synth`, `eco1-patch`, `eco1-rounds`, `eco1-finish` | the ECO's steps: the patched copy, its synthesis with the flow's script, the functional patch with its placement, clock taps, scan and routing, the routed ECO's repair rounds, and fill and GDS | `build/eco1/src`, `build/eco1/synth`, `build/eco1/flow/...` |
 | `make model` | the Murphi ordering models, outside CI | `build/model` |
 
 A stage target restarts from the last saved database of the stage before
