@@ -2,7 +2,9 @@
 """Functional patch of an ECO: the fan-in cones of new and changed registers.
 
 Both netlists are simulated on the same random values at every register
-output, macro output and input port, with scan and test inputs held at 0. A
+output, macro output and input port, test_mode and scan_en included, so
+that a match holds in test mode as well (a reset taken before its test
+bypass passes in functional mode alone). A
 register whose data input differs, or that only the new netlist has, is a
 target. Its cone is copied from the new netlist back to the first nets whose
 values match a net of the start netlist, and eco/patch.tcl applies the plan.
@@ -16,7 +18,6 @@ import sys
 
 PATTERNS = 4096
 MASK = (1 << PATTERNS) - 1
-HELD_LOW = ("scan_en", "test_mode")
 PREFIX = "eco1"
 
 
@@ -272,8 +273,6 @@ class Simulation:
             if source in self.value:
                 return self.value[source], []
             return None, [source]
-        if net in HELD_LOW:
-            return 0, []
         if net not in self.driver:
             return random_word("net:" + net), []
         name, pin, bit, width = self.driver[net]

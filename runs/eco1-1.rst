@@ -80,3 +80,43 @@ patch session started with 5,169 violations against 887 in the frozen
 flow's clock session, which changes 8 nets. They fell to 57 after six
 iterations, and the stubborn-tile iterations then ran on one thread for
 over an hour.
+
+Equivalence and frozen figures
+------------------------------
+
+The current patch was then applied to the detailed route itself, up to the
+placed database that ``eco/patch.tcl`` writes before routing, and
+``signoff run --only equiv,frozen`` read it against the patched copy's
+synthesis and the start database (a configuration with the ECO's settings
+and those two paths):
+
+::
+
+   PASS  equiv        6 of 6 items passed, 43 s
+           note: compared only with scan_en = 0, test_mode = 0
+   FAIL  frozen       4 of 5 items passed, 76 s
+           fail placement: 129 changes: place16285 (removed), place16305 (removed), ...
+
+The functional patch is therefore equivalent to the patched RTL's netlist
+in the functional mode.
+
+The scan flush on that database then failed on the new chain: 17
+mismatches, scan_out 0 where 1 was expected from cycle 835 of a chain of
+833. The simulation had held ``test_mode`` and ``scan_en`` at 0, so the new
+flops' reset was matched to a net that equals the register file's reset in
+functional mode only, ahead of its test bypass. In shift mode the
+synchronizer flops shift scan data, and that net reset the new flops at
+random. The simulation now gives ``test_mode`` and ``scan_en`` random
+values like every other input, and the new flops take the reset after its
+bypass. On the patch made so, ``equiv`` and ``rtl`` pass, the frozen
+figures are the same, the scan flush passes on all eight chains (the new
+flops went into chain 3, after ``u_regfile.quota[194]``, for a length of
+832), and the four-state runs pass on the patched RTL and on the patched
+database.
+Ports, pins, pin order and outline are kept, and the only placement changes
+are the 129 swept cells, which the ECO's configuration must name under
+``except``. The frozen figures were 302 cells added (23 of them registers),
+129 removed, none resized or moved. The swept cells of the final database
+can differ from these, because the later rounds of release 1.3's routed ECO
+may have repaired the same cones, so the list is taken from a run on that
+database.
