@@ -79,7 +79,19 @@ every session of the routed ECO, and then works on the violations. The
 patch session started with 5,169 violations against 887 in the frozen
 flow's clock session, which changes 8 nets. They fell to 57 after six
 iterations, and the stubborn-tile iterations then ran on one thread for
-over an hour.
+over an hour. The first detailed route ran from 04:37 to 06:41 UTC. The
+antenna check then found 88 nets (89 pins), and the session repaired them
+and routed again, from 3,781 violations down to 8 at 07:29 UTC, still in
+its stubborn-tile iterations. The frozen flow's clock session of the same
+build, which changes 8 nets, also took over two hours on this machine,
+against 1 h 32 min in signoff-14, because other runs shared the cores.
+
+At that rate each routed session of the ECO costs one to two hours, and the
+ECO has at least two more (a func round and the shift-mode hold round)
+unless their inputs are clean. The next step is to repair func setup, hold,
+slew and capacitance in the patch session itself, on the start's
+extraction and estimates for the changed nets, so that the patch is routed
+once.
 
 Equivalence and frozen figures
 ------------------------------
@@ -120,3 +132,12 @@ are the 129 swept cells, which the ECO's configuration must name under
 can differ from these, because the later rounds of release 1.3's routed ECO
 may have repaired the same cones, so the list is taken from a run on that
 database.
+
+Not run
+-------
+
+The routed patch of this trial was not extracted, and the ECO's repair
+rounds, fill, GDS, hand-off views, the full sign-off and the own clock,
+hold-buffer and capture checks were not run on it, so the predicted skew
+is not yet held against extracted arrivals. Release 1.3's final database
+itself was not reached in this build before the trial ended.
