@@ -81,8 +81,10 @@ flow's clock session, which changes 8 nets. They fell to 57 after six
 iterations, and the stubborn-tile iterations then ran on one thread for
 over an hour. The first detailed route ran from 04:37 to 06:41 UTC. The
 antenna check then found 88 nets (89 pins), and the session repaired them
-and routed again, from 3,781 violations down to 8 at 07:29 UTC, still in
-its stubborn-tile iterations. The frozen flow's clock session of the same
+and routed again, from 3,781 violations down to none by about 07:40 UTC.
+The check then found 6 antenna nets, and the session's second and last
+antenna round began a third detailed route, which was still running when
+the trial ended. The frozen flow's clock session of the same
 build, which changes 8 nets, also took over two hours on this machine,
 against 1 h 32 min in signoff-14, because other runs shared the cores.
 
