@@ -65,7 +65,8 @@ eco1-patch: eco1-synth eco1-start
 	PATCH_IN=eco1_0_start.odb PATCH_OUT=eco1_1_patch.odb PATCH_PLAN=$(abspath $(ECO1))/plan.json \
 	  PATCH_SPEF=$(ECO1_RESULTS)/eco1_0_start.spef PATCH_SDC=$(FUNC_SDC) \
 	  PATCH_REPORT=$(ECO1_REPORTS)/eco1_patch.rpt PATCH_SCAN_REPORT=$(FLOW_REPORTS)/scan_chains.rpt \
-	  ECO_CLOCK_CLEARANCE=$(ECO1_CLOCK_CLEARANCE) \
+	  ECO_CLOCK_CLEARANCE=$(ECO1_CLOCK_CLEARANCE) ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) $(call ECO1_RUN,eco/patch.tcl,eco1_1_patch)
 
 # The routed ECO's own rounds on the patched database: slew, capacitance,

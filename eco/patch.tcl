@@ -624,6 +624,103 @@ dict for {inst spot} $placed_new {
 }
 say [format "patch: new cells legalized, farthest %.1f um from their start" $moved_far]
 
+# Timing of the placed patch
+# Every routed session reroutes the block from its guides and costs one to
+# two hours (trial eco1-1), so the patch is timed before it is routed: the
+# routed ECO's rounds repair it on its extraction, and a round whose input
+# meets setup, hold, slew and capacitance keeps it as it is. The changed
+# nets are estimated from placement, scaled as the rounds scale them; every
+# other net keeps the start's extraction, read from a copy without the
+# changed nets (eco/spef_keep.py), whose old parasitics no longer match
+# their pins. The session does not repair: with dont-touch on everything
+# but the patch, the resizer stopped on a dont-touch load (RSZ-3006) and on
+# a dont-touch net of a cell that it sized (ODB-0372) in the dev trial of
+# this step, and without it a repair at the rounds' margins would reach
+# paths that the patch does not touch.
+lassign [snapshot $block] _ nets_placed
+set changed_file [file rootname $::env(PATCH_REPORT)]_changed_nets.txt
+set file [open $changed_file w]
+set patch_nets [dict create]
+set supplies [lmap net [$block getNets] {
+  expr {[$net getSigType] in {POWER GROUND} ? [$net getName] : [continue]}
+}]
+dict for {name pins} $nets_before {
+  if {$name in $supplies} continue
+  if {![dict exists $nets_placed $name] || [dict get $nets_placed $name] ne $pins} {
+    puts $file $name
+  }
+}
+dict for {name pins} $nets_placed {
+  if {$name in $supplies} continue
+  if {![dict exists $nets_before $name]} {
+    puts $file "new $name"
+    dict set patch_nets $name 1
+  } elseif {[dict get $nets_before $name] ne $pins} {
+    dict set patch_nets $name 1
+  }
+}
+close $file
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  set kept $::env(RESULTS_DIR)/[file rootname $::env(PATCH_OUT)]_kept_$corner.spef
+  exec python3 [file join [file dirname [file normalize [info script]]] spef_keep.py] \
+    --spef [file rootname $::env(PATCH_SPEF)]_$corner.spef --drop $changed_file --out $kept >@ stdout
+  read_spef -corner $corner $kept
+  file delete $kept
+}
+# The patch's own figures: the worst func setup and hold slack of paths
+# through its nets, and the slew and capacitance misses on them, beside the
+# whole block's
+set patch_plain [dict create]
+foreach name [dict keys $patch_nets] {
+  dict set patch_plain [plain $name] 1
+}
+set patch_net_objects [get_nets -quiet [dict keys $patch_plain]]
+proc path_slack {delay} {
+  set paths [find_timing_paths -path_delay $delay -through $::patch_net_objects -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+proc patch_slack {when} {
+  set setup [path_slack max]
+  set hold [path_slack min]
+  set rpt $::env(REPORTS_DIR)/[file rootname $::env(PATCH_OUT)]_${when}_electrical.rpt
+  report_check_types -max_slew -max_capacitance -violators > $rpt
+  set file [open $rpt]
+  set lines [split [read $file] "\n"]
+  close $file
+  set all 0
+  set own 0
+  foreach line $lines {
+    if {![regexp {^(\S+)\s.*VIOLATED} $line -> name]} continue
+    incr all
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [dict exists $::patch_plain [plain [get_full_name $net]]]} {
+      incr own
+    }
+  }
+  say [format "patch %s: through the patch, func setup %.3f ns, hold %.3f ns, %d slew and capacitance misses on its nets;\
+    the block: setup %.3f ns, hold %.3f ns, %d misses" $when $setup $hold $own \
+    [sta::worst_slack -max] [sta::worst_slack -min] $all]
+  return [expr {$setup < 0 || $hold < 0 || $own > 0}]
+}
+set misses [patch_slack "placed"]
+report_checks -path_delay max -through $patch_net_objects \
+  -format full_clock_expanded -digits 3 > $::env(REPORTS_DIR)/[file rootname $::env(PATCH_OUT)]_setup_path.rpt
+report_checks -path_delay min -through $patch_net_objects \
+  -format full_clock_expanded -digits 3 > $::env(REPORTS_DIR)/[file rootname $::env(PATCH_OUT)]_hold_path.rpt
+if {$misses} {
+  say "patch: the placed patch misses a func limit; the routed ECO's first round repairs it"
+} else {
+  say "patch: the placed patch meets func setup, hold, slew and capacitance"
+}
+
 # Nets to route again
 lassign [snapshot $block] cells_after nets_after
 set dirty 0

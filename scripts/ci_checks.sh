@@ -64,6 +64,7 @@ eco1_pid=$!
 step early signoff_run "$OUT/early" --early build/flow/results/ihp-sg13g2/hornshark_fca/base/3_3_place_gp.odb
 step floorplan_fault make flow-check-test
 step layer_rc_fault bash tests/layer_rc_fault.sh build/checks/layer_rc_fault
+step spef_keep_fault bash tests/spef_keep_fault.sh build/checks/spef_keep_fault
 
 wait $eco1_pid
 if [ $? -eq 0 ]; then
