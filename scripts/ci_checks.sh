@@ -65,6 +65,7 @@ step early signoff_run "$OUT/early" --early build/flow/results/ihp-sg13g2/hornsh
 step floorplan_fault make flow-check-test
 step layer_rc_fault bash tests/layer_rc_fault.sh build/checks/layer_rc_fault
 step spef_keep_fault bash tests/spef_keep_fault.sh build/checks/spef_keep_fault
+step compare_views_fault bash tests/compare_views_fault.sh build/checks/compare_views_fault
 
 wait $eco1_pid
 if [ $? -eq 0 ]; then
