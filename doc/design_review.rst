@@ -228,8 +228,10 @@ Release 1.4 ECO
      - Each configuration compares its own release's views. Release 1.4's are
        built into ``build/eco1/handoff`` and kept in ``handoff/eco1``, and the
        hand-off checks run on the ECO's database.
-     - ``rebuilt`` in the ECO's sign-off; the LEF check against release 1.3's
-       pins.
+     - ``rebuilt`` in the ECO's sign-off; ``make eco1-compare`` in ``make
+       signoff``, which fails if a pin of release 1.4's LEF differs from
+       release 1.3's or a Liberty arc comes or goes (its fault test in
+       ``make ci``).
    * - E4
      - 22 new flops hung on one clk_cap leaf near the mean give it a fanout of
        30 against the kit's limit of eight, and the added load delays every
@@ -251,3 +253,24 @@ Release 1.4 ECO
        flop, right after it. The chain report goes into the hand-off views
        and the integration notes.
      - Floorplan and scan check and scan flush on the ECO's database.
+   * - E6
+     - The patch session times the patch on the start's extraction. A
+       changed net's old parasitics name pins that it no longer has, or lack
+       its new ones, and the patch is timed on them.
+     - medium
+     - The changed nets are estimated from placement and every other net
+       reads the start's extraction from a copy without the changed nets
+       (``eco/spef_keep.py``), in which coupling to a dropped net becomes
+       capacitance to ground.
+     - ``tests/spef_keep_fault.sh`` in ``make ci``; the routed ECO's rounds
+       on its own extraction.
+   * - E7
+     - Every routed session of the ECO reroutes the block from its guides
+       and takes one to two hours (trial eco1-1), so a patch that misses
+       a limit costs a routed round or more.
+     - medium
+     - The patch session reports the worst setup and hold through the
+       patch's nets and the slew and capacitance misses on them before it
+       routes; a round whose input meets every limit keeps it.
+     - The patch report (``eco1_patch.rpt``) and the rounds' logs in the
+       ECO's record.
