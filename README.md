@@ -152,3 +152,10 @@ The clk_cap skew is 0.594 ns against 0.6 ns, and the clock-path slew is
 the second round's move of the divider's tap buffer, and it has not been
 worked on. Flat timing across levels does not apply, because the block is
 one level.
+
+One file name is known to be wrong and stays so until the next base
+release: the routed ECO's first round writes its electrical report after
+the clock steps as `5_2_2_eco_func_clock steps_electrical.rpt`, with a
+space, because `flow/eco.tcl` names the report after the step's label.
+Renaming it changes a frozen flow script, and with it release 1.3's
+databases.
