@@ -157,5 +157,5 @@ One file name is known to be wrong and stays so until the next base
 release: the routed ECO's first round writes its electrical report after
 the clock steps as `5_2_2_eco_func_clock steps_electrical.rpt`, with a
 space, because `flow/eco.tcl` names the report after the step's label.
-Renaming it changes a frozen flow script, and with it release 1.3's
-databases.
+Renaming it changes a frozen flow script, which only a new base release
+may do.
