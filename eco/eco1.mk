@@ -100,11 +100,14 @@ eco1-handoff:
 	  openroad -exit -no_init scripts/check_lef.tcl
 	bash scripts/check_model.sh $(ECO1)/handoff $(ECO1_RESULTS)/6_final.odb $(ECO1)/checks/model
 	cp $(ECO1_REPORTS)/scan_chains.rpt $(ECO1)/handoff/hornshark_fca_scan_chains.rpt
+	SCAN_ODB=$(ECO1_RESULTS)/6_final.odb SCAN_REPORT=$(ECO1_REPORTS)/scan_chains.rpt \
+	  SCAN_OUT=$(abspath $(ECO1))/handoff/hornshark_fca_scan_order.txt SCAN_SOURCE="release 1.4's final database" \
+	  openroad -exit -no_init -threads 1 scripts/scan_order.tcl
 
 eco1-handoff-views: eco1-handoff
 	mkdir -p handoff/eco1
 	cp $(ECO1)/handoff/hornshark_fca.lef $(ECO1)/handoff/hornshark_fca_*.lib \
-	  $(ECO1)/handoff/hornshark_fca_scan_chains.rpt handoff/eco1/
+	  $(ECO1)/handoff/hornshark_fca_scan_chains.rpt $(ECO1)/handoff/hornshark_fca_scan_order.txt handoff/eco1/
 
 # Release 1.4's views against release 1.3's committed ones: the LEF's pins
 # must not move and no arc may come or go; the arcs per port group go into
@@ -120,6 +123,7 @@ eco1-compare-doc:
 eco1-handoff-fault:
 	bash tests/check_lef_fault.sh $(ECO1)/handoff/hornshark_fca.lef $(ECO1_RESULTS)/6_final.odb $(ECO1)/checks/lef_fault
 	bash tests/check_model_fault.sh $(ECO1)/handoff $(ECO1_RESULTS)/6_final.odb $(ECO1)/checks/model_fault
+	bash tests/scan_order_fault.sh $(ECO1_RESULTS)/6_final.odb $(ECO1_REPORTS)/scan_chains.rpt $(ECO1)/checks/scan_order_fault
 
 # Floorplan and scan plan held against the ECO's final database
 eco1-floorplan:

@@ -67,23 +67,7 @@ proc inst_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-proc loads_of {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
+source [file join [file dirname [file dirname [file normalize [info script]]]] scripts scan_trace.tcl]
 
 # Cells and connections before the patch
 proc snapshot {block} {
@@ -456,58 +440,7 @@ say [format "patch: clk_cap skew predicted %.3f ns (before %.3f ns)" \
 # chains 0 to 6, right after it. They are stitched from the latest predicted
 # clock arrival to the earliest, so that no link between them launches on an
 # earlier clock than it captures on, which would cost shift-mode hold.
-proc chain_input {inst} {
-  foreach pin {SCD D A} {
-    set iterm [$inst findITerm $pin]
-    if {$iterm ne "NULL"} {
-      return $iterm
-    }
-  }
-  return ""
-}
-# Chain number of a scan flop, found back through the chain to its scan-in
-# buffer. Lockup latches and the shift mode's hold buffers pass it on.
-proc chain_of {inst} {
-  for {set step 0} {$step < 20000} {incr step} {
-    set input [chain_input $inst]
-    if {$input eq "" || [$input getNet] eq "NULL"} {
-      return ""
-    }
-    set driver [driver_of [$input getNet]]
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[regexp {^scan_in_buffer_(\d+)$} [$inst getName] -> chain]} {
-      return $chain
-    }
-  }
-  return ""
-}
-# The pin that carries the chain on from a scan flop's output: the next scan
-# input, lockup latch or scan-out buffer, reached through the shift mode's
-# hold buffers and delay cells alone
-proc chain_pin {net} {
-  foreach iterm [loads_of $net] {
-    set inst [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    if {$pin eq "SCD" || [string match scan_out_buffer_* [$inst getName]]
-        || [string match scan_lockup_* [$inst getName]]} {
-      return $iterm
-    }
-    if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          set found [chain_pin [$output getNet]]
-          if {$found ne ""} {
-            return $found
-          }
-        }
-      }
-    }
-  }
-  return ""
-}
+# (chain tracing: scripts/scan_trace.tcl)
 lassign [list 0.0 0.0] cx cy
 foreach inst $new_registers {
   lassign [inst_centre $inst] x y
@@ -557,29 +490,6 @@ say "patch: chain $chain order [join [lmap inst $order {plain [$inst getName]}] 
 # Chain report
 # The start's report gains the new registers on their chain. Every chain is
 # then traced from its scan-in buffer and must hold the reported length.
-proc chain_next {net} {
-  set iterm [chain_pin $net]
-  if {$iterm eq ""} {
-    return ""
-  }
-  return [$iterm getInst]
-}
-proc chain_length {block chain} {
-  set buffer [$block findInst scan_in_buffer_$chain]
-  set net [[$buffer findITerm X] getNet]
-  set length 0
-  for {set step 0} {$step < 20000} {incr step} {
-    set inst [chain_next $net]
-    if {$inst eq "" || [string match scan_out_buffer_* [$inst getName]]} {
-      return $length
-    }
-    if {[$inst findITerm SCD] ne "NULL"} {
-      incr length
-    }
-    set net [[$inst findITerm Q] getNet]
-  }
-  error "patch: chain $chain does not end"
-}
 set file [open $::env(PATCH_SCAN_REPORT)]
 set lines [split [string trimright [read $file] "\n"] "\n"]
 close $file
