@@ -132,7 +132,7 @@ with an ideal supply on every TopMetal1 strap, at the typical corner and
 with the power of the testbench workload. In the final routed run it is
 0.25% on VSS and 0.21% on VDD, 3.0 mV at worst (run signoff-4).
 
-As the block's part is small, we propose that the block keeps
+As the block's part is small, the plan is that the block keeps
 0.5% (6 mV) of the 3% and the chip's grid gets the rest, counted from the
 supply pads down to the block's TopMetal1 straps. The block's figure takes
 each strap as equipotential along its whole length. The chip's analysis

@@ -61,7 +61,7 @@ Bits       Field   Meaning
 3:0        mask    ``fail_mask`` bits of that site, stored as presented
 =========  ======  =====================================================
 
-A fail is ``fail_valid[s]`` high at a rising edge of clk_cap, which we call
+A fail is ``fail_valid[s]`` high at a rising edge of clk_cap, which is called
 edge 1 of that fail. A fail with an all-zero mask is still a record.
 
 The time of a record is a value that the block's clk_ts sampling register

@@ -112,7 +112,7 @@ free slots only from the drain count, and the drain moves record n only
 after its bank has read it. Both runs hold the ring at exactly its slots
 and find no write onto an unread record.
 
-We also decided:
+The model also settles:
 
 * ``take`` is a registered pulse. The bank treats its read register as empty
   in the cycle in which ``take`` is high and reads at the edge that ends it,

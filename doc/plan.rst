@@ -3,8 +3,8 @@ hornshark-fca specification
 
 hornshark-fca is the fail capture arbiter of the tester channel ASIC. Every
 clk_cap cycle the compare logic reports which of the 16 sites failed and on
-which pins. We stamp every fail with the tester time, keep it in a ring of
-2,048 records spread over eight SRAM banks, and deliver the records to the
+which pins. The block stamps every fail with the tester time, keeps it in a ring of
+2,048 records spread over eight SRAM banks, and delivers the records to the
 result bridge in time order on a valid/ready port. Software sets a fail
 quota for each site over a request/acknowledge register port, and a site
 that reaches its quota raises stop-on-fail to the sequencer.
@@ -34,7 +34,7 @@ presented, so a fail with an all-zero mask is still a record.
 Data flow
 ---------
 
-We number the clk_cap edges of one fail from the edge that samples the pins
+The clk_cap edges of one fail are numbered from the edge that samples the pins
 (edge 1).
 
 1. ``fca_port_west`` registers ``fail_valid``, ``fail_mask`` and
@@ -414,7 +414,7 @@ corner) is the longest fixed path, so the read register sits in the bank's
 channel.
 
 Hold gets one budget of 8% of the standard-cell area. The bank inputs need
-up to 1.05 ns of hold at the slow corner and 0.41 ns at the fast one. We tie
+up to 1.05 ns of hold at the slow corner and 0.41 ns at the fast one. The plan ties
 the bit masks, clock the macros 0.2 to 0.4 ns ahead of the mean register
 arrival, and expect about one delay cell for each remaining macro input.
 Between the tree and the extracted routed layout the macro inputs lost up

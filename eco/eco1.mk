@@ -84,9 +84,12 @@ eco1-rounds:
 	$(call ECO1_EXTRACT,eco1_5_pins,$(SHIFT_SDC),shift)
 	cp $(ECO1_RESULTS)/eco1_5_pins.odb $(ECO1_RESULTS)/5_2_route.odb
 
-# Fill, the final database and the GDS
+# Fill, the final database and the GDS: release 1.3's fill cells go back
+# where they still fit (eco/fill.tcl), new ones fill the rest
 eco1-finish:
-	$(ECO1_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	FILL_LIST=$(ECO1_RESULTS)/eco1_1_patch_fill.txt FILL_PREFIX=ECO1_FILL_ \
+	  $(call ECO1_RUN,eco/fill.tcl,5_3_fillcell)
+	$(ECO1_ORFS) do-5_route do-5_route.sdc do-finish do-gds
 	QT_QPA_PLATFORM=offscreen STAGE=6_final $(call ECO1_RUN,flow/image_route.tcl,6_image)
 
 eco1: eco1-patch

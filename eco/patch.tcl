@@ -179,6 +179,22 @@ set plan [json::json2dict [read $file]]
 close $file
 
 lassign [snapshot $block] cells_before nets_before
+# Fill
+# The fill cells leave the block for the patch, its legalization and the
+# rounds, and the ECO's fill step (eco/fill.tcl) puts every one of them back
+# that still fits, under its name, so that only the fill where new cells
+# stand changes. Their list goes beside the patched database.
+set file [open $::env(RESULTS_DIR)/[file rootname $::env(PATCH_OUT)]_fill.txt w]
+set fill_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    lassign [$inst getLocation] x y
+    puts $file [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient] [$inst getPlacementStatus]]
+    incr fill_count
+  }
+}
+close $file
+say "patch: $fill_count fill cells listed and removed"
 remove_fillers
 global_route -start_incremental
 

@@ -3,7 +3,7 @@ grt-1: why 5_1_grt.odb differs from run to run
 
 In signoff-13 and signoff-14 every stage database had the same checksum in
 each build except the global route's, 5_1_grt.odb, while the detailed
-route read from it came out the same. We ran the global-route step three
+route read from it came out the same. The global-route step ran three
 times from one 4_cts.odb (bf049ab5, a clean build of 01e4d28 on 7 threads,
 then the step twice more by hand with the flow's own command and 7 threads)
 and compared the results.
@@ -47,7 +47,7 @@ detailed route of this build has signoff-14's checksum (6c4b0f90b984), as
 did those of signoff-13's first part and rel3, whose 5_1_grt.odb differed
 too (runs/signoff-14.rst).
 
-We leave the step as it is. It belongs to the frozen flow, and neither
+The step stays as it is. It belongs to the frozen flow, and neither
 remedy was tried: the step on one thread, or clearing the pin access in the
 global-route hook before the database is written. No detailed route was run
 from the second or third database.

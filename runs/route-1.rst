@@ -33,8 +33,8 @@ the notch, where every layer has zero capacity.
 Diagnosis
 ---------
 
-We counted the placed cells by unit and region and measured each net's
-half-perimeter length. Two faults stood out, and neither was the channel
+The placed cells were counted by unit and region and each net's
+half-perimeter length measured. Two faults stood out, and neither was the channel
 width.
 
 The tie cells were far from their pins. The floorplan step splits the ties
@@ -53,8 +53,8 @@ through the arm mouths.
 
 The registers of banks 4 to 7 sat in the wrong places. The write and read
 registers of banks 4 and 5 were in the channel of banks 6 and 7, and most of
-bank 7's were in the east strip of the lower arm. To find out why, we froze
-every cell except the 2,160 macro ties and ran global placement alone. The
+bank 7's were in the east strip of the lower arm. To find out why, every
+cell except the 2,160 macro ties was frozen and global placement run alone. The
 ties of the flat banks landed on their pins, and those of the turned banks
 landed 333 um away:
 

@@ -5,7 +5,7 @@ This run added the two fixes of route-1 to the flow (``rows.tcl`` and
 ``global_place.tcl``) and kept every other setting, on the RTL of 7babbde
 (42,276 cells from synthesis). It went through ``make place`` on 8 threads
 and was routed globally straight after placement, as in route-1. For the
-figures before the change we ran the committed flow of 486d130 on the same
+figures before the change the committed flow of 486d130 ran on the same
 RTL (column "committed").
 
 What the tools said
@@ -53,7 +53,7 @@ band between the hub and the bank feet, so the sixteen 60-bit heads spread
 out right where the bank wires enter the channels. More router iterations
 did not help: after 30 the overflow was 5,327 and the wirelength 5.98 m.
 
-We then compared global placement alone (without the resizing step) from
+Global placement alone was then compared (without the resizing step) from
 this run's ``3_2_place_iop.odb``, each time legalized and routed with five
 extra iterations:
 

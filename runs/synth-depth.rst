@@ -1,7 +1,7 @@
 synth-depth: choosing the ingress depth
 =======================================
 
-We synthesized the RTL of 676a2e8 three times with ``make synth``, changing
+The RTL of 676a2e8 was synthesized three times with ``make synth``, changing
 only ``INGRESS_DEPTH`` in ``fca_pkg``. The counts are the flow's own count by
 unit (``synth_units.txt``), with the mapper's buffers apart, since the floorplan
 step removes them.
