@@ -37,6 +37,7 @@ signoff: | $(FLOW_RESULTS)/6_final.odb
 	$(MAKE) eco1 || status=1; \
 	$(MAKE) eco1-handoff || status=1; \
 	$(MAKE) eco1-compare || status=1; \
+	$(MAKE) eco1-except || status=1; \
 	signoff run $(ECO1_CONFIG) --record --out $(BUILD)/signoff/eco1 || status=1; \
 	$(MAKE) eco1-own || status=1; \
 	$(MAKE) eco1-floorplan || status=1; \

@@ -34,7 +34,7 @@ ECO1_ECO = ECO_IN=$(1).odb ECO_SPEF=$(ECO1_RESULTS)/$(1).spef ECO_OUT=$(2).odb E
 ECO1_CLOCK_CLEARANCE ?= 0.05
 
 .PHONY: eco1 eco1-source eco1-synth eco1-start eco1-patch eco1-rounds eco1-finish eco1-handoff \
-  eco1-handoff-views eco1-compare eco1-compare-doc eco1-handoff-fault eco1-floorplan eco1-own
+  eco1-handoff-views eco1-except eco1-compare eco1-compare-doc eco1-handoff-fault eco1-floorplan eco1-own
 
 # Patched sources and their synthesis with the flow's own script
 eco1-source:
@@ -88,6 +88,7 @@ eco1-rounds:
 # where they still fit (eco/fill.tcl), new ones fill the rest
 eco1-finish:
 	FILL_LIST=$(ECO1_RESULTS)/eco1_1_patch_fill.txt FILL_PREFIX=ECO1_FILL_ \
+	  FILL_DROPPED=$(ECO1_REPORTS)/eco1_fill_dropped.txt \
 	  $(call ECO1_RUN,eco/fill.tcl,5_3_fillcell)
 	$(ECO1_ORFS) do-5_route do-5_route.sdc do-finish do-gds
 	QT_QPA_PLATFORM=offscreen STAGE=6_final $(call ECO1_RUN,flow/image_route.tcl,6_image)
@@ -111,6 +112,12 @@ eco1-handoff-views: eco1-handoff
 	mkdir -p handoff/eco1
 	cp $(ECO1)/handoff/hornshark_fca.lef $(ECO1)/handoff/hornshark_fca_*.lib \
 	  $(ECO1)/handoff/hornshark_fca_scan_chains.rpt $(ECO1)/handoff/hornshark_fca_scan_order.txt handoff/eco1/
+
+# The configuration's [frozen] except list must name exactly the start cells
+# that the ECO removed: the swept cells and the fill where new cells stand
+eco1-except:
+	python3 eco/except_check.py --config $(ECO1_CONFIG) \
+	  --list $(ECO1_REPORTS)/eco1_patch_swept.txt --list $(ECO1_REPORTS)/eco1_fill_dropped.txt
 
 # Release 1.4's views against release 1.3's committed ones: the LEF's pins
 # must not move and no arc may come or go; the arcs per port group go into

@@ -3,6 +3,7 @@
 # (FILL_LIST) goes back under its name, master, place and orientation where
 # its sites are still free; then filler_placement fills the gaps that are
 # left, under names of their own (FILL_PREFIX), with the flow's fill cells.
+# The names of the fill cells left out go to FILL_DROPPED.
 # The result is the flow's fill stage database, which the flow's routing,
 # finish and GDS stages take on.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -29,6 +30,7 @@ foreach inst [$block getInsts] {
 set file [open $::env(FILL_LIST)]
 set restored 0
 set dropped 0
+set dropped_names {}
 foreach line [split [string trimright [read $file] "\n"] "\n"] {
   lassign $line name master_name x y orient status
   set master [$db findMaster $master_name]
@@ -44,6 +46,7 @@ foreach line [split [string trimright [read $file] "\n"] "\n"] {
   }
   if {!$free} {
     incr dropped
+    lappend dropped_names $name
     continue
   }
   if {[$block findInst $name] ne "NULL"} {
@@ -58,6 +61,9 @@ foreach line [split [string trimright [read $file] "\n"] "\n"] {
   }
   incr restored
 }
+close $file
+set file [open $::env(FILL_DROPPED) w]
+puts -nonewline $file [join [lsort $dropped_names] "\n"]
 close $file
 puts "fill: $restored fill cells of the start back in place, $dropped left out where cells now stand"
 global_connect

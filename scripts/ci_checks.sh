@@ -66,6 +66,7 @@ step floorplan_fault make flow-check-test
 step layer_rc_fault bash tests/layer_rc_fault.sh build/checks/layer_rc_fault
 step spef_keep_fault bash tests/spef_keep_fault.sh build/checks/spef_keep_fault
 step compare_views_fault bash tests/compare_views_fault.sh build/checks/compare_views_fault
+step except_check_fault bash tests/except_check_fault.sh build/checks/except_check_fault
 
 wait $eco1_pid
 if [ $? -eq 0 ]; then
