@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 CONFIG := signoff/hornshark_fca.toml
 BUILD := build
+.DEFAULT_GOAL := all
 
 .PHONY: all lock bench mutants coverage ci signoff signoff-base handoff handoff-fault handoff-views clean
 
@@ -26,20 +27,39 @@ coverage:
 ci:
 	bash scripts/ci_checks.sh
 
+# The stage targets come before the sign-off's rules, whose prerequisites
+# name their results
+include model/models.mk
+include flow/flow.mk
+include scripts/signoff_own.mk
+include eco/eco1.mk
+
 # Whole sign-off of release 1.4 from a clean build: release 1.3's flow to
 # its final database, whose checksum must be release 1.3's, then the first
 # ECO to GDS, its hand-off views, the signoff command on the ECO's
 # configuration, and the project's own checks on the ECO's final database.
 # The views come before sign-off because it compares the committed ones with
-# them. Every step runs, and the target fails if any of them failed.
+# them. Every step runs, and the target fails if any of them failed. The
+# signoff command and the own checks that read its extraction run beside the
+# checks that need only the database and the views.
 signoff: | $(FLOW_RESULTS)/6_final.odb
 	status=0; \
 	$(MAKE) eco1 || status=1; \
 	$(MAKE) eco1-handoff || status=1; \
-	$(MAKE) eco1-compare || status=1; \
-	$(MAKE) eco1-except || status=1; \
+	$(MAKE) -k -j2 eco1-signoff-run eco1-side-checks || status=1; \
+	exit $$status
+
+.PHONY: eco1-signoff-run eco1-side-checks
+eco1-signoff-run:
+	status=0; \
 	signoff run $(ECO1_CONFIG) --record --out $(BUILD)/signoff/eco1 || status=1; \
 	$(MAKE) eco1-own || status=1; \
+	exit $$status
+
+eco1-side-checks:
+	status=0; \
+	$(MAKE) eco1-compare || status=1; \
+	$(MAKE) eco1-except || status=1; \
 	$(MAKE) eco1-floorplan || status=1; \
 	bash scripts/scan_flush.sh $(ECO1_RESULTS)/6_final.odb $(ECO1_REPORTS)/scan_chains.rpt $(ECO1)/checks/scan_flush || status=1; \
 	bash scripts/xcheck.sh --rtl $(ECO1)/src/rtl --out $(ECO1)/checks/xcheck_rtl || status=1; \
@@ -78,10 +98,6 @@ handoff-views: handoff
 	mkdir -p handoff
 	cp $(BUILD)/handoff/hornshark_fca.lef $(BUILD)/handoff/hornshark_fca_*.lib handoff/
 
-include model/models.mk
-include flow/flow.mk
-include scripts/signoff_own.mk
-include eco/eco1.mk
 
 clean:
 	rm -rf $(BUILD)/signoff $(BUILD)/flow $(BUILD)/model $(BUILD)/ci
