@@ -503,32 +503,6 @@ say "patch: chain $chain takes [llength $order] registers after [plain [$anchor 
   before [plain [[$successor getInst] getName]]"
 say "patch: chain $chain order [join [lmap inst $order {plain [$inst getName]}] { }]"
 
-# Chain report
-# The start's report gains the new registers on their chain. Every chain is
-# then traced from its scan-in buffer and must hold the reported length.
-set file [open $::env(PATCH_SCAN_REPORT)]
-set lines [split [string trimright [read $file] "\n"] "\n"]
-close $file
-set file [open $::env(REPORTS_DIR)/scan_chains.rpt w]
-foreach line $lines {
-  if {[regexp {^(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\S+)\s+(\S+)\s+(\S+)$} $line -> number length lockups wire domains first last]} {
-    if {$number == $chain} {
-      incr length [llength $order]
-      if {[plain [[$successor getInst] getName]] eq "scan_out_buffer_$chain"} {
-        set last [[lindex $order end] getName]
-      }
-    }
-    set traced [chain_length $block $number]
-    if {$traced != $length} {
-      error "patch: chain $number holds $traced scan flops, the report $length"
-    }
-    set line [format "%-5d %6d %7d %9s  %-24s %s  %s" $number $length $lockups $wire $domains $first $last]
-  }
-  puts $file $line
-}
-close $file
-say "patch: chain lengths traced and written to scan_chains.rpt"
-
 # Legalization of the new cells
 set locked {}
 foreach inst [$block getInsts] {
@@ -549,6 +523,47 @@ dict for {inst spot} $placed_new {
   set moved_far [expr {max($moved_far, (abs($lx - $x) + abs($ly - $y)) / $dbu)}]
 }
 say [format "patch: new cells legalized, farthest %.1f um from their start" $moved_far]
+
+# Chain report
+# The start's report gains the new registers on their chain, and the chain's
+# wire the Manhattan length of the new links between cell origins, less the
+# link that they replace, as the stitcher counts it. Every chain is then
+# traced from its scan-in buffer and must hold the reported length.
+proc origin_distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+set links [concat [list $anchor] $order [list [$successor getInst]]]
+set added_wire [expr {-[origin_distance $anchor [$successor getInst]]}]
+for {set i 1} {$i < [llength $links]} {incr i} {
+  incr added_wire [origin_distance [lindex $links [expr {$i - 1}]] [lindex $links $i]]
+}
+set file [open $::env(PATCH_SCAN_REPORT)]
+set lines [split [string trimright [read $file] "\n"] "\n"]
+close $file
+set file [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+foreach line $lines {
+  if {[regexp {^(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\S+)\s+(\S+)\s+(\S+)$} $line -> number length lockups wire domains first last]} {
+    if {$number == $chain} {
+      incr length [llength $order]
+      set wire [expr {round($wire + double($added_wire) / $dbu)}]
+      if {[plain [[$successor getInst] getName]] eq "scan_out_buffer_$chain"} {
+        set last [[lindex $order end] getName]
+      }
+    }
+    set traced [chain_length $block $number]
+    if {$traced != $length} {
+      error "patch: chain $number holds $traced scan flops, the report $length"
+    }
+    set line [format "%-5d %6d %7d %9s  %-24s %s  %s" $number $length $lockups $wire $domains $first $last]
+  }
+  puts $file $line
+}
+close $file
+say [format "patch: chain lengths traced and written to scan_chains.rpt, chain %d's wire %+.0f um" \
+  $chain [expr {double($added_wire) / $dbu}]]
+
 
 # Timing of the placed patch
 # Every routed session reroutes the block from its guides and costs one to
