@@ -549,3 +549,13 @@ of the run's last stage. Runs up to signoff-3 are on 8 threads, later ones on 7 
      - \-
      - \-
      - `eco1-1 <eco1-1.rst>`_
+   * - eco1-2
+     - 39be366 (patch session)
+     - PEAK ECO patch on release 1.3's final database (67dbcf7056c2), detailed route
+     - 0.999 through the patch (placed)
+     - \-
+     - 0.086 through the patch (placed)
+     - \-
+     - 3 left after 16 iterations (detailed route still running)
+     - \-
+     - `eco1-2 <eco1-2.rst>`_

@@ -42,8 +42,20 @@ patched copy. What it still misses is one `make signoff` from a clean
 checkout of one commit, in one or two parts, that builds release 1.3's
 database with its checksum, runs the ECO on it and ends SIGNOFF PASS for
 the ECO's configuration with every own check passing, and then the release
-run. Until then the hand-off views of release 1.4 are not committed. The
-ECO has been tried only on release 1.3's detailed route (runs/eco1-1.rst).
+run. Until then the hand-off views of release 1.4 are not committed.
+
+The ECO was first tried on release 1.3's detailed route (runs/eco1-1.rst)
+and then on release 1.3's final database itself, rebuilt with its checksum
+(runs/eco1-2.rst). There the patch met func setup, hold, slew and
+capacitance before routing (setup 0.999 ns and hold 0.086 ns through its
+nets, on placement estimates and the start's extraction), and its detailed
+route, which works through the whole block, was down to 3 violations after
+16 iterations and 2 hours, when this was written; eco1-2 gives how far the
+trial got. The base alone takes about 6 h 30 min on this machine, so a
+clean `make signoff` of release 1.4 must run in two parts
+(`make signoff-part1`, then `make signoff-part2` with `build/` kept), and
+whether the second part ends inside six hours depends on the patch's
+detailed route.
 
 ## Build and test
 
