@@ -29,6 +29,10 @@ ECO1_ECO = ECO_IN=$(1).odb ECO_SPEF=$(ECO1_RESULTS)/$(1).spef ECO_OUT=$(2).odb E
   ECO_MACRO_LEAD=$(ECO_MACRO_LEAD) \
   $(call ECO1_RUN,flow/eco.tcl,$(2))
 
+# Detailed routing iterations of the patch session, after which a route with
+# violations stops the session (release 1.3's routes end by the twelfth)
+ECO1_ROUTE_END_ITER ?= 20
+
 # New clock sinks keep this far (ns at slow) inside both ends of the clk_cap
 # arrivals, so that neither end of the skew moves
 ECO1_CLOCK_CLEARANCE ?= 0.05
@@ -66,7 +70,7 @@ eco1-patch: eco1-synth eco1-start
 	  PATCH_SPEF=$(ECO1_RESULTS)/eco1_0_start.spef PATCH_SDC=$(FUNC_SDC) \
 	  PATCH_REPORT=$(ECO1_REPORTS)/eco1_patch.rpt PATCH_SCAN_REPORT=$(FLOW_REPORTS)/scan_chains.rpt \
 	  ECO_CLOCK_CLEARANCE=$(ECO1_CLOCK_CLEARANCE) ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN) \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_ROUTE_END_ITER=$(ECO1_ROUTE_END_ITER) \
 	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) $(call ECO1_RUN,eco/patch.tcl,eco1_1_patch)
 
 # The routed ECO's own rounds on the patched database: slew, capacitance,

@@ -682,12 +682,36 @@ write_db $::env(RESULTS_DIR)/[file rootname $::env(PATCH_OUT)]_placed.odb
 # Incremental routing
 global_route -end_incremental
 set tag [file rootname $::env(PATCH_OUT)]
-set route_args [list -output_drc $::env(REPORTS_DIR)/${tag}_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+# The route stops after ECO_ROUTE_END_ITER iterations: in trial eco1-2 it
+# held 3 Metal2 shorts from the fourteenth iteration on, at about 15 minutes
+# an iteration, where release 1.3's routes end by the twelfth. A route that
+# stops with violations ends the session, with the router's DRC report.
+set drc_report $::env(REPORTS_DIR)/${tag}_drc.rpt
+set route_args [list -output_drc $drc_report -verbose 1 -droute_end_iter $::env(ECO_ROUTE_END_ITER)]
+proc route_violations {path} {
+  if {![file exists $path]} {
+    error "patch: no DRC report $path from the detailed route"
+  }
+  set file [open $path]
+  set count [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  return $count
+}
+proc route_once {args} {
+  detailed_route {*}$args
+  set count [route_violations $::drc_report]
+  say "patch: detailed route ends with $count violations"
+  if {$count > 0} {
+    close $::report
+    write_db $::env(RESULTS_DIR)/[file rootname $::env(PATCH_OUT)]_unfinished.odb
+    error "patch: $count routing violations left after $::env(ECO_ROUTE_END_ITER) iterations, in $::drc_report"
+  }
+}
+route_once {*}$route_args
 set rounds 0
 while {[check_antennas] && $rounds < 2} {
   repair_antennas
-  detailed_route {*}$route_args
+  route_once {*}$route_args
   incr rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/${tag}_antennas.log
