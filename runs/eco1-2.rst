@@ -148,23 +148,35 @@ rounds, the ECO, its sign-off and the own checks) lasts about as long as
 the first (release 1.3 through the first round, about 5 h); whether both
 end inside six hours here depends on the patch's detailed route.
 
-State at the time of writing
-----------------------------
+Stopped
+-------
 
-At 12:48 UTC the patch session's detailed route was in its seventeenth
-iteration with 3 violations left since the fourteenth, 2 h after it began.
+The route held the same 3 Metal2 shorts through the fifteenth to the
+eighteenth iteration, each about 15 minutes on 7 threads, and the router
+would have gone on to its default of 64 iterations, another 11 hours or
+so. The trial was stopped at 13:02 UTC, 2 h 15 min into the route. The
+router writes its DRC report only when it ends, so where the shorts lie
+is not known from this trial. A probe of the placed patch found 68 of the
+302 new cells under a Metal2 pad of the supply grid's via stacks (the
+TopMetal1 straps' stacks down to the Metal1 rails); cells of release 1.3
+sit under them too, so that alone does not explain the shorts.
+
+The patch session now stops its route after ``ECO1_ROUTE_END_ITER``
+iterations (20) and ends with the router's DRC report and the unfinished
+database when violations are left. A run of ``make eco1-patch`` with the
+cap at 15 began at 13:03 UTC, for that report.
+
 The antenna check, the repair rounds on the routed patch's extraction,
 fill and GDS, the hand-off views, the sign-off on the ECO's configuration
-and the own checks had not run. Release 1.4's [frozen] except list, its
+and the own checks did not run. Release 1.4's [frozen] except list, its
 goals on the frozen figures and its hand-off views wait for those steps.
 
 Next
 ----
 
-- Find where the last violations of the patch's detailed route lie, from
-  the route's DRC report, and why the router keeps them; the new cells sit
-  where release 1.3's fill was, under routed nets that the patch does not
-  change.
-- Set the except list and the goals from this trial's figures, commit the
-  views, and run release 1.4's ``make signoff`` in its two parts from one
-  commit.
+- Read the capped route's DRC report, find what the 3 shorts touch, and
+  fix their cause in the patch session (the placement of the new cells,
+  or the nets that the patch leaves routed around them).
+- Set the except list and the goals from the figures of a completed run,
+  commit the views, and run release 1.4's ``make signoff`` in its two
+  parts from one commit.

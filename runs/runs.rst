@@ -556,6 +556,6 @@ of the run's last stage. Runs up to signoff-3 are on 8 threads, later ones on 7 
      - \-
      - 0.086 through the patch (placed)
      - \-
-     - 3 left after 16 iterations (detailed route still running)
+     - 3 Metal2 shorts from the 14th to the 18th iteration (stopped)
      - \-
      - `eco1-2 <eco1-2.rst>`_

@@ -49,9 +49,10 @@ and then on release 1.3's final database itself, rebuilt with its checksum
 (runs/eco1-2.rst). There the patch met func setup, hold, slew and
 capacitance before routing (setup 0.999 ns and hold 0.086 ns through its
 nets, on placement estimates and the start's extraction), and its detailed
-route, which works through the whole block, was down to 3 violations after
-16 iterations and 2 hours, when this was written; eco1-2 gives how far the
-trial got. The base alone takes about 6 h 30 min on this machine, so a
+route, which works through the whole block, held 3 Metal2 shorts from
+its fourteenth iteration on and was stopped after 2 h 15 min; the patch
+session now caps the route and reports what is left, and the cause of the
+shorts is open. The base alone takes about 6 h 30 min on this machine, so a
 clean `make signoff` of release 1.4 must run in two parts
 (`make signoff-part1`, then `make signoff-part2` with `build/` kept), and
 whether the second part ends inside six hours depends on the patch's
