@@ -274,3 +274,12 @@ Release 1.4 ECO
        routes; a round whose input meets every limit keeps it.
      - The patch report (``eco1_patch.rpt``) and the rounds' logs in the
        ECO's record.
+   * - E8
+     - The patch's detailed route keeps a few violations and runs on to the
+       router's default of 64 iterations, about 15 minutes each (trial
+       eco1-2: 3 Metal2 shorts from the fourteenth iteration on).
+     - high
+     - The route stops after ``ECO1_ROUTE_END_ITER`` iterations and the
+       session ends with the router's DRC report when violations are left.
+       The cause of the shorts is not found yet.
+     - Open: the capped run's DRC report (eco1-2).
