@@ -281,5 +281,7 @@ Release 1.4 ECO
      - high
      - The route stops after ``ECO1_ROUTE_END_ITER`` iterations and the
        session ends with the router's DRC report when violations are left.
-       The cause of the shorts is not found yet.
-     - Open: the capped run's DRC report (eco1-2).
+       The capped run's report puts the 3 shorts among crossbar nets that
+       the patch did not change, 63 um from the nearest new cell; why the
+       router reroutes them is not found yet.
+     - Open: eco1-2.

@@ -164,7 +164,29 @@ sit under them too, so that alone does not explain the shorts.
 The patch session now stops its route after ``ECO1_ROUTE_END_ITER``
 iterations (20) and ends with the router's DRC report and the unfinished
 database when violations are left. A run of ``make eco1-patch`` with the
-cap at 15 began at 13:03 UTC, for that report.
+cap at 15 (e3fd0e7, 13:03 to 14:59 UTC) made the same patch and the same
+route, iteration for iteration, and stopped as designed:
+
+::
+
+   patch: detailed route ends with 3 violations
+   patch: 3 routing violations left after 15 iterations, in .../eco1_1_patch_drc.rpt
+
+   violation type: Short  srcs: net:u_crossbar._8878_ net:u_crossbar._8879_
+       bbox = (891.7400, 663.0900) - (891.9400, 664.1650) on Layer Metal2
+   violation type: Short  srcs: net:net18676 net:u_crossbar._8878_
+       bbox = (898.4600, 659.6750) - (898.6100, 659.9750) on Layer Metal2
+   violation type: Short  srcs: net:net18676 net:u_crossbar._8878_
+       bbox = (898.4600, 659.7750) - (898.6100, 659.9750) on Layer Metal2
+
+All three nets belong to the crossbar and are not among the patch's
+changed nets, and every cell within 10 um is release 1.3's; the nearest
+new cell (``eco1_cell_176``) stands 63 um away. The router ripped up
+routed nets that the patch left alone, in the crossbar, and could not close
+them again. Why it reroutes there, whether the patch's new routes crowd
+that region or whether the router moves wires that had no violation, is
+the open question for the next trial; the unfinished database is kept in
+the build as ``eco1_1_patch_unfinished.odb``.
 
 The antenna check, the repair rounds on the routed patch's extraction,
 fill and GDS, the hand-off views, the sign-off on the ECO's configuration
@@ -174,9 +196,9 @@ goals on the frozen figures and its hand-off views wait for those steps.
 Next
 ----
 
-- Read the capped route's DRC report, find what the 3 shorts touch, and
-  fix their cause in the patch session (the placement of the new cells,
-  or the nets that the patch leaves routed around them).
+- Find why the router ripped up the crossbar nets ``u_crossbar._8878_``,
+  ``_8879_`` and ``net18676``, 63 um from the nearest new cell, and fix
+  the cause in the patch session.
 - Set the except list and the goals from the figures of a completed run,
   commit the views, and run release 1.4's ``make signoff`` in its two
   parts from one commit.

@@ -50,9 +50,10 @@ and then on release 1.3's final database itself, rebuilt with its checksum
 capacitance before routing (setup 0.999 ns and hold 0.086 ns through its
 nets, on placement estimates and the start's extraction), and its detailed
 route, which works through the whole block, held 3 Metal2 shorts from
-its fourteenth iteration on and was stopped after 2 h 15 min; the patch
-session now caps the route and reports what is left, and the cause of the
-shorts is open. The base alone takes about 6 h 30 min on this machine, so a
+its fourteenth iteration on and was stopped after 2 h 15 min. The patch
+session now caps the route and reports what is left: the shorts lie among
+crossbar nets that the patch did not change, 63 um from the nearest new
+cell, and why the router reroutes them is open. The base alone takes about 6 h 30 min on this machine, so a
 clean `make signoff` of release 1.4 must run in two parts
 (`make signoff-part1`, then `make signoff-part2` with `build/` kept), and
 whether the second part ends inside six hours depends on the patch's
