@@ -3,6 +3,7 @@
   "files": [
     "rtl/fca_pkg.sv",
     "rtl/fca_sync.sv",
+    "rtl/fca_sync_reset.sv",
     "rtl/fca_reset_sync.sv",
     "rtl/fca_clock_gate.sv",
     "rtl/fca_clock_mux.sv",

@@ -1,8 +1,8 @@
 # Physical flow on OpenROAD-flow-scripts
 
 WORK_HOME ?= $(BUILD)/flow
-# Runs repeat exactly at a fixed thread count; sign-off runs use 7.
-FLOW_THREADS ?= 7
+# Runs repeat exactly at a fixed thread count; sign-off runs use 12.
+FLOW_THREADS ?= 12
 FLOW_WORK := $(abspath $(WORK_HOME))
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/hornshark_fca/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/hornshark_fca/base

@@ -2,9 +2,21 @@
 // clk_reg, and the access itself is performed once per request in clk_cap.
 // A request level crosses to clk_cap and a done level crosses back, while the
 // command and the read data wait in registers that load only at the start of
-// a transfer and at its access. The clk_reg side acknowledges only while
-// clk_cap is out of reset, so a request that meets a clk_cap reset is
-// performed again once that reset ends.
+// a transfer and at its access.
+//
+// One flip-flop, request, decides each acknowledge. At each clk_reg edge
+// while the done level is seen it samples whether clk_cap is out of reset:
+// if so it falls, and reg_ack (busy and not request) rises at that same
+// edge, with reg_rdata loaded at that edge; if not, it stays high, no
+// acknowledge is given, and the access is performed again once the clk_cap
+// reset ends. Nothing else samples the clk_cap reset state, so reg_ack,
+// the request level and reg_rdata never disagree about an edge.
+//
+// Each reset leaves no handshake level of its side from before it: a clk_cap
+// reset clears the request synchronizer with the rest of the clk_cap side,
+// and a clk_reg reset sets the done synchronizer, so that a new transfer
+// starts only after the done level of clk_cap has been seen afresh. The done
+// level rises only for a request that clk_cap still sees.
 module fca_reg_port (
   input  logic        clk_reg,
   input  logic        rst_reg_n,
@@ -24,6 +36,7 @@ module fca_reg_port (
 );
 
   logic        request;
+  logic        busy;
   logic [7:0]  command_addr;
   logic        command_write;
   logic [31:0] command_wdata;
@@ -38,26 +51,27 @@ module fca_reg_port (
   logic [31:0] read_data;
 
   // clk_reg side
-  assign start = reg_req & ~reg_ack & ~request & ~reg_done;
-  assign finish = request & reg_done & cap_ready;
+  assign start = reg_req & ~busy & ~request & ~reg_done;
+  assign finish = reg_done & cap_ready;
 
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
       request <= 1'b0;
-      reg_ack <= 1'b0;
+      busy <= 1'b0;
     end else begin
       if (start) begin
         request <= 1'b1;
       end else if (finish) begin
         request <= 1'b0;
       end
-      if (finish) begin
-        reg_ack <= 1'b1;
-      end else if (!reg_req) begin
-        reg_ack <= 1'b0;
-      end
+      busy <= request | (busy & reg_req);
     end
   end
+
+  // busy rises one edge after request and falls only when request is low,
+  // so the two never change at one edge in opposite senses and reg_ack has
+  // no glitch
+  assign reg_ack = busy & ~request;
 
   // The command is held for the whole transfer and has no reset, so a reset
   // of either side never changes an access that the other side may still
@@ -70,19 +84,24 @@ module fca_reg_port (
     end
   end
 
+  // loaded at every edge at which request may fall, from read data that is
+  // held from its access on, so the edge that acknowledges also loads it
   always_ff @(posedge clk_reg) begin
-    if (finish) begin
+    if (request & reg_done) begin
       reg_rdata <= read_data;
     end
   end
 
-  fca_sync u_done_sync (
-    .clk (clk_reg),
-    .d   (done),
-    .q   (reg_done)
+  fca_sync_reset #(.RESET_VALUE(1'b1)) u_done_sync (
+    .clk   (clk_reg),
+    .rst_n (rst_reg_n),
+    .d     (done),
+    .q     (reg_done)
   );
 
-  // This is a data qualifier, not a reset, so the scan bypass stays off.
+  // clk_cap reset state on clk_reg: cleared at once by the clk_cap reset and
+  // released after two clk_reg edges. Only request samples it. The scan
+  // bypass stays off, since this is a data qualifier and not a reset.
   fca_reset_sync u_cap_ready (
     .clk       (clk_reg),
     .rst_in_n  (rst_cap_n),
@@ -91,10 +110,11 @@ module fca_reg_port (
   );
 
   // clk_cap side
-  fca_sync u_request_sync (
-    .clk (clk_cap),
-    .d   (request),
-    .q   (cap_request)
+  fca_sync_reset #(.RESET_VALUE(1'b0)) u_request_sync (
+    .clk   (clk_cap),
+    .rst_n (rst_cap_n),
+    .d     (request),
+    .q     (cap_request)
   );
 
   // The command is copied into clk_cap one edge ahead of the access, and the
@@ -111,7 +131,7 @@ module fca_reg_port (
       load <= cap_request & ~done & ~load & ~access & ~apply;
       access <= load;
       apply <= access;
-      if (apply) begin
+      if (apply & cap_request) begin
         done <= 1'b1;
       end else if (!cap_request) begin
         done <= 1'b0;
