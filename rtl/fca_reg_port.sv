@@ -1,22 +1,10 @@
 // Register port. The host runs a four-phase request/acknowledge handshake on
-// clk_reg, and the access itself is performed once per request in clk_cap.
-// A request level crosses to clk_cap and a done level crosses back, while the
-// command and the read data wait in registers that load only at the start of
-// a transfer and at its access.
-//
-// One flip-flop, request, decides each acknowledge. At each clk_reg edge
-// while the done level is seen it samples whether clk_cap is out of reset:
-// if so it falls, and reg_ack (busy and not request) rises at that same
-// edge, with reg_rdata loaded at that edge; if not, it stays high, no
-// acknowledge is given, and the access is performed again once the clk_cap
-// reset ends. Nothing else samples the clk_cap reset state, so reg_ack,
-// the request level and reg_rdata never disagree about an edge.
-//
-// Each reset leaves no handshake level of its side from before it: a clk_cap
-// reset clears the request synchronizer with the rest of the clk_cap side,
-// and a clk_reg reset sets the done synchronizer, so that a new transfer
-// starts only after the done level of clk_cap has been seen afresh. The done
-// level rises only for a request that clk_cap still sees.
+// clk_reg, and the access is performed once per request in clk_cap, with a
+// request level crossing to clk_cap and a done level crossing back. The
+// request flip-flop alone samples whether clk_cap is out of reset, and its
+// fall is the acknowledge, so reg_ack, the request level and reg_rdata always
+// follow one decision. Each reset clears the handshake levels of its side,
+// and a new transfer starts only once the done level is seen afresh.
 module fca_reg_port (
   input  logic        clk_reg,
   input  logic        rst_reg_n,
@@ -41,6 +29,7 @@ module fca_reg_port (
   logic        command_write;
   logic [31:0] command_wdata;
   logic        reg_done;
+  logic        reg_settled;
   logic        cap_ready;
   logic        start;
   logic        finish;
@@ -51,7 +40,7 @@ module fca_reg_port (
   logic [31:0] read_data;
 
   // clk_reg side
-  assign start = reg_req & ~busy & ~request & ~reg_done;
+  assign start = reg_req & reg_settled & ~busy & ~request & ~reg_done;
   assign finish = reg_done & cap_ready;
 
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
@@ -92,11 +81,20 @@ module fca_reg_port (
     end
   end
 
-  fca_sync_reset #(.RESET_VALUE(1'b1)) u_done_sync (
+  fca_sync_reset u_done_sync (
     .clk   (clk_reg),
     .rst_n (rst_reg_n),
     .d     (done),
     .q     (reg_done)
+  );
+
+  // A clk_reg reset leaves the done level of clk_cap unknown to this side,
+  // so a new transfer waits two edges for the synchronizer to show it again.
+  fca_reset_sync u_reg_settle (
+    .clk       (clk_reg),
+    .rst_in_n  (rst_reg_n),
+    .test_mode (1'b0),
+    .rst_out_n (reg_settled)
   );
 
   // clk_cap reset state on clk_reg: cleared at once by the clk_cap reset and
@@ -110,7 +108,7 @@ module fca_reg_port (
   );
 
   // clk_cap side
-  fca_sync_reset #(.RESET_VALUE(1'b0)) u_request_sync (
+  fca_sync_reset u_request_sync (
     .clk   (clk_cap),
     .rst_n (rst_cap_n),
     .d     (request),

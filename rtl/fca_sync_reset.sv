@@ -1,7 +1,5 @@
-// two-stage synchronizer with an asynchronous reset to RESET_VALUE
-module fca_sync_reset #(
-  parameter logic RESET_VALUE = 1'b0
-) (
+// two-stage synchronizer, cleared asynchronously
+module fca_sync_reset (
   input  logic clk,
   input  logic rst_n,
   input  logic d,
@@ -13,8 +11,8 @@ module fca_sync_reset #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage1 <= RESET_VALUE;
-      stage2 <= RESET_VALUE;
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
     end else begin
       stage1 <= d;
       stage2 <= stage1;
