@@ -6,7 +6,7 @@ CONFIG := signoff/hornshark_fca.toml
 BUILD := build
 .DEFAULT_GOAL := all
 
-.PHONY: all lock bench mutants coverage ci signoff signoff-base handoff handoff-fault handoff-views clean
+.PHONY: all lock bench mutants coverage ci signoff handoff handoff-fault handoff-views clean
 
 all: bench
 
@@ -32,52 +32,64 @@ ci:
 include model/models.mk
 include flow/flow.mk
 include scripts/signoff_own.mk
-include eco/eco1.mk
 
-# Whole sign-off of release 1.4 from a clean build: release 1.3's flow to
-# its final database, whose checksum must be release 1.3's, then the first
-# ECO to GDS, its hand-off views, the signoff command on the ECO's
-# configuration, and the project's own checks on the ECO's final database.
-# The views come before sign-off because it compares the committed ones with
-# them. Every step runs, and the target fails if any of them failed. The
-# signoff command and the own checks that read its extraction run beside the
-# checks that need only the database and the views.
-signoff: | $(FLOW_RESULTS)/6_final.odb
-	status=0; \
-	$(MAKE) eco1 || status=1; \
-	$(MAKE) eco1-handoff || status=1; \
-	$(MAKE) -k -j2 eco1-signoff-run eco1-side-checks || status=1; \
-	exit $$status
-
-.PHONY: eco1-signoff-run eco1-side-checks
-eco1-signoff-run:
-	status=0; \
-	signoff run $(ECO1_CONFIG) --record --out $(BUILD)/signoff/eco1 || status=1; \
-	$(MAKE) eco1-own || status=1; \
-	exit $$status
-
-eco1-side-checks:
-	status=0; \
-	$(MAKE) eco1-compare || status=1; \
-	$(MAKE) eco1-except || status=1; \
-	$(MAKE) eco1-floorplan || status=1; \
-	bash scripts/scan_flush.sh $(ECO1_RESULTS)/6_final.odb $(ECO1_REPORTS)/scan_chains.rpt $(ECO1)/checks/scan_flush || status=1; \
-	bash scripts/xcheck.sh --rtl $(ECO1)/src/rtl --out $(ECO1)/checks/xcheck_rtl || status=1; \
-	bash scripts/xcheck.sh --out $(ECO1)/checks/xcheck_final $(ECO1_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) eco1-handoff-fault || status=1; \
-	exit $$status
-
-# Sign-off of release 1.3 alone, on the frozen flow's final database
-signoff-base: finish
+# Whole sign-off from a clean build: the flow to GDS, the hand-off views,
+# the signoff command and the own checks. The views come first because
+# sign-off compares the committed ones with them. Every step runs, and the
+# target fails if any of them failed. The signoff command and the own checks
+# that read its extraction run beside the checks that need only the
+# database and the views.
+.PHONY: signoff-run side-checks compare-views signoff-part1 signoff-part2
+signoff: finish
 	status=0; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) -k -j2 signoff-run side-checks || status=1; \
+	exit $$status
+
+signoff-run:
+	status=0; \
 	signoff run $(CONFIG) --record --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) signoff-own || status=1; \
+	exit $$status
+
+side-checks:
+	status=0; \
+	CHECK_ODB=$(FLOW_RESULTS)/6_final.odb $(call FLOW_RUN,scripts/check_floorplan.tcl,check_floorplan_final) || status=1; \
 	bash scripts/scan_flush.sh $(FLOW_RESULTS)/6_final.odb $(FLOW_REPORTS)/scan_chains.rpt $(BUILD)/checks/scan_flush || status=1; \
 	bash scripts/xcheck.sh --out $(BUILD)/checks/xcheck_rtl || status=1; \
 	bash scripts/xcheck.sh --out $(BUILD)/checks/xcheck_final $(FLOW_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) handoff-fault || status=1; \
+	$(MAKE) compare-views || status=1; \
 	exit $$status
+
+# The built views against release 1.3's: no LEF pin may move and no
+# Liberty arc may appear or disappear
+RELEASE_BEFORE := d634563
+compare-views:
+	rm -rf $(BUILD)/checks/views-1.3 && mkdir -p $(BUILD)/checks/views-1.3
+	for file in hornshark_fca.lef $$(git ls-tree --name-only $(RELEASE_BEFORE) handoff/ | grep '\.lib$$' | xargs -n1 basename); do \
+	  git show $(RELEASE_BEFORE):handoff/$$file > $(BUILD)/checks/views-1.3/$$file; \
+	done
+	python3 scripts/compare_views.py --before $(BUILD)/checks/views-1.3 --after $(BUILD)/handoff \
+	  --before-name 1.3 --after-name 1.3.1 --out $(BUILD)/checks/compare_views.rst
+
+# make signoff in two parts, for machines on which it outlasts a working
+# session: the flow through the routed ECO's first round, then the rest.
+# Both parts run from one commit with build/ kept.
+signoff-part1: | $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+	$(MAKE) stage-report route-report STAGE=5_1_grt
+	$(ORFS) do-5_2_route
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_1_drt.odb
+	$(call EXTRACT,5_2_1_drt,$(FUNC_SDC),func)
+	$(call ECO,5_2_1_drt,5_2_1_eco_clock,$(FUNC_SDC),clock,global_routing)
+	$(call EXTRACT,5_2_1_eco_clock,$(FUNC_SDC),func)
+	$(call ECO,5_2_1_eco_clock,5_2_2_eco_func,$(FUNC_SDC),ports leads design setup hold)
+
+signoff-part2: | $(FLOW_RESULTS)/5_2_2_eco_func.odb
+	$(MAKE) eco-rounds
+	$(MAKE) finish
+	$(MAKE) signoff
 
 # GDS, LEF, Liberty per mode and corner, SPEF per corner, netlists and SDC
 # per mode, then the abstract and the models held against the final database

@@ -32,7 +32,7 @@ proc slack_line {when} {
   puts [format "eco %s: setup %.3f ns (TNS %.1f), hold %.3f ns (TNS %.2f)" $when \
     [sta::worst_slack -max] [sta::total_negative_slack -max] \
     [sta::worst_slack -min] [sta::total_negative_slack -min]]
-  set report $::env(REPORTS_DIR)/${::tag}_${when}_electrical.rpt
+  set report $::env(REPORTS_DIR)/${::tag}_[string map {" " _} $when]_electrical.rpt
   report_check_types -max_slew -max_capacitance -violators > $report
   set file [open $report]
   set violations [regexp -all {VIOLATED} [read $file]]

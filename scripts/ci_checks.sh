@@ -1,7 +1,6 @@
 #!/bin/bash
-# checks run at every landing: lock, bench, mutants and coverage of the frozen design and of
-# the first ECO's patched copy, flow to global placement, early sign-off on the placed
-# database, floorplan targets, own checks' fault tests
+# checks run at every landing: lock, bench, mutants and coverage, flow to global placement,
+# early sign-off on the placed database, floorplan targets, own checks' fault tests
 set -u
 cd "$(dirname "$0")/.."
 
@@ -55,29 +54,10 @@ else
   tail -n 40 "$OUT/bench.log"
 fi
 
-# the first ECO's patched sources: bench, mutants and coverage beside the rest
-step eco1_source bash eco/source.sh eco1
-signoff run signoff/hornshark_fca_eco1.toml -j 6 --only lock,design,bench,mutants,coverage \
-  --out "$OUT/eco1_bench" >"$OUT/eco1_bench.log" 2>&1 &
-eco1_pid=$!
-
 step early signoff_run "$OUT/early" --early build/flow/results/ihp-sg13g2/hornshark_fca/base/3_3_place_gp.odb
 step floorplan_fault make flow-check-test
 step layer_rc_fault bash tests/layer_rc_fault.sh build/checks/layer_rc_fault
-step spef_keep_fault bash tests/spef_keep_fault.sh build/checks/spef_keep_fault
 step compare_views_fault bash tests/compare_views_fault.sh build/checks/compare_views_fault
-step except_check_fault bash tests/except_check_fault.sh build/checks/except_check_fault
-
-wait $eco1_pid
-if [ $? -eq 0 ]; then
-  passed=$((passed + 1))
-  echo "ok eco1_bench"
-else
-  failed=$((failed + 1))
-  failures+=("eco1_bench")
-  echo "FAILED eco1_bench, last lines of $OUT/eco1_bench.log:"
-  tail -n 40 "$OUT/eco1_bench.log"
-fi
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -62,7 +62,7 @@ modes = ["func"]
 scheme = "reset"
 from = ["u_clocks.u_cap_reset*"]
 to = ["u_reg_port.u_cap_ready*"]
-reason = "the register port acknowledges only while clk_cap is out of reset"
+reason = "clears a reset synchronizer on clk_reg at once and releases it after two clk_reg edges; its output is sampled by one flip-flop only, the request level, which decides each acknowledge at one clk_reg edge"
 modes = ["func"]
 
 # scan enable, static in the functional mode

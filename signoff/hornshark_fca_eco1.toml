@@ -70,7 +70,7 @@ modes = ["func"]
 scheme = "reset"
 from = ["u_clocks.u_cap_reset*"]
 to = ["u_reg_port.u_cap_ready*"]
-reason = "the register port acknowledges only while clk_cap is out of reset"
+reason = "clears a reset synchronizer on clk_reg at once; in release 1.3's register port its output is a data term of 34 clk_reg registers, which can disagree at the edge where it falls, so this entry classifies only the clear and the port is not safe at a clk_cap reset"
 modes = ["func"]
 
 # scan enable, static in the functional mode
