@@ -40,7 +40,7 @@ include scripts/signoff_own.mk
 # that read its extraction run beside the checks that need only the
 # database and the views.
 .PHONY: signoff-run side-checks compare-views signoff-part1 signoff-part2
-signoff: finish
+signoff: | $(FLOW_RESULTS)/6_final.odb
 	status=0; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) -k -j2 signoff-run side-checks || status=1; \
@@ -61,6 +61,9 @@ side-checks:
 	$(MAKE) handoff-fault || status=1; \
 	$(MAKE) compare-views || status=1; \
 	exit $$status
+
+$(FLOW_RESULTS)/6_final.odb:
+	$(MAKE) finish
 
 # The built views against release 1.3's: no LEF pin may move and no
 # Liberty arc may appear or disappear
