@@ -96,7 +96,7 @@ signoff-part2: | $(FLOW_RESULTS)/5_2_2_eco_func.odb
 
 # GDS, LEF, Liberty per mode and corner, SPEF per corner, netlists and SDC
 # per mode, then the abstract and the models held against the final database
-handoff: finish
+handoff: | $(FLOW_RESULTS)/6_final.odb
 	bash scripts/handoff.sh $(FLOW_RESULTS) $(BUILD)/handoff
 	CHECK_LEF=$(BUILD)/handoff/hornshark_fca.lef CHECK_ODB=$(FLOW_RESULTS)/6_final.odb \
 	  openroad -exit -no_init scripts/check_lef.tcl
