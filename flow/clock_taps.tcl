@@ -153,6 +153,14 @@ proc hang {iterm taps target {radii {150 300 600 1200}}} {
     if {$best ne "" && $best_miss <= 0.1} break
   }
   if {$best eq ""} {
+    set near {}
+    foreach tap $taps {
+      lassign $tap net arrival
+      lappend near [list [net_distance $net $x $y] [$net getName] [net_loads $net] $arrival]
+    }
+    foreach tap [lrange [lsort -real -index 0 $near] 0 5] {
+      puts [format "  tap %s at %.0f um, %d loads, %s ns" [lindex $tap 1] [lindex $tap 0] [lindex $tap 2] [lindex $tap 3]]
+    }
     error "no clock tap for [$iterm getName]"
   }
   if {[$iterm getNet] ne "NULL"} {
@@ -530,6 +538,18 @@ estimate_parasitics -placement
 # bank 0 to 3 buffers on clknet_4_15_0_clk_cap_regs, whose eight loads then
 # read 0.94 ns of slew at global route and the banks 0.43 ns late (clk-5).
 set macro_lead 0.3
+
+# A macro pin with no tap of its tree within 300 um takes the nearest one
+# farther out. The clk_drn sinks other than the drain macros are the output
+# stage and the read pointers, which may all lie over 450 um from the lo
+# macro's B_CLK (525 um to the nearest tap in release 1.3.1's placement).
+proc hang_macro {input taps target} {
+  if {[catch {hang $input $taps $target {150 300}}]} {
+    hang $input $taps $target {600 1200}
+    puts [format "macro clock %s: no tap within 300 um, hung on %s" [$input getName] [[$input getNet] getName]]
+  }
+}
+
 set drain_taps [tree_taps $drain_root]
 set cap_mean [mean_arrival clk_cap]
 set drain_mean [mean_arrival clk_drn]
@@ -540,9 +560,9 @@ foreach item $macro_pins {
   set input [pin_buffer $iterm clock_pin_buffer_[string map {. _ [ _ ] _ \\ {}} $inst_name]_[[$iterm getMTerm] getName]]
   lappend macro_inputs [list $iterm $root $input]
   if {[$root getName] eq [$drain_root getName]} {
-    hang $input $drain_taps [expr {$drain_mean - $macro_lead - 0.12}] {150 300}
+    hang_macro $input $drain_taps [expr {$drain_mean - $macro_lead - 0.12}]
   } else {
-    hang $input $cap_taps [expr {$cap_mean - $macro_lead - 0.12}] {150 300}
+    hang_macro $input $cap_taps [expr {$cap_mean - $macro_lead - 0.12}]
   }
 }
 global_connect
@@ -563,7 +583,7 @@ for {set round 0} {$round < 2} {incr round} {
     }
     set lead [expr {$mean - [pin_arrival $iterm]}]
     if {abs($lead - $macro_lead) <= 0.05} continue
-    hang $input $taps [expr {[tap_arrival $taps [$input getNet]] + $lead - $macro_lead}] {150 300}
+    hang_macro $input $taps [expr {[tap_arrival $taps [$input getNet]] + $lead - $macro_lead}]
   }
   estimate_parasitics -placement
 }
