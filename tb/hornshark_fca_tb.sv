@@ -221,6 +221,7 @@ module hornshark_fca_tb;
 
   int counted_total = 0;
   int delivered_total = 0;
+  int delivery_cycle = 0;
   int delivered_counted_total = 0;
   int last_delivered_cycle = 0;
   logic [31:0] last_time = '0;
@@ -419,6 +420,7 @@ module hornshark_fca_tb;
     last_time = stamp;
     have_last_time = 1'b1;
     delivered_total++;
+    delivery_cycle = cycle;
     if (fail_status[key] == STATUS_COUNTED && sampled_cycle >= count_start[site]) begin
       delivered_since[site]++;
       delivered_counted_total++;
@@ -460,17 +462,32 @@ module hornshark_fca_tb;
   bit      drn_reset_seen = 1'b0;
   bit      drn_checking = 1'b0;
 
-  always @(negedge rst_cap_n) drn_reset_seen = 1'b1;
+  // clk_cap edges from the end of rst_cap_n to the first clk_drn edge
+  localparam int DRN_RESTART_MOST = 5;
+  int      release_cycle = -1;
+  int      drn_restart_worst = 0;
+
+  always @(negedge rst_cap_n) begin
+    drn_reset_seen = 1'b1;
+    release_cycle = -1;
+  end
 
   // Phases are judged from the end of the first reset on, because a netlist
   // starts from a random state that only the reset makes known.
   always @(posedge rst_cap_n) begin
     drn_checking = 1'b1;
     drn_reset_seen = 1'b1;
+    release_cycle = test_mode ? -1 : cycle;
   end
 
   always @(posedge clk_drn) begin
     realtime low;
+    if (release_cycle >= 0) begin
+      if (cycle - release_cycle > DRN_RESTART_MOST)
+        fail($sformatf("clk_drn restarted %0d clk_cap edges after rst_cap_n rose", cycle - release_cycle));
+      if (cycle - release_cycle > drn_restart_worst) drn_restart_worst = cycle - release_cycle;
+      release_cycle = -1;
+    end
     if (drn_checking && !test_mode && $realtime - cap_edge_time > 0.001) fail("clk_drn rose away from a clk_cap edge");
     if (drn_checking && drn_fall_time >= 0.0 && !test_mode) begin
       low = $realtime - drn_fall_time;
@@ -502,7 +519,20 @@ module hornshark_fca_tb;
   int      reg_raised_cycle = 0;
   bit      reg_ack_in_cap_reset = 1'b0;
 
-  always @(posedge clk_reg) begin
+  // Two crossings lie between reg_req and reg_ack, so the bound outside test mode
+  // allows each of them one more cycle than the simulation takes.
+  localparam int ACK_DELAY_MOST = 10;
+  localparam int ACK_DELAY_TEST_MOST = 12;
+
+  bit      reg_reset_between = 1'b0;
+  int      ack_count = 0;
+  int      request_edge = 0;
+  bit      request_met_reset = 1'b0;
+  int      ack_delay_worst = 0;
+  int      ack_delay_test_worst = 0;
+
+  // In test mode the clk_reg root follows clk_cap, so the host and these checks do too.
+  function automatic void watch_port();
     reg_edges++;
     if (!rst_reg_n) reg_reset_edges++;
     else reg_reset_edges = 0;
@@ -515,22 +545,63 @@ module hornshark_fca_tb;
     if (reg_ack && !ack_before && !rst_cap_n) reg_ack_in_cap_reset = 1'b1;
     if (reg_ack && ack_before && rst_cap_n && cap_reset_reg_edges == 0 && reg_rdata != rdata_before)
       fail("reg_rdata changed while reg_ack is high");
+    if (!reg_ack && ack_before && req_before && rst_reg_n && !reg_reset_between) fail("reg_ack fell while reg_req was high");
+    reg_reset_between = 1'b0;
+
+    // request to acknowledge, for transfers that no reset met
+    if (!rst_reg_n || !rst_cap_n) request_met_reset = 1'b1;
+    if (reg_req && !req_before) begin
+      request_edge = reg_edges;
+      request_met_reset = !rst_reg_n || !rst_cap_n;
+    end
+    if (reg_ack && !ack_before && !request_met_reset) begin
+      int delay = reg_edges - request_edge;
+      if (test_mode) begin
+        if (delay > ACK_DELAY_TEST_MOST) fail($sformatf("reg_ack rose %0d clk_cap cycles after reg_req in test mode", delay));
+        if (delay > ack_delay_test_worst) ack_delay_test_worst = delay;
+      end else begin
+        if (delay > ACK_DELAY_MOST) fail($sformatf("reg_ack rose %0d clk_reg cycles after reg_req", delay));
+        if (delay > ack_delay_worst) ack_delay_worst = delay;
+      end
+    end
+
     ack_before = reg_ack;
     req_before = reg_req;
     rdata_before = reg_rdata;
-  end
+  endfunction
 
-  // One four-phase transfer. The host drops a transfer when rst_reg_n is asserted.
+  always @(posedge clk_reg) if (!test_mode) watch_port();
+
+  always @(posedge clk_cap) if (test_mode) watch_port();
+
+  always @(negedge rst_cap_n or negedge rst_reg_n) request_met_reset = 1'b1;
+
+  always @(negedge rst_reg_n) reg_reset_between = 1'b1;
+
+  always @(posedge reg_ack) ack_count++;
+
+  task automatic host_edge();
+    if (test_mode) @(posedge clk_cap);
+    else @(posedge clk_reg);
+  endtask
+
+  task automatic host_edge_or_reset();
+    if (test_mode) @(posedge clk_cap or negedge rst_reg_n);
+    else @(posedge clk_reg or negedge rst_reg_n);
+  endtask
+
+  // One four-phase transfer. The host drops a transfer when rst_reg_n is asserted,
+  // unless told to hold reg_req over the reset, which then starts a new transfer.
   task automatic reg_transfer(input logic [7:0] address, input bit write, input logic [31:0] data,
                               output logic [31:0] rdata, output bit aborted,
                               input int phase = -1, input logic [15:0] plan_sites = '0, input int plan_offset = 0,
-                              input int plan_count = 0);
+                              input int plan_count = 0, input bit hold_request = 1'b0);
     int waited;
     if (reg_busy) fail("two register transfers at once");
     reg_busy = 1'b1;
     aborted = 1'b0;
     rdata = '0;
-    do @(posedge clk_reg); while (!rst_reg_n || (phase >= 0 && reg_edges % 5 != phase));
+    do host_edge(); while (!rst_reg_n || (phase >= 0 && reg_edges % 5 != phase));
     #1;
     reg_addr = address;
     reg_write = write;
@@ -545,9 +616,9 @@ module hornshark_fca_tb;
 
     waited = 0;
     forever begin
-      @(posedge clk_reg or negedge rst_reg_n);
-      if (!rst_reg_n) break;
-      if (reg_ack) break;
+      host_edge_or_reset();
+      if (!rst_reg_n && !hold_request) break;
+      if (rst_reg_n && reg_ack) break;
       waited++;
       if (waited > 600) fail($sformatf("no reg_ack for address %h", address));
     end
@@ -564,7 +635,7 @@ module hornshark_fca_tb;
 
     waited = 0;
     forever begin
-      @(posedge clk_reg or negedge rst_reg_n);
+      host_edge_or_reset();
       if (!rst_reg_n || !reg_ack) break;
       waited++;
       if (waited > 600) fail($sformatf("reg_ack stays high for address %h", address));
@@ -771,10 +842,10 @@ module hornshark_fca_tb;
   endtask
 
   task automatic reg_reset(input int length, input realtime offset);
-    @(posedge clk_reg);
+    host_edge();
     #(offset);
     rst_reg_n = 1'b0;
-    repeat (length) @(posedge clk_reg);
+    repeat (length) host_edge();
     #(offset);
     rst_reg_n = 1'b1;
   endtask
@@ -1111,11 +1182,8 @@ module hornshark_fca_tb;
     rst_cap_n = 1'b1;
   endtask
 
-  task automatic test_mode_resets();
-    logic [31:0] value;
-    int unused;
-
-    // Switch under both resets while every clock is low, so that no root sees a runt edge.
+  // Switch under both resets while every clock is low, so that no root sees a runt edge.
+  task automatic enter_test_mode();
     @(posedge clk_cap);
     #2;
     rst_cap_n = 1'b0;
@@ -1134,6 +1202,13 @@ module hornshark_fca_tb;
     #2;
     rst_cap_n = 1'b1;
     cap_cycles(8);
+  endtask
+
+  task automatic test_mode_resets();
+    logic [31:0] value;
+    int unused;
+
+    enter_test_mode();
 
     // ring full and sites stopped, then one pulse
     reg_write_quiet(ADDR_QUOTA + 8'd2, 40);
@@ -1174,6 +1249,8 @@ module hornshark_fca_tb;
     logic [31:0] value;
     bit aborted;
     int unused;
+
+    lone_fails();
 
     // rst_reg_n alone: capture and registers carry on
     reg_write_quiet(ADDR_QUOTA + 8'd3, 500);
@@ -1243,6 +1320,10 @@ module hornshark_fca_tb;
     check_counts("rst_cap_n alone");
 
     test_mode_resets();
+
+    // rst_cap_n pulses, and both resets, in each clk_cap cycle of a write
+    for (int step = 0; step < 16; step++) cap_pulse_in_write(step);
+    for (int step = 0; step < 12; step++) both_resets_in_write(step);
   endtask
 
   task automatic test_reset_min();
@@ -1308,6 +1389,226 @@ module hornshark_fca_tb;
     cap_cycles(300);
     wait_drained();
     check_counts("rst_reg_n at its minimum");
+  endtask
+
+  // register port against resets, and response bounds
+
+  localparam int LONE_FAIL_MOST = 13;
+  int lone_fail_worst = 0;
+  int valid_rise_cycle = 0;
+
+  always @(posedge drn_valid) valid_rise_cycle = cycle;
+
+  // one fail into an empty block, in every bank at both clk_drn phases
+  task automatic lone_fails();
+    wait_drained();
+    for (int k = 0; k < 16; k++) begin
+      int first;
+      int delay;
+      int site = (7 * k) % 16;
+      int delivered_before = delivered_total;
+      do begin
+        @(posedge clk_cap);
+        #0.5;
+      end while (clk_drn != k[3]);
+      first = cycle + 2;
+      planned_fails[first] = 16'h0001 << site;
+      while (delivered_total == delivered_before) begin
+        @(posedge clk_cap);
+        if (cycle > first + 200) fail($sformatf("lone fail of cycle %0d not delivered", first));
+      end
+
+      // drn_ready is high, so the record moves at the first clk_drn edge that sees drn_valid
+      delay = valid_rise_cycle - first;
+      if (delay > LONE_FAIL_MOST || delivery_cycle != valid_rise_cycle + 2)
+        fail($sformatf("lone fail of cycle %0d: drn_valid rose %0d clk_cap edges after its edge 1, and the record moved %0d edges later",
+                       first, delay, delivery_cycle - valid_rise_cycle));
+      if (delay > lone_fail_worst) lone_fail_worst = delay;
+    end
+  endtask
+
+  // rst_cap_n for its minimum length, falling the given time after a clk_reg edge of a transfer
+  task automatic cap_reset_in_transfer(input int step, input realtime offset, input int acks_before,
+                                       output int acks_at_reset);
+    wait (reg_req);
+    repeat (step) @(posedge clk_reg);
+    #(offset);
+    acks_at_reset = ack_count - acks_before;
+    rst_cap_n = 1'b0;
+    repeat (16) @(posedge clk_cap);
+    #2;
+    rst_cap_n = 1'b1;
+  endtask
+
+  // rst_cap_n near the acknowledge of a write, and the next write raised after the given
+  // number of clk_reg edges
+  task automatic cap_reset_near_ack(input int step, input realtime offset, input int gap);
+    logic [31:0] first_returned, second_returned;
+    bit aborted;
+    int acks_before;
+    int acks_at_reset;
+    string what = $sformatf("rst_cap_n %0.1f ns after clk_reg edge %0d of a write", offset, step);
+
+    reg_write_quiet(ADDR_QUOTA + 8'd5, 2);
+    reg_write_quiet(ADDR_QUOTA + 8'd3, 7);
+    reg_expect(ADDR_QUOTA + 8'd3, 7, what);
+    acks_before = ack_count;
+    fork
+      begin
+        reg_transfer(ADDR_QUOTA + 8'd5, 1'b1, 9, first_returned, aborted);
+        repeat (gap) @(posedge clk_reg);
+        reg_transfer(ADDR_QUOTA + 8'd6, 1'b1, 4, second_returned, aborted);
+      end
+      cap_reset_in_transfer(step, offset, acks_before, acks_at_reset);
+    join
+
+    // a write acknowledged before the reset was cleared by it, any other is performed after it
+    expected_quota[5] = (acks_at_reset >= 1) ? 0 : 9;
+    expected_quota[6] = (acks_at_reset >= 2) ? 0 : 4;
+    if (first_returned !== ((acks_at_reset >= 1) ? 2 : 0))
+      fail($sformatf("%s: write to QUOTA[5] returned %h", what, first_returned));
+    if (second_returned !== 0) fail($sformatf("%s: write to QUOTA[6] returned %h", what, second_returned));
+    reg_expect(ADDR_QUOTA + 8'd6, expected_quota[6], what);
+    reg_expect(ADDR_QUOTA + 8'd5, expected_quota[5], what);
+    reg_expect(ADDR_QUOTA + 8'd3, 0, what);
+    reg_write_quiet(ADDR_QUOTA + 8'd5, 0);
+    reg_write_quiet(ADDR_QUOTA + 8'd6, 0);
+  endtask
+
+  // the same for a read, which returns the value from before the reset only once acknowledged
+  task automatic cap_reset_near_read(input int step, input realtime offset);
+    logic [31:0] returned;
+    bit aborted;
+    int acks_before;
+    int acks_at_reset;
+    string what = $sformatf("rst_cap_n %0.1f ns after clk_reg edge %0d of a read", offset, step);
+
+    reg_write_quiet(ADDR_QUOTA + 8'd3, 7);
+    acks_before = ack_count;
+    fork
+      reg_transfer(ADDR_QUOTA + 8'd3, 1'b0, '0, returned, aborted);
+      cap_reset_in_transfer(step, offset, acks_before, acks_at_reset);
+    join
+    if (returned !== ((acks_at_reset >= 1) ? 7 : 0)) fail($sformatf("%s: QUOTA[3] read returned %h", what, returned));
+    reg_expect(ADDR_QUOTA + 8'd3, 0, what);
+  endtask
+
+  // to 1.3 ns after the step-th clk_cap edge from the one at which reg_req was raised
+  task automatic transfer_edge(input int step);
+    wait (reg_req);
+    if (step == 0) begin
+      #0.3;
+    end else begin
+      repeat (step) @(posedge clk_cap);
+      #1.3;
+    end
+  endtask
+
+  // a rst_cap_n pulse of 300 ps in a clk_cap cycle of a write, in test mode
+  task automatic cap_pulse_in_write(input int step);
+    logic [31:0] first_returned, second_returned;
+    bit aborted;
+    int acks_before;
+    int acks_at_pulse = 0;
+    string what = $sformatf("rst_cap_n pulse in clk_cap cycle %0d of a write", step);
+
+    reg_write_quiet(ADDR_QUOTA + 8'd9, 16'h0035);
+    acks_before = ack_count;
+    fork
+      begin
+        reg_transfer(ADDR_QUOTA + 8'd9, 1'b1, 32'h0000_06c9, first_returned, aborted);
+        reg_transfer(ADDR_QUOTA + 8'd10, 1'b1, 32'h0000_002b, second_returned, aborted);
+      end
+      begin
+        transfer_edge(step);
+        acks_at_pulse = ack_count - acks_before;
+        rst_cap_n = 1'b0;
+        #0.3;
+        rst_cap_n = 1'b1;
+      end
+    join
+
+    expected_quota[9] = (acks_at_pulse >= 1) ? 0 : 16'h06c9;
+    expected_quota[10] = (acks_at_pulse >= 2) ? 0 : 16'h002b;
+    if (first_returned !== ((acks_at_pulse >= 1) ? 32'h0035 : 0))
+      fail($sformatf("%s: write to QUOTA[9] returned %h", what, first_returned));
+    if (second_returned !== 0) fail($sformatf("%s: write to QUOTA[10] returned %h", what, second_returned));
+    reg_expect(ADDR_QUOTA + 8'd10, expected_quota[10], what);
+    reg_expect(ADDR_QUOTA + 8'd9, expected_quota[9], what);
+    reg_write_quiet(ADDR_QUOTA + 8'd9, 0);
+    reg_write_quiet(ADDR_QUOTA + 8'd10, 0);
+  endtask
+
+  // Both resets at once in a clk_cap cycle of a write of 5 to QUOTA[3], in test mode,
+  // rst_reg_n for three clk_cap cycles. The pulse clears a write performed before it.
+  task automatic both_resets_in_write(input int step);
+    logic [31:0] returned;
+    bit aborted;
+    int unused;
+    string what = $sformatf("both resets in clk_cap cycle %0d of a write", step);
+
+    fork
+      reg_transfer(ADDR_QUOTA + 8'd3, 1'b1, 5, returned, aborted);
+      begin
+        transfer_edge(step);
+        rst_cap_n = 1'b0;
+        rst_reg_n = 1'b0;
+        #0.3;
+        rst_cap_n = 1'b1;
+        repeat (3) @(posedge clk_cap);
+        #1.3;
+        rst_reg_n = 1'b1;
+      end
+    join
+    reg_expect(ADDR_QUOTA + 8'd3, 0, what);
+
+    // twelve fails, and no stop at the fifth
+    set_traffic(TRAFFIC_EVERY, 16'h0008, unused);
+    cap_cycles(12);
+    traffic_off();
+    wait_drained();
+    check_counts(what);
+    reg_expect(ADDR_QUOTA + 8'd3, 0, what);
+  endtask
+
+  // rst_reg_n for three clk_cap cycles in a clk_cap cycle of a write, in test mode. The
+  // host holds reg_req over the reset, or drops it and raises a write elsewhere just after.
+  task automatic reg_reset_in_write(input int step, input bit hold_request);
+    logic [31:0] first_returned, second_returned;
+    bit first_aborted, aborted;
+    string how = hold_request ? "held" : "dropped";
+    string what = $sformatf("rst_reg_n in clk_cap cycle %0d of a write, reg_req %s", step, how);
+
+    reg_write_quiet(ADDR_QUOTA + 8'd11, 16'h0123);
+    reg_write_quiet(ADDR_QUOTA + 8'd12, 16'h0456);
+    reg_write_quiet(ADDR_QUOTA + 8'd13, 16'h0789);
+    fork
+      reg_transfer(ADDR_QUOTA + 8'd11, 1'b1, 16'h0abc, first_returned, first_aborted, -1, '0, 0, 0, hold_request);
+      begin
+        transfer_edge(step);
+        rst_reg_n = 1'b0;
+        repeat (3) @(posedge clk_cap);
+        #1.3;
+        rst_reg_n = 1'b1;
+      end
+    join
+    reg_transfer(ADDR_QUOTA + 8'd12, 1'b1, 16'h0def, second_returned, aborted);
+    if (aborted) fail($sformatf("%s: second write aborted", what));
+    expected_quota[12] = 16'h0def;
+
+    // once or never for a dropped write, and every acknowledge with its own access
+    if (!first_aborted && first_returned !== 16'h0123 && (!hold_request || first_returned !== 16'h0abc))
+      fail($sformatf("%s: write to QUOTA[11] returned %h", what, first_returned));
+    if (second_returned !== 16'h0456) fail($sformatf("%s: write to QUOTA[12] returned %h", what, second_returned));
+    reg_expect(ADDR_QUOTA + 8'd12, 16'h0def, what);
+    reg_read(ADDR_QUOTA + 8'd11, first_returned);
+    if (first_returned !== 16'h0abc && (hold_request || !first_aborted || first_returned !== 16'h0123))
+      fail($sformatf("%s: QUOTA[11] reads %h", what, first_returned));
+    reg_expect(ADDR_QUOTA + 8'd13, 16'h0789, what);
+    expected_quota[11] = first_returned;
+    reg_write_quiet(ADDR_QUOTA + 8'd11, 0);
+    reg_write_quiet(ADDR_QUOTA + 8'd12, 0);
+    reg_write_quiet(ADDR_QUOTA + 8'd13, 0);
   endtask
 
   // a reset in each clk_reg cycle of a write, and of a read, at its minimum length
@@ -1397,6 +1698,24 @@ module hornshark_fca_tb;
         reg_write_quiet(ADDR_QUOTA + site[7:0], 0);
       end
     end
+
+    // rst_cap_n around the acknowledging clk_reg edge, the next write at once or later
+    for (int step = 0; step < 8; step++) begin
+      cap_reset_near_ack(step, 0.1, 0);
+      cap_reset_near_ack(step, 0.1, 6);
+      cap_reset_near_ack(step, 20.0, 0);
+      cap_reset_near_ack(step, 39.8, 0);
+      cap_reset_near_read(step, 0.1);
+      cap_reset_near_read(step, 20.0);
+      cap_reset_near_read(step, 39.8);
+    end
+
+    // rst_reg_n at its minimum in each clk_cap cycle of a write, in test mode
+    enter_test_mode();
+    for (int step = 0; step < 16; step++) begin
+      reg_reset_in_write(step, 1'b1);
+      reg_reset_in_write(step, 1'b0);
+    end
     wait_drained();
     check_counts("resets in a transfer");
   endtask
@@ -1443,6 +1762,8 @@ module hornshark_fca_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%s: %0d clk_cap cycles, %0d records delivered", test_name, cycle, delivered_total);
+    $display("%s: worst reg_ack delay %0d clk_reg cycles, %0d clk_cap cycles in test mode", test_name, ack_delay_worst, ack_delay_test_worst);
+    $display("%s: worst clk_drn restart %0d clk_cap edges, drn_valid %0d clk_cap edges after a lone fail", test_name, drn_restart_worst, lone_fail_worst);
     $display("BENCH PASS");
     $finish;
   end
