@@ -147,14 +147,18 @@ Clock          Pin        Direction  Frequency   Source and use
 =============  =========  =========  ==========  ==========================================================
 clk_cap        clk_cap    in         120 MHz     timing generator's 960 MHz pin clock divided by 8, for the
                                                  capture logic, the banks and the write side of the drain FIFO
-clk_ts         clk_ts     in         100 MHz     tester time base, asynchronous to clk_cap, sampling
-                                                 ``ts_gray``
+clk_ts         clk_ts     in         100 MHz     tester time base, asynchronous to clk_cap and always
+                                                 slower than it, sampling ``ts_gray``
 clk_reg        clk_reg    in         25 MHz      register port clock, asynchronous to clk_cap
 clk_drn        clk_drn    out        60 MHz      clk_cap divided by 2 inside the block, for the read side of
                                                  the drain FIFO and the drain port, forwarded to the bridge
 clk_scan       clk_cap    in         25 MHz      scan clock in the shift mode, with ``test_mode`` high,
                                                  driving all four trees
 =============  =========  =========  ==========  ==========================================================
+
+The frequencies are the highest that the block is built for. Each input
+clock may run slower, at any phase to the others, as long as clk_ts stays
+slower than clk_cap.
 
 clk_cap must run while ``rst_cap_n`` is low. The block's constraints hold
 every clock path to a slew of 0.23 ns, and the chip's clock drivers must

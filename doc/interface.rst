@@ -19,7 +19,7 @@ meet, with 0 ns as the minimum.
 ================  =====  ===  ========  =====  ==========  ===============================================================
 Port              Width  Dir  Clock     Side   Budget      Meaning
 ================  =====  ===  ========  =====  ==========  ===============================================================
-``clk_cap``       1      in   \-        west   \-          capture clock, 8.333 ns (120 MHz); must run during ``rst_cap_n``
+``clk_cap``       1      in   \-        west   \-          capture clock, 8.333 ns (120 MHz) at most; must run during ``rst_cap_n``
 ``rst_cap_n``     1      in   async     west   \-          capture reset, active low, clears clk_cap and clk_drn logic
 ``fail_valid``    16     in   clk_cap   west   3.7 ns      bit s: site s failed in this cycle
 ``fail_mask``     64     in   clk_cap   west   3.7 ns      bits 4s+3:4s: failing pins of site s, pin 0 in bit 4s
@@ -29,9 +29,9 @@ Port              Width  Dir  Clock     Side   Budget      Meaning
 ``drn_data``      64     out  clk_drn   south  7.5 ns      record, valid with ``drn_valid``
 ``drn_valid``     1      out  clk_drn   south  7.5 ns      ``drn_data`` holds a record
 ``drn_ready``     1      in   clk_drn   south  7.5 ns      the bridge takes the record at this edge
-``clk_ts``        1      in   \-        east   \-          time base clock, 10 ns, asynchronous to clk_cap
+``clk_ts``        1      in   \-        east   \-          time base clock, 10 ns (100 MHz) at most and always slower than clk_cap, any phase
 ``ts_gray``       32     in   clk_ts    east   4.5 ns      tester time as a Gray count, at most one step per clk_ts cycle
-``clk_reg``       1      in   \-        east   \-          register port clock, 40 ns, asynchronous to clk_cap
+``clk_reg``       1      in   \-        east   \-          register port clock, 40 ns (25 MHz) at most, any phase to clk_cap
 ``rst_reg_n``     1      in   async     east   \-          register port reset, active low, clears the clk_reg side
 ``reg_addr``      8      in   clk_reg   east   18 ns       word address, held while ``reg_req`` is high
 ``reg_write``     1      in   clk_reg   east   18 ns       1 for a write, held while ``reg_req`` is high
@@ -84,7 +84,8 @@ stays unchanged until the record moves. While the block holds records and
 to seven sites failing on every vector from an empty ring leaves no idle
 drain cycle from the fourth record on. At eight records a cycle every bank is
 written in every cycle, so the drain may wait until the burst ends or the
-ring fills.
+ring fills. A lone fail raises ``drn_valid`` within 13 clk_cap edges of its
+edge 1 while ``drn_ready`` is high.
 
 Register port
 -------------
@@ -102,7 +103,10 @@ A transfer is a four-phase handshake on clk_reg:
 
 The delay from ``reg_req`` to the access edge is set by the synchronizers
 and is not part of the interface. The testbench measures it by reading the
-count of a site that fails on every vector.
+count of a site that fails on every vector. While neither reset is
+asserted, ``reg_ack`` rises within 10 clk_reg cycles of ``reg_req`` (12
+clk_cap cycles in test mode), including the first transfer after
+``rst_reg_n``.
 
 Registers
 ---------
@@ -117,13 +121,18 @@ Address    Name        Reset        Access  Bits
 0x00       ID          0x4643_0002  RO      [31:0] block identifier (0x4643_0001 before release 1.4)
 0x01       STOP        0            RO      [15:0] bit s: site s is stopped
 0x02       CLEAR       0            WO      [15:0] 1 in bit s clears COUNT, LOST and the stop of site s; reads 0
-0x03       LEVEL       0            RO      [11:0] records in the ring, 0 to 2,048; [25:16] records in the drain FIFO, 0 to 512
+0x03       LEVEL       0            RO      [11:0] records in the ring, 0 to 2,048; [25:16] records in the drain FIFO
+                                            macros, 0 to 512; up to three more wait in the output stage and are not counted
 0x04       PEAK        0            RW      [11:0] highest ring level; [25:16] highest drain FIFO level; a write of any data
                                             restarts both (release 1.4; reads 0 before)
 0x10+s     QUOTA[s]    0            RW      [15:0] fail quota of site s, 0 for no limit; [31:16] read 0
 0x20+s     COUNT[s]    0            RO      [15:0] fails counted at site s, saturating at 65,535
 0x30+s     LOST[s]     0            RO      [15:0] counted fails of site s that were lost, saturating at 65,535
 =========  ==========  ===========  ======  ================================================================
+
+The ring field counts a record from the second edge after its grant, so
+while records flow it may read up to two below the ring's occupancy. A ring
+kept full while records flow reads 2,046, and PEAK with it.
 
 PEAK keeps the highest levels that LEVEL has shown. The level at a clk_cap
 edge is the value that a read of LEVEL at that edge returns. At every edge
@@ -142,7 +151,8 @@ Every fail is decided at its edge 2. A fail at a stopped site is ignored and
 counted nowhere. Any other fail is counted in COUNT, and it is captured if
 its site's ingress FIFO has room, or lost and counted in LOST if not. The
 site then stops when its quota is not zero and COUNT has reached it. The
-fail that reaches the quota is captured like any other.
+fail that reaches the quota is captured like any other. Only CLEAR and
+``rst_cap_n`` lower a stop; a quota write does not.
 
 The ingress FIFO holds ``INGRESS_DEPTH`` records (2 in this release) and
 takes a new record at the edge at which one leaves. A record leaves its FIFO
@@ -154,8 +164,8 @@ and a full ring loses fails once the FIFOs are full. At every site the
 records that are never delivered equal LOST exactly.
 
 ``fail_stop[s]`` rises after the third edge of the fail that stops site s,
-which is within the four that the sequencer allows. A clear lowers it with
-the same delay, after the edge at which the clear is performed.
+which is within the four that the sequencer allows. A clear lowers it after
+the edge that follows the access edge of the clear.
 
 Bursts
 ~~~~~~
@@ -195,6 +205,17 @@ four epochs queued, then two finished in one cycle (six short sequences)    628 
 one site on every vector, 1,000 cycles                                      1000     0
 ==========================================================================  =======  ==========
 
+The row of four queued epochs is six short sequences, each followed by
+five idle vectors. These are the site masks (bit s for site s) of their
+vectors in hex:
+
+1. ffff da81 ffff 30bd 0840 ffff ffff 2e75 4cd4 36fc
+2. 4008 ffff 82b7 ffff 0040 ffff ffff ffff ff61 0820 8100 00a0
+3. 0010 0001 fca4 ffff 8001 ffff ffff ffff d70c 43a5 1002 2002
+4. 0100 ffff ffff 4d5f 0208 ffff ffff 0afe b1b4 ffff
+5. 8000 ffff 8bab 1800 ffff ed5c 0280 0361 ffff 0420
+6. 0100 ffff 4040 ffff 72a7 0808 ffff ffff ffff ffff ffff 2200
+
 Where requests meet
 -------------------
 
@@ -217,11 +238,16 @@ Write to PEAK at an edge where a level is a new peak    The write takes effect f
                                                         from its level, which may be below its old peak.
 Records of one capture cycle                            Any order among them, all before the next cycle's records.
 Register request while ``rst_cap_n`` is asserted        The request waits and is performed once the reset has ended,
-                                                        with its own address and data. A request already performed
-                                                        before the reset is performed again, so a write lands on the
-                                                        cleared registers and a read returns their value after the reset.
+                                                        with its own address and data. A request performed before the
+                                                        reset whose ``reg_ack`` had not yet risen is performed again,
+                                                        so a write lands on the cleared registers and a read returns
+                                                        their value after the reset. A transfer whose ``reg_ack`` rose
+                                                        before ``rst_cap_n`` fell is complete: ``reg_ack`` stays high
+                                                        until ``reg_req`` falls, and a read returns the value from
+                                                        before the reset.
 ``rst_reg_n`` during a transfer                         The host drops the transfer. A write lands once, whole, or not
-                                                        at all. A read result is not returned.
+                                                        at all. A read result is not returned. A ``reg_req`` that is
+                                                        still high when ``rst_reg_n`` ends starts a new transfer.
 ``drn_ready`` while ``rst_cap_n`` is asserted           Not read. ``drn_valid`` is low.
 ======================================================  =================================================================
 
@@ -257,14 +283,14 @@ clk_drn through a reset
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 clk_drn changes only at rising edges of clk_cap. While the block runs, every
-high and every low phase lasts exactly one clk_cap period. When
-``rst_cap_n`` falls in a high phase, that phase still ends after one clk_cap
-period, and clk_drn then stays low. When it falls in a low phase, clk_drn
-stays low. Within 12 clk_cap cycles of the fall, clk_drn is stopped low,
+high and every low phase lasts exactly one clk_cap period. After
+``rst_cap_n`` falls, clk_drn gives one more full pulse, rising one clk_cap
+edge after the fall (two if it falls in a high phase), and then stays low.
+Within 12 clk_cap cycles of the fall, clk_drn is stopped low,
 ``drn_valid`` is low and no record moves. Until then a record that was
 already presented may still move, and it is one captured before the reset.
-After the reset clk_drn restarts with a full high phase. There is never a
-runt pulse.
+After the reset clk_drn restarts with a full high phase, rising within 5
+clk_cap edges of ``rst_cap_n`` rising. There is never a runt pulse.
 
 Test mode
 ---------
@@ -277,7 +303,9 @@ clk_cap cycle. A ``rst_cap_n`` pulse that falls and rises between two
 clk_cap edges empties the block and clears every quota, count and stop at
 once. ``drn_valid`` and ``fail_stop`` are low while the pin is low, fails
 sampled from the next edge on are captured, and no record from before the
-pulse is delivered after it.
+pulse is delivered after it. The time path has no reset and fills in four
+clk_cap edges, so after power-up the first ``rst_cap_n`` pulse must come
+after the fourth edge.
 
 Checking
 --------
@@ -287,7 +315,9 @@ compares every record with the fails it drove, in any order within a capture
 cycle. It checks order, time, vector, site and mask, that no record comes
 twice, and that the missing records of each site equal its LOST count. The
 burst losses come from ``model/fca_ref.py``, which also writes the register
-map that the register run compares against.
+map that the register run compares against. Every run also checks that
+``reg_ack`` stays high until ``reg_req`` falls and the response bounds given
+above.
 
 ================  ======================================================================================
 Run               What it covers
@@ -306,10 +336,16 @@ registers         every address after reset, written and read back; quota write,
                   stop and status reads, each at the edge of a fail
 reset_drn         ``rst_cap_n`` asserted in high and low phases of clk_drn at several offsets
 reset_alone       each reset alone in traffic, a write held over ``rst_cap_n``, first access after each,
-                  then ``rst_cap_n`` pulses between two clk_cap edges with ``test_mode`` high, with the
-                  ring full and in traffic
+                  lone fails into an empty block in every bank at both clk_drn phases, then with
+                  ``test_mode`` high ``rst_cap_n`` pulses between two clk_cap edges with the ring full and
+                  in traffic, a 300 ps pulse in each clk_cap cycle of a write and the write after it, and
+                  both resets in each cycle of a write followed by twelve fails at its site
 reset_min         both resets at their minimum lengths, alone and together, from random traffic
-reset_transfer    each reset in each clk_reg cycle of a write and of a read
+reset_transfer    each reset in each clk_reg cycle of a write and of a read; ``rst_cap_n`` falling just
+                  after, between and just before the clk_reg edges of a write and of a read, judged by
+                  whether ``reg_ack`` had risen, with the next write at once or later; with ``test_mode``
+                  high, ``rst_reg_n`` for three clk_cap cycles in each cycle of a write, with ``reg_req``
+                  held over it or a write elsewhere raised just after
 peak              (release 1.4) PEAK through a burst that fills the ring to 2,048 with ``drn_ready`` low, the
                   drain FIFO's peak, a write in mid-burst while the ring drains, a write at the edge of a
                   new ring peak, and ``rst_cap_n``

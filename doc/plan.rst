@@ -217,19 +217,38 @@ registers that have no reset and load only when a new transfer starts. It
 raises a request level that crosses to clk_cap through a synchronizer. The
 clk_cap side performs the access once per request, captures the read data in
 registers that have no reset and load only for that access, and raises a done
-level that crosses back. Only the two handshake levels and the clk_reg state
-are reset. The clk_reg side also sees whether clk_cap is out of reset,
-through a reset synchronizer on clk_reg that the synchronized ``rst_cap_n``
-clears at once. It acknowledges only while that is set, so an access that
-was performed just before ``rst_cap_n`` fell is not acknowledged from the
-reset logic's stale done level but performed again. A reset of either side therefore never changes the address, data
-or read data of a transfer that the other side is still using.
+level that crosses back. Only the handshake levels and the clk_reg state are
+reset, so a reset of either side never changes the address, data or read
+data of a transfer that the other side is still using.
+
+The clk_reg side sees whether clk_cap is out of reset through a reset
+synchronizer on clk_reg that the synchronized ``rst_cap_n`` clears at once.
+Only the request register samples it. At the first clk_reg edge at which the
+done level is seen and clk_cap is out of reset, the request falls, and
+``reg_ack`` rises at that same edge, because it is the busy state of the
+transfer with the request low. ``reg_rdata`` loads at every edge at which
+the request may fall, from read data that is held from its access on. The
+acknowledge, the request level and the read data therefore follow one
+decision at one edge. A done level that was raised before ``rst_cap_n`` fell
+is never acknowledged after the fall, since the request then stays high and
+the access is performed again once the reset has ended.
+
+Each reset clears the handshake levels of its own side. ``rst_cap_n`` clears
+the request synchronizer with the rest of the clk_cap logic, so an
+acknowledged request is not performed again after the reset. ``rst_reg_n``
+clears the done synchronizer, and a new transfer then waits two clk_reg
+edges for it to show the done level of clk_cap again. The done level rises
+only for a request that clk_cap still sees, so an access whose request was
+dropped by ``rst_reg_n`` cannot complete a later transfer.
 
 ``reg_rdata`` returns the register's value before the access, for a write
 too. A request that meets ``rst_cap_n`` waits and is performed once the
-reset has ended. If it had already been performed before the reset, it is
-performed again, so a write lands on the cleared registers and a read
-returns their value after the reset.
+reset has ended. A request performed before the reset whose ``reg_ack`` had
+not yet risen is performed again, so a write lands on the cleared registers
+and a read returns their value after the reset. A transfer whose
+``reg_ack`` rose before ``rst_cap_n`` fell is complete: ``reg_ack`` stays
+high until ``reg_req`` falls, and a read returns the value from before the
+reset.
 
 Register map
 ------------
@@ -243,7 +262,8 @@ Address  Name        Access  Contents
 0x00     ID          RO      0x4643_0002 (0x4643_0001 before release 1.4)
 0x01     STOP        RO      bit s: site s is stopped
 0x02     CLEAR       WO      1 in bit s clears the fail count, lost count and stop of site s; reads 0
-0x03     LEVEL       RO      [11:0] records in the ring (W - D); [25:16] records in the drain FIFO as clk_cap sees it
+0x03     LEVEL       RO      [11:0] records in the ring (W - D); [25:16] records in the drain FIFO macros as clk_cap
+                             sees it; up to three more wait in the output stage and are not counted
 0x04     PEAK        RW      highest LEVEL fields since reset or the last write, which restarts both (release 1.4)
 0x10+s   QUOTA[s]    RW      [15:0] quota of site s, 0 for no limit
 0x20+s   COUNT[s]    RO      [15:0] fails counted at site s since the last clear or reset
@@ -273,6 +293,9 @@ clk_ts     10 ns      port ``clk_ts``, east edge           Gray sampling registe
 clk_reg    40 ns      port ``clk_reg``, east edge          register port, clk_reg side
 =========  =========  ===================================  ==========================================
 
+clk_cap runs at up to 120 MHz, clk_ts at up to 100 MHz and always slower
+than clk_cap, and clk_reg at up to 25 MHz, each at any phase to the others.
+
 The divider is a single register on clk_cap. Its output is the clk_drn root
 and is forwarded on port ``clk_drn``, so the drain port is timed against the
 clock at that pin. clk_ts and clk_reg are asynchronous to clk_cap. Every
@@ -296,8 +319,11 @@ register has no reset.
 ``rst_cap_n`` passes through two synchronizers on clk_cap. The first
 asserts asynchronously and releases after two clk_cap edges, and resets the
 clk_cap registers. The second has no asynchronous clear, so both edges of
-the reset are synchronized. It stops the divider, which finishes its high
-phase and holds clk_drn low, and it resets the clk_drn registers. A reset
+the reset are synchronized. It stops the divider and resets the clk_drn
+registers. Because the run level passes that synchronizer and one more
+register, clk_drn gives one more full pulse after every fall, rising one
+clk_cap edge after the fall (two if it falls in a high phase), and then
+stays low. A reset
 that falls anywhere in a clk_drn phase therefore never shortens a clk_drn
 pulse. clk_cap must run during ``rst_cap_n``.
 
@@ -450,7 +476,7 @@ before the pin's buffer until it comes to 0.22 ns (``ECO_MACRO_LEAD``),
 the low end of the planned lead. The earliest macro pin then lies about
 0.22 ns before the mean and the latest register about 0.3 ns after it,
 which leaves some 0.08 ns of the limit. A pin that leads by less is left,
-since a later macro clock costs no skew and gives hold more room.
+since a later macro clock costs no skew, and routed hold is met with it.
 
 The global router keeps a clock net on Metal4 and Metal5 only while the
 net holds no register or macro clock pin; any such net is routed on the

@@ -157,7 +157,7 @@ The only entry left in `signoff/pending` is an own figure, the macro clock
 lead. In release 1.3 (signoff-13's clock probe, on databases that
 signoff-14 repeats) the SRAM clk_cap pins lead the clk_cap register mean by
 0.16 to 0.26 ns at slow. Six banks lie under the plan's 0.2 to 0.4 ns,
-which costs no skew and gives hold more room.
+which costs no skew, and routed hold is met with them.
 
 Two own checks pass with thin margins in signoff-14 (runs/signoff-14.rst).
 The clk_cap skew is 0.594 ns against 0.6 ns, and the clock-path slew is
