@@ -7,7 +7,9 @@ could show. The table keeps every fault that held, with its fix and the test
 or run that covers it. Cases R1 to R12 come from the first round and S1 to S5
 from the second, which read the plan after the first fixes. Cases E1 to E5
 come from a third reading, of the plan for release 1.4, the PEAK register
-made as an ECO on release 1.3's layout.
+made as an ECO on release 1.3's layout. Cases P1 to P3 come from a reading
+of release 1.3's register port against the reset rules, and were mended in
+release 1.3.1.
 
 Severity is high where records are lost or corrupted or the block cannot
 meet a target, and medium where a corner case or a budget is wrong.
@@ -184,6 +186,55 @@ Second round
        fail stops the site when the new count is at least a nonzero quota, and
        a register write takes effect before a fail decided at the same edge.
      - Bench run ``registers``; reference model.
+
+Register port at resets
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The clk_cap reset state reached 34 clk_reg registers as data (the
+       request, ``reg_ack`` and the ``reg_rdata`` enables), so when
+       ``rst_cap_n`` fell at the edge of an acknowledge they could disagree.
+       With ``reg_ack`` risen and the request kept, QUOTA[5] = 9 was written
+       again after the reset and acknowledged the next transfer, and
+       QUOTA[6] = 4 was lost.
+     - high
+     - The request register alone samples the clk_cap reset state, and
+       ``reg_ack`` is the busy state with the request low, so one decision
+       at one clk_reg edge sets the acknowledge, the request level and the
+       read data. The crossing entry of the clk_cap reset gives that reason.
+     - ``tests/reg_port_force.sh`` (the split forced for one edge) and its
+       fault test on release 1.3's port; bench run ``reset_transfer``;
+       crossing check with and without the entry (signoff-15).
+   * - P2
+     - In test mode a ``rst_cap_n`` pulse shorter than a clk_cap period left
+       the request synchronizer set while it cleared the done level, so an
+       acknowledged write was performed again after the pulse, and a
+       request from power-up was performed after a pulse of both resets.
+     - high
+     - The request synchronizer clears with the clk_cap reset.
+     - Bench run ``reset_alone`` (a pulse in each cycle of a write, and
+       both resets in each cycle of a write); ``tests/reg_port_force.sh``
+       from the power-up state.
+   * - P3
+     - After a short ``rst_reg_n`` with ``reg_req`` still high, a new
+       transfer could start while clk_cap still held the done level of the
+       one that the reset dropped, and that done level then acknowledged the
+       new transfer with the old read data.
+     - high
+     - The done synchronizer clears with the clk_reg reset, a new transfer
+       waits two clk_reg edges after that reset, and the done level rises
+       only for a request that clk_cap still sees.
+     - Bench run ``reset_transfer`` (``rst_reg_n`` for three cycles in each
+       cycle of a write, in test mode).
 
 Release 1.4 ECO
 ---------------

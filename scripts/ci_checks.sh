@@ -1,6 +1,7 @@
 #!/bin/bash
 # checks run at every landing: lock, bench, mutants and coverage, flow to global placement,
-# early sign-off on the placed database, floorplan targets, own checks' fault tests
+# early sign-off on the placed database, floorplan targets, own checks' fault tests, and the
+# register port's forced cases on the RTL and on release 1.3's port
 set -u
 cd "$(dirname "$0")/.."
 
@@ -58,6 +59,7 @@ step early signoff_run "$OUT/early" --early build/flow/results/ihp-sg13g2/hornsh
 step floorplan_fault make flow-check-test
 step layer_rc_fault bash tests/layer_rc_fault.sh build/checks/layer_rc_fault
 step compare_views_fault bash tests/compare_views_fault.sh build/checks/compare_views_fault
+step reg_port_force bash tests/reg_port_force_fault.sh
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
