@@ -25,39 +25,32 @@ between them are kept in the [release log](runs/release-log.rst).
 | Views | GDS, LEF, six Liberty models (func and shift at slow, typ and fast), SPEF per corner, netlists with and without supplies, and standalone SDCs per mode |
 | Committed views | the LEF and the six Liberty models in `handoff/`, which sign-off compares with every rebuild |
 
-## Release 1.4, in progress
+Release 1.3's register port has two faults at `rst_cap_n`, and a third at
+`rst_reg_n` (design review P1 to P3). When `rst_cap_n` falls at the edge of
+an acknowledge, the acknowledge, the request level and the read data can
+disagree, and the next transfer can be lost. In test mode a short
+`rst_cap_n` pulse can make the port perform an acknowledged write again.
+Release 1.3.1 mends them.
 
-Release 1.4 adds the PEAK register (address 0x04, the highest ring and
-drain FIFO levels since reset or the last write) and raises ID to
-0x4643_0002. It is made as an ECO on release 1.3's final database, so the
-frozen RTL, `design.json` and flow scripts stay as they are and `make`
-still rebuilds release 1.3 from them. The RTL, model and bench changes are
-patches in `eco/` that `eco/source.sh` applies to a copy under
-`build/eco1/src`, and the ECO's sign-off configuration is
-`signoff/hornshark_fca_eco1.toml`.
+## Release 1.3.1, in progress
 
-Release 1.4 is not signed off. The specification, the patches and the ECO
-scripts are in place, and CI runs the bench, mutants and coverage of the
-patched copy. What it still misses is one `make signoff` from a clean
-checkout of one commit, in one or two parts, that builds release 1.3's
-database with its checksum, runs the ECO on it and ends SIGNOFF PASS for
-the ECO's configuration with every own check passing, and then the release
-run. Until then the hand-off views of release 1.4 are not committed.
+Release 1.3.1 is release 1.3 with the register port mended
+(`rtl/fca_reg_port.sv`, `rtl/fca_sync_reset.sv`). One register, the request
+level, now decides each acknowledge, each reset clears its own side's
+handshake, and the clk_cap reset crossing has a true reason. The register
+map and ID are release 1.3's. Because the RTL changed, the block is laid out
+again from synthesis (run signoff-15). The flow now runs on 12 threads, and
+CTS's macro clock taps take a farther tap where none lies within 300 um.
 
-The ECO was first tried on release 1.3's detailed route (runs/eco1-1.rst)
-and then on release 1.3's final database itself, rebuilt with its checksum
-(runs/eco1-2.rst). There the patch met func setup, hold, slew and
-capacitance before routing (setup 0.999 ns and hold 0.086 ns through its
-nets, on placement estimates and the start's extraction), and its detailed
-route, which works through the whole block, held 3 Metal2 shorts from
-its fourteenth iteration on and was stopped after 2 h 15 min. The patch
-session now caps the route and reports what is left: the shorts lie among
-crossbar nets that the patch did not change, 63 um from the nearest new
-cell, and why the router reroutes them is open. The base alone takes about 6 h 30 min on this machine, so a
-clean `make signoff` of release 1.4 must run in two parts
-(`make signoff-part1`, then `make signoff-part2` with `build/` kept), and
-whether the second part ends inside six hours depends on the patch's
-detailed route.
+Release 1.3.1 is not signed off yet. Its hand-off views are not committed,
+so `handoff/` and the figures below are release 1.3's.
+
+Release 1.4 (the PEAK register as an ECO) is deferred. Its patches,
+scripts and sign-off configuration stay in `eco/` and
+`signoff/hornshark_fca_eco1.toml`, outside the build and CI. They run at
+commit 78f0e50, on release 1.3's final database, and would have to be
+made again on release 1.3.1's layout. The specification already describes
+PEAK and ID 0x4643_0002 as release 1.4's.
 
 ## Build and test
 
@@ -79,18 +72,16 @@ start with the folder empty. HOME may be empty, as it was in signoff-14.
 
 | Target | What it runs | Results |
 |---|---|---|
-| `make ci` | The test command, which `.ci/run` calls at every landing. It runs `signoff lock`, the reference model's self-test, the testbench with mutants and coverage (`signoff run --only lock,design,bench,mutants,coverage`) of release 1.3 and of release 1.4's patched copy, and beside it the flow through global placement with the constraint and floorplan checks. Then come `signoff run --early` on the placed database and the fault tests of the floorplan check and of the layer RC settings. It takes about 4 minutes (220 s at the last landing). | `build/ci`, one log per step |
+| `make ci` | The test command, which `.ci/run` calls at every landing. It runs `signoff lock`, the reference model's self-test, the testbench with mutants and coverage (`signoff run --only lock,design,bench,mutants,coverage`), and beside it the flow through global placement with the constraint and floorplan checks. Then come `signoff run --early` on the placed database, the fault tests of the floorplan check, of the layer RC settings and of the view comparison, and the register port's forced runs (`tests/reg_port_force_fault.sh`), which must pass on the RTL and fail on release 1.3's port. It takes about 4 minutes. | `build/ci`, one log per step |
 | `make bench` | the testbench on the RTL | `build/signoff/bench` |
 | `make mutants` | the testbench with the mutants | `build/signoff/mutants` |
 | `make coverage` | line and branch coverage | `build/signoff/coverage` |
-| `make signoff` | Release 1.4 from a clean build. It builds release 1.3 to its final database and stops unless that database has release 1.3's checksum. It then runs the ECO to GDS (`make eco1`), writes release 1.4's hand-off views (`make eco1-handoff`), runs `signoff run signoff/hornshark_fca_eco1.toml --record` and the own checks, the floorplan and scan check, the scan flush, and the four-state runs on the ECO's database, and the fault tests of the hand-off checks. Every step runs, and the target fails if any of them failed. Release 1.3's part took about 5 h 50 min on 7 threads in signoff-14; the ECO is not yet timed in a full run. | `build/signoff/eco1` for the sign-off report, `build/eco1/checks` for the own checks, `build/eco1/handoff` for the views |
-| `make signoff-base` | release 1.3's sign-off alone, as `make signoff` ran it for signoff-14 | `build/signoff/full`, `build/checks` |
-| `make signoff-part1`, `make signoff-part2` | `make signoff` in two parts: release 1.3's flow through the routed ECO's first round, then the rest. Both parts must run from one commit with `build/` kept. | as for `make signoff` |
+| `make signoff` | The whole flow from a clean build to GDS, the hand-off views (`make handoff`), `signoff run signoff/hornshark_fca.toml --record` and the own checks, the floorplan and scan check on the final database, the scan flush, the four-state runs, the fault tests of the hand-off checks, and the comparison of the built views with release 1.3's (`make compare-views`). Every step runs, and the target fails if any of them failed. Release 1.3 took about 5 h 50 min on 7 threads (signoff-14). | `build/signoff/full` for the sign-off report, `build/checks` for the own checks, `build/handoff` for the views |
+| `make signoff-part1`, `make signoff-part2` | `make signoff` in two parts: the flow through the routed ECO's first round, then the rest. Both parts must run from one commit with `build/` kept. | as for `make signoff` |
 | `make handoff` | the hand-off views from the final database, with the LEF and model checks | `build/handoff`, `build/checks/model` |
 | `make handoff-views` | `make handoff`, then a copy of the built LEF and Liberty models into `handoff/` | `handoff/` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | one stage of the flow each (`cts` includes hold repair in shift, `route` global and detailed routing and the routed ECO, `finish` fill and GDS) | `build/flow/results/ihp-sg13g2/hornshark_fca/base`, with reports and logs in `build/flow/reports/...` and `build/flow/logs/...` under the same path |
 | `make eco`, `eco-rounds`, `eco-pins` | the routed ECO from the detailed route, from its second round, or from its last session | as for the stages |
-| `make eco1-source`, `eco1-synth`, `eco1-patch`, `eco1-rounds`, `eco1-finish` | the ECO's steps: the patched copy, its synthesis with the flow's script, the functional patch with its placement, clock taps, scan and routing, the routed ECO's repair rounds, and fill and GDS | `build/eco1/src`, `build/eco1/synth`, `build/eco1/flow/...` |
 | `make model` | the Murphi ordering models, outside CI | `build/model` |
 
 A stage target restarts from the last saved database of the stage before
@@ -100,8 +91,9 @@ result over the detailed route in `5_2_route.odb`, so `make eco` on its own
 gives the right result only after a fresh `make route`, which runs the ECO
 itself.
 
-`FLOW_THREADS` sets the flow's thread count and defaults to 7. Runs repeat
-exactly only at a fixed thread count, so every sign-off run uses 7.
+`FLOW_THREADS` sets the flow's thread count and defaults to 12. Runs repeat
+exactly only at a fixed thread count, so every sign-off run uses 12.
+Release 1.3 and its rebuilds (signoff-14) used 7.
 
 ## Targets and results
 
@@ -149,9 +141,9 @@ signoff-14's detailed route database has the same checksum as rel3's.
 
 ## Status
 
-The RTL is frozen at 7babbde, the last commit that changed `rtl/`. An RTL
-change now needs a reason from a report, a review or a failing test, named
-in its commit.
+The RTL last changed at a20c08a, for the register port faults of design
+review P1 to P3. Any further RTL change needs a reason from a report, a
+review or a failing test, named in its commit.
 
 The only entry left in `signoff/pending` is an own figure, the macro clock
 lead. In release 1.3 (signoff-13's clock probe, on databases that
@@ -167,9 +159,6 @@ the second round's move of the divider's tap buffer, and it has not been
 worked on. Flat timing across levels does not apply, because the block is
 one level.
 
-One file name is known to be wrong and stays so until the next base
-release: the routed ECO's first round writes its electrical report after
-the clock steps as `5_2_2_eco_func_clock steps_electrical.rpt`, with a
-space, because `flow/eco.tcl` names the report after the step's label.
-Renaming it changes a frozen flow script, which only a new base release
-may do.
+The routed ECO's first round names its electrical report after the clock
+steps `5_2_2_eco_func_clock_steps_electrical.rpt` from release 1.3.1 on
+(release 1.3's name had a space in it).
