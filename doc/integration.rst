@@ -503,10 +503,14 @@ own timing of the drain port against the forwarded ``clk_drn`` must be run
 with the chip's SDC, since the models count the drain arcs from
 ``clk_cap``.
 
-Release 1.4 is on its way as an ECO on release 1.3's layout. It adds the
-PEAK register at 0x04 and changes ID to 0x4643_0002 (see the register map
-in the interface description). The ECO keeps every port, pin and placed cell
-of release 1.3 and adds its 23 new registers to one of the clk_cap scan
-chains 0 to 6. Its views are not handed off yet, so the views above are
-release 1.3's, and the chain lengths and the cells and nets touched will be
-given here with them.
+Release 1.3.1 mends the register port at resets (hornshark-fca interface,
+sections Register port, Where requests meet and Resets). Its ports,
+register map and ID are release 1.3's. A transfer whose ``reg_ack`` rose
+before ``rst_cap_n`` fell is complete and is not performed again, a request
+whose ``reg_ack`` had not risen is performed once the reset has ended, and
+a ``reg_req`` still high when ``rst_reg_n`` ends starts a new transfer.
+Because the RTL changed, the block is laid out again from synthesis, so its
+views, scan chain lengths and timing arcs are new.
+
+The PEAK register of release 1.4 is described in the interface but is not
+in release 1.3 or 1.3.1. ID reads 0x4643_0001 in both.
