@@ -272,7 +272,9 @@ Address  Name        Access  Contents
 
 A read returns the register as it stood before the clk_cap edge at which
 the access is performed, so a count that changes at that edge reads its old
-value.
+value. The ring field of LEVEL counts a record from the second edge after
+its grant, so while records flow it may read up to two below the ring's
+occupancy.
 
 PEAK was added in release 1.4 as an ECO on release 1.3's layout. Two
 registers in the register file hold the peaks. At each clk_cap edge a field
