@@ -128,22 +128,47 @@ proc mean_arrival {clock} {
 # search widens until a tap within 0.1 ns of the target turns up, and
 # otherwise keeps the best one seen. A tap with eight loads is full, because
 # the kit limits every net to a fanout of eight.
+# Clock nets at and below a cell's output, through buffers, inverters and
+# clock gates
+proc fanout_nets {inst} {
+  set nets [dict create]
+  set work {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend work [$iterm getNet]
+    }
+  }
+  while {[llength $work] > 0} {
+    set work [lassign $work net]
+    if {[dict exists $nets [$net getName]]} continue
+    dict set nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {![regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[$load getMaster] getName]]} continue
+      foreach output [$load getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend work [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
 proc hang {iterm taps target {radii {150 300 600 1200}}} {
   lassign [pin_place $iterm] x y
   set best ""
+  # Never a tap at or below the pin's own cell, which would close a loop. A
+  # level-6 tree buffer that also drives a register counts as a leaf, and
+  # in release 1.3.1's tree one was hung on a leaf net below itself.
+  set below [fanout_nets [$iterm getInst]]
   foreach radius $radii {
     foreach tap $taps {
       lassign $tap net arrival
       if {$arrival eq "" || [net_loads $net] >= 8} continue
       if {[net_distance $net $x $y] > $radius} continue
-      # never the pin's own cell's output, which would close a loop
-      set own 0
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal] && [$other getInst] eq [$iterm getInst]} {
-          set own 1
-        }
-      }
-      if {$own} continue
+      if {[dict exists $below [$net getName]]} continue
       set miss [expr {abs($arrival - $target)}]
       if {$best eq "" || $miss < $best_miss} {
         set best $net
@@ -626,6 +651,21 @@ foreach lifted $::lifted_pins {
   lassign $lifted inst_name pin_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   puts [format "  %-44s %-6s tap %-36s %.3f ns" $inst_name $pin_name [[$iterm getNet] getName] [pin_arrival $iterm]]
+}
+
+# No clock loop
+# A clock cell whose input net lies at or below its own output would loop.
+# The flow ran three hours on such a tree before the sign-off's structure
+# check could see it, so the tap edits are checked here.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    if {[dict exists [fanout_nets $inst] [$net getName]]} {
+      error "clock loop through [$inst getName] on [$net getName]"
+    }
+  }
 }
 
 # Port budgets again, now against the final tree
