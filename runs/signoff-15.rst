@@ -1,0 +1,113 @@
+signoff-15: release 1.3.1 laid out from synthesis
+=================================================
+
+Release 1.3.1 is release 1.3 with the register port mended (design review
+P1 to P3). The RTL changed, so the block is laid out again from synthesis
+with release 1.3's flow, now on 12 threads. signoff-15 is that run, in a
+clean clone with ``build/`` a link to an empty folder and an empty
+``HOME``.
+
+Register port checks
+--------------------
+
+The bench (``make bench``) passes on the mended RTL, 16 of 16 items. On
+release 1.3's port it fails 14 of 16, for example::
+
+   BENCH FAIL: rst_cap_n pulse in clk_cap cycle 11 of a write: address 1a reads 00000000, expected 0000002b (test reset_alone, ...)
+   BENCH FAIL: rst_reg_n in clk_cap cycle 3 of a write, reg_req dropped: write to QUOTA[12] returned 00000123 (test reset_transfer, ...)
+
+The bench may not reach inside the design, so the split of P1 and the
+power-up state of P2 are forced in ``tests/reg_port_force.sh``. It passes on
+the mended RTL and fails on release 1.3's port
+(``tests/reg_port_force_fault.sh``, in CI)::
+
+   FAIL split_write: reg_ack rose for the write of address 0x16 before its own access at 1385.300 ns
+   FAIL split_write: QUOTA[6] reads 0, expected 4 at 1706.300 ns
+   FAIL split_write: QUOTA[5] (acknowledged before the reset) reads 9, expected 0 at 1986.300 ns
+   FAIL power_up edge 1: QUOTA[3] reads 5, expected 0 at 446.815 ns
+   REG PORT FORCE FAULT TEST PASS
+
+Mutants of the mended RTL: 27 of 30 caught (26 needed), 20 of 20 in
+control logic. Every mutant drawn in ``fca_reg_port.sv`` and
+``fca_sync_reset.sv`` was caught. The three survivors lie in
+``fca_allocator.sv`` (lines 121 and 223), outside this change.
+
+The crossing check was run on the mended design's floorplan database
+without the clk_cap reset entry, then with it
+(``signoff run ... --only crossings`` on a copy of the configuration)::
+
+   FAIL  crossings    10 of 11 items passed
+         fail unlisted/func: 2 crossings with no [[crossing]] entry: u_clocks.u_cap_reset.stage2 (clk_cap) to u_reg_port.u_cap_ready.stage2 (clk_reg)
+             scheme = "reset"; from = ["u_clocks.u_cap_reset.stage2"]
+   PASS  crossings    12 of 12 items passed
+
+The command's own draft classifies the crossing as a reset crossing, which
+is what the entry says. The check looks at the structure up to the
+synchronizer only, so it cannot tell the old port's fan-out of the
+synchronizer from the new one's. The reason now states that the request
+register alone samples it, and the forced runs above test that.
+
+Flow
+----
+
+The first attempt stopped in CTS::
+
+   Error: cts.tcl, 90 no clock tap for clock_pin_buffer_u_drain_u_sram_lo_u_macro_B_CLK/A
+
+In the new placement every clk_drn tap lay 487 to 539 um from the drain lo
+macro's B_CLK, while macro pins looked for taps within 150 and then 300 um.
+The clk_drn sinks other than the two drain macros are the output stage and
+the read pointers, placed near x = 820 and x = 1,060 um. A macro pin with no
+tap within 300 um now takes the nearest one farther out (3ea98a6). In the
+second attempt CTS was run again and ``make finish`` went on from there.
+Its databases, for the record::
+
+   3_place.odb      a86a234fc061  setup -0.095 ns (TNS -0.3), utilization 46.3%
+   4_cts.odb        60aaf72eb0fc  setup -0.271 ns (TNS -4.7), clk_cap skew 0.504 ns
+   5_1_grt.odb      c79c7941913d  setup -0.654 ns (TNS -20.3), 0 overflow on every layer
+   5_2_1_drt.odb    c6817d1395d4  setup -0.429 ns (TNS -4.1), hold +0.032 ns, 0 violations
+
+The detailed route took 1 h 41 min and went from 32,951 violations after
+its first iteration to 0 after its thirteenth. The clock session then put
+seven repeaters on clock nets whose far sinks saw more than 0.225 ns of
+slew, two of them on the gated clocks of ingress FIFO entries
+(``g_ingress[12]`` and ``[11]``, 0.63 and 0.43 ns before). Its own detailed
+route then held 91 violations in one tile on one thread for over 50
+minutes.
+
+While it ran, the sign-off's logic checks were run on the detailed route
+(a copy of the configuration naming ``5_2_1_drt.odb``)::
+
+   FAIL  structure    fail loop: 1 combinational loops not listed under [[allow]] what = "loop": (clkbuf_6_50__f_clk_cap_regs, clkbuf_leaf_189_clk_cap_regs)
+   FAIL  equiv        fail clocks: 24 of 5974 registers' clocks and edges differ from the synthesised netlist: u_allocator.backlog[288], ...
+   FAIL  crossings    fail clocked/func: 24 registers whose clock pin can switch and takes no clock of the SDC
+   ERROR gatesim      the bench does not build: ... Wire inputs its own output, creating circular logic
+
+The clk_cap tree had a loop. ``clkbuf_6_50__f_clk_cap_regs``, a level-6
+buffer, drives leaf buffers and also one register
+(``u_drain.write_pointer[5]``), so the tap script's late-leaf step took it
+for a leaf. It hung it on ``clknet_leaf_189_clk_cap_regs``, a leaf net below
+itself, and 24 registers of ``u_allocator.backlog`` lost their clock. The tap
+script only kept a cell off its own output net. It now keeps a cell off
+every clock net at or below its output, and the session stops on any clock
+cell whose input lies below its own output (ca91830). On the saved CTS
+database of that run the new check stops in 1.4 s::
+
+   Error: loopcheck.tcl, 43 clock loop through clkbuf_leaf_189_clk_cap_regs on clknet_6_50__leaf_clk_cap_regs
+
+The second attempt was stopped at 02:56 UTC, its databases from 4_cts.odb
+on were set aside, and the third attempt ran ``make finish`` from CTS.
+
+Third attempt
+-------------
+
+CTS gave ``4_cts.odb`` with the same figures at slow (setup -0.271 ns,
+TNS -4.7, clk_cap skew 0.504 ns), now with 5,668 clk_cap sinks where the
+looped tree reached 5,644. The sign-off's logic checks on it (a copy of
+the configuration naming ``4_cts.odb``)::
+
+   PASS  structure    7 of 7 items passed, 24 s
+   PASS  equiv        6 of 6 items passed, 46 s
+   PASS  crossings    10 of 10 items passed, 55 s
+   PASS  rtl          6 of 6 items passed, 75 s
+   PASS  gatesim      22 of 22 items passed, 221 s
