@@ -460,6 +460,24 @@ proc pull_late_leaves {taps target {early 0}} {
         set register [first_register [[$inst findITerm GCLK] getNet]]
       } elseif {[string match sg13g2_buf_* $master] && [[$inst findITerm X] getNet] ne "NULL"} {
         set output_net [[$inst findITerm X] getNet]
+        # A buffer that drives more of the tree is no leaf, even with a
+        # register on its net. In release 1.3.1's tree this step hung
+        # clkbuf_6_50__f_clk_cap_regs, which drives four leaf buffers and one
+        # register, below another level-6 buffer. Dummy loads have no output
+        # net.
+        set tree_below 0
+        foreach load [$output_net getITerms] {
+          if {![$load isInputSignal]} continue
+          set load_inst [$load getInst]
+          if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[$load_inst getMaster] getName]]} {
+            foreach output [$load_inst getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                set tree_below 1
+              }
+            }
+          }
+        }
+        if {$tree_below} continue
         set register [first_register $output_net]
         # a buffer that drives clock gates is no leaf: the gates' registers
         # come one level later
