@@ -559,3 +559,13 @@ of the run's last stage. Runs up to signoff-3 are on 8 threads, later ones on 7 
      - 3 Metal2 shorts from the 14th to the 18th iteration (stopped)
      - \-
      - `eco1-2 <eco1-2.rst>`_
+   * - signoff-15
+     - 206e219 (12 threads)
+     - release 1.3.1 from synthesis, fourth attempt: global route; stopped during the detailed route
+     - -1.022
+     - -55.4
+     - +0.023 (fast)
+     - 0
+     - \-
+     - 906,130
+     - `signoff-15 <signoff-15.rst>`_

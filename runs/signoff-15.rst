@@ -111,3 +111,47 @@ the configuration naming ``4_cts.odb``)::
    PASS  crossings    10 of 10 items passed, 55 s
    PASS  rtl          6 of 6 items passed, 75 s
    PASS  gatesim      22 of 22 items passed, 221 s
+
+Global route then stopped::
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The first global route had 0 overflow. The repair after it started from
+setup -2.434 ns (TNS -528.6), inserted 348 buffers and left -0.447 ns, and
+the incremental route after the repair overflowed. The late-leaf step had
+again moved ``clkbuf_6_50__f_clk_cap_regs``, now below
+``clkbuf_6_51__f_clk_cap_regs``: the step takes any buffer with a register
+on its output net for a leaf, and this level-6 buffer drives four leaf
+buffers besides its one register. A buffer that drives more of the tree is
+no longer taken for a leaf (206e219), and CTS was run once more.
+
+Fourth attempt
+--------------
+
+CTS moved none of the 515 clk_cap leaves that the step now finds, and the
+drain lo macro's B_CLK hung on ``clknet_0_net6920`` beyond 300 um. Global
+route passed with 0 overflow on every layer::
+
+   4_cts      setup -0.271 ns (TNS -4.7), hold +0.232 ns, clk_cap skew 0.504 ns
+   5_1_grt    setup -1.022 ns (TNS -55.4), hold +0.261 ns (fast +0.023 ns), clk_cap skew 0.830 ns (estimated)
+
+The repair at global route started from setup -2.447 ns (TNS -487.7), as
+the second attempt's did (-2.414 ns). Release 1.3's global route ended at
+-0.505 ns, so this layout starts the routed ECO further from closure. The
+detailed route began at 03:43 UTC and was stopped before it ended, so
+the clock session, the routed ECO's rounds, fill, the views and the
+sign-off of release 1.3.1 have not run.
+
+What is left
+------------
+
+- The fourth attempt's detailed route and everything after it. Its global
+  CTS database is the start: ``make signoff-part1`` runs global route,
+  detailed route, the clock session and the first round, and
+  ``make signoff-part2`` the rest, about five and two hours here. The
+  detailed route alone took 1 h 41 min on 12 threads in the second
+  attempt, and the clock session's own route held one tile on one thread
+  for over 50 minutes.
+- Whether the routed ECO closes setup from -1.022 ns at global route, and
+  what the clk_cap skew and the clock-path slew, which had 6 and 3 ps to
+  spare in release 1.3, come to on the new tree.

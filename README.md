@@ -39,11 +39,24 @@ Release 1.3.1 is release 1.3 with the register port mended
 level, now decides each acknowledge, each reset clears its own side's
 handshake, and the clk_cap reset crossing has a true reason. The register
 map and ID are release 1.3's. Because the RTL changed, the block is laid out
-again from synthesis (run signoff-15). The flow now runs on 12 threads, and
-CTS's macro clock taps take a farther tap where none lies within 300 um.
+again from synthesis (run signoff-15). The flow now runs on 12 threads.
 
-Release 1.3.1 is not signed off yet. Its hand-off views are not committed,
-so `handoff/` and the figures below are release 1.3's.
+The new placement showed three faults of the CTS tap script
+(`flow/clock_taps.tcl`), each fixed before the next attempt. A drain macro
+clock pin found no tap within 300 um, the late-leaf step hung a tree
+buffer on a net below itself and made a clock loop, and the same step took
+a level-6 buffer that shares its net with a register for a leaf. The script
+now stops on any clock loop, and the sign-off's structure, equivalence,
+crossing, RTL and gate-level checks pass on the fourth attempt's CTS
+database.
+
+Release 1.3.1 is not signed off yet. signoff-15's fourth attempt passed
+global route with 0 overflow and func setup at -1.022 ns (release 1.3:
+-0.505 ns), and it was stopped during the detailed route. The clock
+session, the routed ECO's rounds, fill, the views, the sign-off and the
+own checks are still to run (`make signoff-part1`, then
+`make signoff-part2`). Its hand-off views are not committed, so `handoff/`
+and the figures below are release 1.3's.
 
 Release 1.4 (the PEAK register as an ECO) is deferred. Its patches,
 scripts and sign-off configuration stay in `eco/` and
