@@ -129,8 +129,10 @@ Fourth attempt
 --------------
 
 CTS moved none of the 515 clk_cap leaves that the step now finds, and the
-drain lo macro's B_CLK hung on ``clknet_0_net6920`` beyond 300 um. Global
-route passed with 0 overflow on every layer::
+drain lo macro's B_CLK hung on ``clknet_0_net6920`` beyond 300 um. The same
+five logic checks pass on this CTS database (structure 7 of 7, equiv 6 of 6,
+crossings 10 of 10, rtl 6 of 6, gatesim 22 of 22). Global route passed with
+0 overflow on every layer::
 
    4_cts      setup -0.271 ns (TNS -4.7), hold +0.232 ns, clk_cap skew 0.504 ns
    5_1_grt    setup -1.022 ns (TNS -55.4), hold +0.261 ns (fast +0.023 ns), clk_cap skew 0.830 ns (estimated)
