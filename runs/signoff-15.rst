@@ -138,7 +138,13 @@ crossings 10 of 10, rtl 6 of 6, gatesim 22 of 22). Global route passed with
    5_1_grt    setup -1.022 ns (TNS -55.4), hold +0.261 ns (fast +0.023 ns), clk_cap skew 0.830 ns (estimated)
 
 The repair at global route started from setup -2.447 ns (TNS -487.7), as
-the second attempt's did (-2.414 ns). Release 1.3's global route ended at
+the second attempt's did (-2.414 ns). The worst paths left run from
+``u_allocator.grant_base_q[0]`` to crossbar records (-1.022 ns into
+``u_crossbar.g_port[6].record_q[62]``), the family that also ended release
+1.3's worst path, and from ``u_drain.drain_count`` to ``u_drain.copy_record``
+(-0.968 ns), where one ``sg13g2_nand4_1`` (``u_drain._1667_``) takes
+2.762 ns to drive its wire. Both are of the kind that the routed ECO's
+rounds repair by sizing and buffering. Release 1.3's global route ended at
 -0.505 ns, so this layout starts the routed ECO further from closure. The
 detailed route began at 03:43 UTC and was stopped before it ended, so
 the clock session, the routed ECO's rounds, fill, the views and the
