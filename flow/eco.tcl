@@ -111,7 +111,9 @@ set ::eco_moved_cells {}
 #   nothing) beside the net's driver, and
 # - drives the other far sinks through a repeater of the driver's cell,
 #   placed halfway along the net's global route from the driver to the
-#   farthest of them, where the route has the wire length of the detour.
+#   farthest of them, where the route has the wire length of the detour;
+#   a far sink that lies nearer the driver than the repeater's point, by
+#   route, stays on the driver.
 # A far sink within ECO_CLOCK_REACH um of route from the driver is left
 # alone: a repeater there would only add its delay. A net with a single
 # sink is left to the tap moves of the second round.
@@ -313,12 +315,14 @@ proc clock_repeaters {block limit reach} {
     }
     # the far sink with the longest route
     set longest ""
+    set routed {}
     foreach entry $repeat {
       set route [guide_route_point $net [iterm_centre $driver] [iterm_centre [lindex $entry 0]]]
       if {$route eq ""} {
         puts "eco clock: [$net getName] has no guide route to [[[lindex $entry 0] getInst] getName]"
         continue
       }
+      lappend routed [concat $entry [lindex $route 0]]
       if {$longest eq "" || [lindex $route 0] > [lindex $longest 0]} {
         set longest $route
       }
@@ -329,6 +333,27 @@ proc clock_repeaters {block limit reach} {
       puts [format "eco clock: %s far sinks lie %.0f um of route from the driver, within %s um" \
         [$net getName] [expr {$length / $dbu}] $reach]
       continue
+    }
+    # A far sink moves to the repeater only where the repeater's point is
+    # nearer it by route than the driver is. In release 1.3.1's first clock
+    # session the repeater of clknet_2_2_0_clk_cap stood 215 um south of its
+    # driver, on the way to the far sinks there, and also took
+    # clkbuf_4_11__f_clk_cap, 290 um north of the driver: that sink's route
+    # then ran back past the driver, it arrived 0.29 ns later at slow, and
+    # the 24 gated subtrees below it ended the clk_cap tree at 2.08 ns where
+    # the register mean was 1.69 ns (clk_cap skew 0.681 ns against 0.6).
+    # A sink left on the driver sheds the load of the far part of the net.
+    set repeat {}
+    foreach entry $routed {
+      lassign $entry iterm slew driver_length
+      set from_point [guide_route_point $net $point [iterm_centre $iterm]]
+      if {$from_point ne "" && [lindex $from_point 0] >= $driver_length} {
+        puts [format "eco clock: %s (slew %.3f ns) stays on %s: %.0f um of route from the driver, %.0f um from the repeater's point" \
+          [[$iterm getInst] getName] $slew [$net getName] \
+          [expr {$driver_length / $dbu}] [expr {[lindex $from_point 0] / $dbu}]]
+        continue
+      }
+      lappend repeat [list $iterm $slew]
     }
     lassign $point x y
     set name clock_repeater_[incr ::clock_repeater_count]

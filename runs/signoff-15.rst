@@ -146,20 +146,95 @@ the second attempt's did (-2.414 ns). The worst paths left run from
 2.762 ns to drive its wire. Both are of the kind that the routed ECO's
 rounds repair by sizing and buffering. Release 1.3's global route ended at
 -0.505 ns, so this layout starts the routed ECO further from closure. The
-detailed route began at 03:43 UTC and was stopped before it ended, so
-the clock session, the routed ECO's rounds, fill, the views and the
-sign-off of release 1.3.1 have not run.
+detailed route begun at 03:43 UTC was stopped when that session ended.
+
+Detailed route and the first ECO sessions
+-----------------------------------------
+
+The detailed route was run again from the same global route database in
+the same clone, on 12 threads and with an empty ``HOME``, from 04:13 UTC,
+and ``make eco`` after it. The route took 1 h 06 min, with 0 violations
+after its last iteration. The flow's extraction of each session (func
+mode)::
+
+   5_2_1_drt.odb         setup -0.525 ns (TNS -10.0), hold +0.037 ns, 29 slew and capacitance violations
+   5_2_1_eco_clock.odb   setup -0.570 ns (TNS -11.3), hold -0.078 ns, 30 slew and capacitance violations
+   5_2_2_eco_func.odb    setup +0.051 ns (TNS 0.0),   hold +0.050 ns, 1 slew and capacitance violation
+
+The clock session (05:20 to 06:22 UTC) put six repeaters on clock nets.
+The first round (06:23 to 08:09 UTC) delayed the clk_cap pins of banks 2
+to 7, which led the register mean by 0.283 to 0.496 ns, to 0.197 to
+0.219 ns on its estimate, and repaired 136 cells. Its own detailed route
+spent most of the two hours in three antenna repair passes.
+
+The own timing checks (``scripts/signoff_own.sh --only timing``) were run
+on the first round's database with the flow's per-corner SPEF. Two fail::
+
+   CHECK func.slow.clk_cap.skew_ns FAIL 0.681 0.6
+   CHECK func.slow.clock_slew_ns FAIL 0.234 0.23
+   CHECK func.typ.clk_cap.skew_ns PASS 0.470 0.6
+   CHECK func.slow.clk_drn.skew_ns PASS 0.383 0.6
+   CHECK func.slow.clk_cap_clk_drn.skew_ns PASS 0.378 0.6
+   CHECK func.slow.clk_cap.insertion_ns PASS 2.190 3.0
+
+The run was stopped at 08:22 UTC, in the second round, so that the clock
+session could be run again with a fix. The rounds after the first repair
+setup, hold and the electrical limits and move single-sink clock taps; no
+step in them moves the subtrees or the route named below.
+
+**clk_cap skew.** The clock probe (``scripts/clock_probe.tcl`` and
+``clock_probe.py``, slow, on the same SPEF) puts the 5,678 clk_cap sinks
+between 1.437 and 2.085 ns, with the register mean at 1.685 ns. The
+earliest are the drain lo macro's A_CLK (1.437 ns) and banks 0 and 1
+(1.461 ns), which lead the mean by less than the leads step's 0.25 ns
+and were left. The latest are the registers of 24 gated subtrees at 1.98
+to 2.085 ns: the clones ``_clone1`` and ``_clone3`` of the ingress entry
+clocks of sites 1, 9, 10 and 12 to 15. All of them hang below
+``clkbuf_4_11__f_clk_cap``. The clock session had moved that buffer onto
+``clock_repeater_2``, the repeater of ``clknet_2_2_0_clk_cap``, which it
+placed 215 um south of the net's driver, halfway to the far sinks there
+(``clock_tap_buffer_u_drn_mux``, ``clkbuf_4_9__f_clk_cap``). But
+``clkbuf_4_11__f_clk_cap`` lies 290 um north of the driver, so its route
+ran back past the driver: its input arrived at 1.034 ns with 0.232 ns of
+slew, where ``clkbuf_4_10__f_clk_cap``, left on the driver, saw 0.753 ns.
+The clock session now leaves a far sink on the driver when the repeater's
+point is no nearer it by route than the driver.
+
+**Clock-path slew.** The worst pins are the leaf buffers south of
+``clkbuf_6_47__f_clk_cap_regs`` (0.231 to 0.242 ns at slow in the probe).
+They saw 0.168 to 0.181 ns on the detailed route. The clock session put
+``clock_repeater_4`` (``sg13g2_buf_16``) on the same net for one far
+register to the north (``u_timebase.time_q[18]``, 0.232 ns). The net's
+extracted capacitance fell from 0.236 to 0.155 pF, yet the south sinks'
+slew rose by 0.06 ns. The session destroys and routes again every net
+whose pins changed, and the new route reaches the south sinks by a longer
+path: in the slow SPEF the resistance from the driver to
+``clkbuf_leaf_246_clk_cap_regs/A`` went from 485 to 898 ohm, with the same
+total resistance on the net. The fix above does not change this.
+
+
+Clock session again
+-------------------
+
+The clock session was run again from the same detailed route database
+(08:24 UTC), with the fix. It makes the same six repeaters, and leaves
+``clkbuf_4_11__f_clk_cap`` on ``clknet_2_2_0_clk_cap``::
+
+   eco clock: clkbuf_4_11__f_clk_cap (slew 0.233 ns) stays on clknet_2_2_0_clk_cap: 594 um of route from the driver, 936 um from the repeater's point
+   eco clock: clock_repeater_2 (sg13g2_buf_16) repeats clknet_2_2_0_clk_cap at (464.4, 608.4), halfway along 900 um of route, for clock_tap_buffer_u_drn_mux 0.278, clkbuf_4_9__f_clk_cap 0.271
+
+Its route was still running when this record was written.
 
 What is left
 ------------
 
-- The fourth attempt's detailed route and everything after it. Its global
-  CTS database is the start: ``make signoff-part1`` runs global route,
-  detailed route, the clock session and the first round, and
-  ``make signoff-part2`` the rest, about five and two hours here. The
-  detailed route alone took 1 h 41 min on 12 threads in the second
-  attempt, and the clock session's own route held one tile on one thread
-  for over 50 minutes.
-- Whether the routed ECO closes setup from -1.022 ns at global route, and
-  what the clk_cap skew and the clock-path slew, which had 6 and 3 ps to
-  spare in release 1.3, come to on the new tree.
+- The clock session's result: the clk_cap arrivals below
+  ``clkbuf_4_11__f_clk_cap`` on its extraction. Even with that subtree
+  0.25 ns earlier, the next-latest subtree (the drain copy clock's
+  ``_clone3``, 2.03 ns, behind ``clock_repeater_1`` and two delay buffers
+  of the tree) and the drain lo macro pin (1.437 ns) span 0.594 ns on the
+  first run's figures, against 0.6 ns.
+- The clock-path slew on ``clknet_6_47__leaf_clk_cap_regs`` after its
+  route is made again.
+- The routed ECO's rounds, fill, the views, ``make signoff`` with every own
+  check, the committed views, ``runs/signoff.csv`` and the release run.

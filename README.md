@@ -50,13 +50,21 @@ now stops on any clock loop, and the sign-off's structure, equivalence,
 crossing, RTL and gate-level checks pass on the fourth attempt's CTS
 database.
 
-Release 1.3.1 is not signed off yet. signoff-15's fourth attempt passed
-global route with 0 overflow and func setup at -1.022 ns (release 1.3:
--0.505 ns), and it was stopped during the detailed route. The clock
-session, the routed ECO's rounds, fill, the views, the sign-off and the
-own checks are still to run (`make signoff-part1`, then
-`make signoff-part2`). Its hand-off views are not committed, so `handoff/`
-and the figures below are release 1.3's.
+Release 1.3.1 is not signed off yet. In signoff-15 the fourth attempt's
+detailed route ended with 0 violations, and the routed ECO's first round
+reached func setup +0.051 ns and hold +0.050 ns on the flow's extraction.
+Two own checks fail on that database: the clk_cap skew is 0.681 ns at slow
+against 0.6 ns, and the clock-path slew is 0.234 ns against 0.23 ns. The
+skew came from the clock session, which hung a tree buffer on a repeater
+placed on the far side of its driver. The session now leaves such a sink
+on its driver (`flow/eco.tcl`), and was run again from the detailed route
+(runs/signoff-15.rst gives what that changed). The slew comes from the
+new route of one leaf-level net whose pins the session changed, and it is
+open. The rest of the routed ECO, fill, the views, the sign-off and the
+own checks are still to run, from the detailed route database
+(`make eco`, `make finish`, `make signoff`). Release 1.3.1's hand-off
+views are not committed, so `handoff/` and the figures below are
+release 1.3's.
 
 Release 1.4 (the PEAK register as an ECO) is deferred. Its patches,
 scripts and sign-off configuration stay in `eco/` and
