@@ -560,12 +560,12 @@ of the run's last stage. Runs up to signoff-3 are on 8 threads, later ones on 7 
      - \-
      - `eco1-2 <eco1-2.rst>`_
    * - signoff-15
-     - 206e219 (12 threads)
-     - release 1.3.1 from synthesis, fourth attempt: global route; stopped during the detailed route
-     - -1.022
-     - -55.4
-     - +0.023 (fast)
+     - 206e219 (12 threads), clock session again at 763287f
+     - release 1.3.1 from synthesis, fourth attempt: detailed route, clock session and the routed ECO's first round; own checks fail clk_cap skew 0.681 ns and clock-path slew 0.234 ns; stopped in the second round
+     - +0.051 (first round, flow's extraction)
+     - 0.0
+     - +0.050
      - 0
-     - \-
-     - 906,130
+     - 0 router violations
+     - 908,920
      - `signoff-15 <signoff-15.rst>`_
