@@ -223,7 +223,16 @@ The clock session was run again from the same detailed route database
    eco clock: clkbuf_4_11__f_clk_cap (slew 0.233 ns) stays on clknet_2_2_0_clk_cap: 594 um of route from the driver, 936 um from the repeater's point
    eco clock: clock_repeater_2 (sg13g2_buf_16) repeats clknet_2_2_0_clk_cap at (464.4, 608.4), halfway along 900 um of route, for clock_tap_buffer_u_drn_mux 0.278, clkbuf_4_9__f_clk_cap 0.271
 
-Its route was still running when this record was written.
+The session ended at 09:56 UTC. Its extraction reads setup -0.550 ns
+(TNS -9.9), hold +0.009 ns, 30 slew and capacitance violations. The probe
+on it (slow) puts ``clkbuf_4_11__f_clk_cap``'s output at 1.055 ns (1.246
+before), and the latest clk_cap registers are now the drain copy clock's
+``_clone3`` subtree at 2.026 ns, with the register mean at 1.680 ns; the
+macro pins are before the first round's leads step here. But the buffer
+left on the driver now sees 0.295 ns of slew on ``clknet_2_2_0_clk_cap``,
+over the 0.23 ns clock-path limit, and the south sinks of
+``clknet_6_47__leaf_clk_cap_regs`` still see 0.236 to 0.239 ns. The fix
+therefore needs more work before the rounds are run on it.
 
 What is left
 ------------
