@@ -87,7 +87,7 @@ signoff-part1: | $(FLOW_RESULTS)/4_cts.odb
 	$(call EXTRACT,5_2_1_drt,$(FUNC_SDC),func)
 	$(call ECO,5_2_1_drt,5_2_1_eco_clock,$(FUNC_SDC),clock,global_routing)
 	$(call EXTRACT,5_2_1_eco_clock,$(FUNC_SDC),func)
-	$(call ECO,5_2_1_eco_clock,5_2_2_eco_func,$(FUNC_SDC),ports leads design setup hold)
+	$(call ECO,5_2_1_eco_clock,5_2_2_eco_func,$(FUNC_SDC),clock late ports leads design setup hold)
 
 signoff-part2: | $(FLOW_RESULTS)/5_2_2_eco_func.odb
 	$(MAKE) eco-rounds

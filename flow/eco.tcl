@@ -356,7 +356,11 @@ proc clock_repeaters {block limit reach} {
       lappend repeat [list $iterm $slew]
     }
     lassign $point x y
+    # a later session's repeaters follow the earlier ones' numbers
     set name clock_repeater_[incr ::clock_repeater_count]
+    while {[$block findInst $name] ne "NULL"} {
+      set name clock_repeater_[incr ::clock_repeater_count]
+    }
     set buffer [odb::dbInst_create $block [$driver_inst getMaster] $name]
     set out [odb::dbNet_create $block ${name}_net]
     $out setSigType CLOCK
@@ -469,7 +473,150 @@ proc clock_tap_moves {block limit} {
 if {"taps" in $::env(ECO_REPAIR)} {
   puts "eco taps: [clock_tap_moves $block $::env(ECO_CLOCK_SLEW)] clock buffers moved"
 }
-# after the tap moves, which take the single-sink nets
+
+# Late branches (step "late")
+# The tree builder balanced the clk_cap tree with delay buffers (delaybuf_*)
+# on its own estimates. Routed, some branches behind them end late: after
+# release 1.3.1's clock session delaybuf_18_clk_cap (sg13g2_buf_16) fed the
+# gates of u_drain.copy_clk_clone3 and u_crossbar.g_port[0].record_clk_clone2,
+# whose registers ended at 2.026 and 1.937 ns at slow against a register
+# mean of 1.680 ns, 0.35 and 0.26 ns late, while the plan's skew split
+# allows the latest register 0.2 ns after the mean. From each register later
+# than ECO_LATE_BRANCH ns after the clk_cap mean (slow, extracted) the step
+# walks up the tree to the nearest delay buffer. Where every register below
+# that buffer arrives after the mean, the buffer is taken out and its loads
+# move to its input net; the branch then gains the buffer's delay, about
+# 0.12 ns at slow. The changed nets are routed again below.
+proc tree_registers_below {iterm seen_name} {
+  # register clock pins (instance names) below a clock driver's output
+  upvar $seen_name seen
+  set found {}
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return $found
+  }
+  foreach load [$net getITerms] {
+    if {$load eq $iterm || ![$load isInputSignal]} continue
+    set inst [$load getInst]
+    set inst_name [$inst getName]
+    if {[dict exists $seen $inst_name]} continue
+    dict set seen $inst_name 1
+    set cell [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $cell]
+        || ([regexp {^sg13g2_s?lgcp_} $cell] && [[$load getMTerm] getName] eq "CLK")} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal]} {
+          lappend found {*}[tree_registers_below $out seen]
+        }
+      }
+    } else {
+      lappend found $inst_name
+    }
+  }
+  return $found
+}
+proc late_branches {block limit} {
+  sta::worst_slack -max
+  lassign [::clock_arrival::measure clk_cap] name pins means
+  if {![dict exists $means slow]} {
+    error "eco late: no clk_cap register arrivals at slow"
+  }
+  set mean [expr {[dict get $means slow] * 1e9}]
+  set arrival [dict create]
+  dict for {pin corners} $pins {
+    if {[dict exists $corners slow]} {
+      # the database's name, which escapes the brackets that STA's leaves bare
+      dict set arrival [[sta::sta_to_db_inst [$pin instance]] getName] \
+        [expr {[dict get $corners slow] * 1e9}]
+    }
+  }
+  # the nearest delay buffer above each late register
+  set candidates [dict create]
+  dict for {inst_name time} $arrival {
+    if {$time - $mean <= $limit} continue
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} continue
+    set iterm ""
+    foreach candidate [$inst getITerms] {
+      if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"
+          && [[$candidate getNet] getSigType] eq "CLOCK"} {
+        set iterm $candidate
+        break
+      }
+    }
+    for {set level 0} {$iterm ne "" && $level < 24} {incr level} {
+      set driver ""
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} { set driver $other }
+      }
+      if {$driver eq ""} break
+      set up [$driver getInst]
+      set cell [[$up getMaster] getName]
+      if {[string match delaybuf_* [$up getName]] && [string match sg13g2_buf_* $cell]} {
+        dict set candidates [$up getName] 1
+        break
+      }
+      if {[regexp {^sg13g2_(buf|inv)_} $cell]} {
+        set iterm [$up findITerm A]
+      } elseif {[regexp {^sg13g2_s?lgcp_} $cell]} {
+        set iterm [$up findITerm CLK]
+      } else {
+        break
+      }
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} break
+    }
+  }
+  set bypassed 0
+  foreach buffer_name [dict keys $candidates] {
+    set buffer [$block findInst $buffer_name]
+    set input [[$buffer findITerm A] getNet]
+    set output_iterm [$buffer findITerm X]
+    set output [$output_iterm getNet]
+    if {$input eq "NULL" || $output eq "NULL"} continue
+    set seen [dict create]
+    set below [tree_registers_below $output_iterm seen]
+    set earliest ""
+    set latest ""
+    foreach inst_name $below {
+      if {![dict exists $arrival $inst_name]} continue
+      set time [dict get $arrival $inst_name]
+      if {$earliest eq "" || $time < $earliest} { set earliest $time }
+      if {$latest eq "" || $time > $latest} { set latest $time }
+    }
+    if {$earliest eq "" || $earliest <= $mean} {
+      puts [format "eco late: %s stays, a register below it arrives at %s ns, the mean is %.3f ns" \
+        $buffer_name [expr {$earliest eq "" ? "none" : [format %.3f $earliest]}] $mean]
+      continue
+    }
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {$iterm ne $output_iterm && [$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set names {}
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      lappend ::eco_moved_cells [[$iterm getInst] getName]
+    }
+    set cell_name [[$buffer getMaster] getName]
+    [$buffer findITerm A] disconnect
+    $output_iterm disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    incr bypassed
+    puts [format "eco late: %s (%s) taken out, registers below it at %.3f to %.3f ns against a mean of %.3f ns; %s on %s" \
+      $buffer_name $cell_name $earliest $latest $mean [join $names ", "] [$input getName]]
+  }
+  return $bypassed
+}
+if {"late" in $::env(ECO_REPAIR)} {
+  puts "eco late: [late_branches $block $::env(ECO_LATE_BRANCH)] delay buffers taken out"
+}
+# after the tap moves, which take the single-sink nets, and the late
+# branches, which read the extracted arrivals
 if {"clock" in $::env(ECO_REPAIR)} {
   set changes [clock_repeaters $block $::env(ECO_REPEAT_SLEW) $::env(ECO_CLOCK_REACH)]
   puts "eco clock: $changes repeaters and dummy loads moved"

@@ -89,10 +89,14 @@ ECO_CLOCK_REACH ?= 500
 # of the plan's 0.2 to 0.4 ns, so that the latest registers, 0.28 to
 # 0.31 ns after the mean in clk-7 and clk-8, stay within the 0.6 ns skew
 ECO_MACRO_LEAD ?= 0.22
+# Late branches (first round): a register later than this after the clk_cap
+# mean (ns at slow) has the nearest delay buffer above it taken out, the
+# plan's skew split for the latest register
+ECO_LATE_BRANCH ?= 0.2
 ECO = ECO_IN=$(1).odb ECO_SPEF=$(FLOW_RESULTS)/$(1).spef ECO_OUT=$(2).odb ECO_SDC=$(3) \
   ECO_REPAIR="$(4)" ECO_ESTIMATES=$(or $(5),placement) ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN) ECO_SETUP_MOVES="$(ECO_SETUP_MOVES)" \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_REPEAT_SLEW=$(ECO_REPEAT_SLEW) ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) ECO_MACRO_LEAD=$(ECO_MACRO_LEAD) \
+  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_REPEAT_SLEW=$(ECO_REPEAT_SLEW) ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) ECO_MACRO_LEAD=$(ECO_MACRO_LEAD) ECO_LATE_BRANCH=$(ECO_LATE_BRANCH) \
   $(call FLOW_RUN,flow/eco.tcl,$(2))
 
 eco:
@@ -100,7 +104,7 @@ eco:
 	$(call EXTRACT,5_2_1_drt,$(FUNC_SDC),func)
 	$(call ECO,5_2_1_drt,5_2_1_eco_clock,$(FUNC_SDC),clock,global_routing)
 	$(call EXTRACT,5_2_1_eco_clock,$(FUNC_SDC),func)
-	$(call ECO,5_2_1_eco_clock,5_2_2_eco_func,$(FUNC_SDC),ports leads design setup hold)
+	$(call ECO,5_2_1_eco_clock,5_2_2_eco_func,$(FUNC_SDC),clock late ports leads design setup hold)
 	$(MAKE) eco-rounds
 
 # The rounds after the first, a target of its own so that a run can resume
