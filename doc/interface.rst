@@ -19,7 +19,7 @@ meet, with 0 ns as the minimum.
 ================  =====  ===  ========  =====  ==========  ===============================================================
 Port              Width  Dir  Clock     Side   Budget      Meaning
 ================  =====  ===  ========  =====  ==========  ===============================================================
-``clk_cap``       1      in   \-        west   \-          capture clock, 8.333 ns (120 MHz) at most; must run during ``rst_cap_n``
+``clk_cap``       1      in   \-        west   \-          capture clock, at most 120 MHz (period 8.333 ns or longer); must run during ``rst_cap_n``
 ``rst_cap_n``     1      in   async     west   \-          capture reset, active low, clears clk_cap and clk_drn logic
 ``fail_valid``    16     in   clk_cap   west   3.7 ns      bit s: site s failed in this cycle
 ``fail_mask``     64     in   clk_cap   west   3.7 ns      bits 4s+3:4s: failing pins of site s, pin 0 in bit 4s
@@ -29,9 +29,9 @@ Port              Width  Dir  Clock     Side   Budget      Meaning
 ``drn_data``      64     out  clk_drn   south  7.5 ns      record, valid with ``drn_valid``
 ``drn_valid``     1      out  clk_drn   south  7.5 ns      ``drn_data`` holds a record
 ``drn_ready``     1      in   clk_drn   south  7.5 ns      the bridge takes the record at this edge
-``clk_ts``        1      in   \-        east   \-          time base clock, 10 ns (100 MHz) at most and always slower than clk_cap, any phase
+``clk_ts``        1      in   \-        east   \-          time base clock, at most 100 MHz (period 10 ns or longer) and always slower than clk_cap, any phase
 ``ts_gray``       32     in   clk_ts    east   4.5 ns      tester time as a Gray count, at most one step per clk_ts cycle
-``clk_reg``       1      in   \-        east   \-          register port clock, 40 ns (25 MHz) at most, any phase to clk_cap
+``clk_reg``       1      in   \-        east   \-          register port clock, at most 25 MHz (period 40 ns or longer), any phase to clk_cap
 ``rst_reg_n``     1      in   async     east   \-          register port reset, active low, clears the clk_reg side
 ``reg_addr``      8      in   clk_reg   east   18 ns       word address, held while ``reg_req`` is high
 ``reg_write``     1      in   clk_reg   east   18 ns       1 for a write, held while ``reg_req`` is high
@@ -104,9 +104,11 @@ A transfer is a four-phase handshake on clk_reg:
 The delay from ``reg_req`` to the access edge is set by the synchronizers
 and is not part of the interface. The testbench measures it by reading the
 count of a site that fails on every vector. While neither reset is
-asserted, ``reg_ack`` rises within 10 clk_reg cycles of ``reg_req`` (12
-clk_cap cycles in test mode), including the first transfer after
-``rst_reg_n``.
+asserted and clk_cap runs at 120 MHz, ``reg_ack`` rises within 10 clk_reg
+cycles of ``reg_req`` (12 clk_cap cycles in test mode), including the first
+transfer after ``rst_reg_n``. The clk_cap side takes about six clk_cap
+cycles from the request's crossing to the done level's, so with a slower
+clk_cap the delay in clk_reg cycles grows.
 
 Registers
 ---------
