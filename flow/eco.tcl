@@ -120,7 +120,12 @@ set ::eco_moved_cells {}
 # A repeater makes its far sinks later and the driver's other loads earlier,
 # by about 0.1 ns each way at slow (trial clk-14), so the step runs in a
 # session of its own before the first round, whose macro lead step then
-# reads the new arrivals extracted. The legalization below
+# reads the new arrivals extracted. The first round runs the step once more
+# on that session's routes: a clock net that the session routed again can
+# come back longer, as clknet_2_2_0_clk_cap did in release 1.3.1 (995 and
+# 1,022 ohm at slow to clkbuf_4_11/4_10__f_clk_cap, where the detailed
+# route had 611 and 407, and 0.29 ns of slew), and its far sinks then get a
+# repeater of their own. The legalization below
 # puts moved and added cells on rows, and the changed nets are routed
 # again. A net's route is taken from its guides: boxes on one layer or on
 # adjacent layers that touch are joined, at the Manhattan distance of their
@@ -621,6 +626,18 @@ if {"clock" in $::env(ECO_REPAIR)} {
   set changes [clock_repeaters $block $::env(ECO_REPEAT_SLEW) $::env(ECO_CLOCK_REACH)]
   puts "eco clock: $changes repeaters and dummy loads moved"
 }
+# Near clock repeaters (step "near", second round)
+# The first round's routes can leave a clock net's sinks over the repeat
+# slew within the reach above: in release 1.3.1 the first round moved the
+# dummy load clkload45 beside clkbuf_6_47__f_clk_cap_regs, the net was
+# routed again, and its three south leaf buffers, 410 um of route from the
+# driver, kept 0.235 to 0.240 ns of slew at slow against the clock-path
+# limit of 0.23 ns. This step puts the repeater on such a net at any reach;
+# their registers, at up to 1.79 ns there, end about 0.08 ns later.
+if {"near" in $::env(ECO_REPAIR)} {
+  set changes [clock_repeaters $block $::env(ECO_REPEAT_SLEW) 0]
+  puts "eco near: $changes repeaters and dummy loads moved"
+}
 
 # Macro clock leads (step "leads")
 # The tap stage hangs each macro clock pin through a buffer of its own
@@ -643,6 +660,11 @@ if {"clock" in $::env(ECO_REPAIR)} {
 # the first delay buffer's estimate adds back the arrival that its input
 # lost against the pin buffer's input before. The changed connections are
 # routed again with the changed nets below.
+# The second round runs the step again on the first round's extraction:
+# there the first round's clock step had made clock_repeater_2's subtree
+# 0.09 ns earlier in release 1.3.1, on routes that the first round's leads
+# step could only estimate, and the drain lo macro's A_CLK led the
+# register mean by 0.35 ns (clk_cap skew 0.607 ns at slow).
 proc clock_arrival_at {pin_name clock} {
   # brings the arrivals up to date after a change to the netlist
   sta::worst_slack -max
@@ -671,7 +693,12 @@ proc delay_pin_buffer {block inst macro_pin clock mean aim} {
   set db [ord::get_db]
   lassign [$inst getLocation] x y
   while {$added < 3 && $lead - $aim > 0.03} {
-    set name [format "clock_pin_delay_%d_%s" $added [$inst getName]]
+    # a later round's delay buffers follow the earlier round's numbers
+    set number $added
+    set name [format "clock_pin_delay_%d_%s" $number [$inst getName]]
+    while {[$block findInst $name] ne "NULL"} {
+      set name [format "clock_pin_delay_%d_%s" [incr number] [$inst getName]]
+    }
     set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] $name]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK

@@ -111,7 +111,7 @@ eco:
 # from the first round's database
 eco-rounds:
 	$(call EXTRACT,5_2_2_eco_func,$(FUNC_SDC),func)
-	$(call ECO,5_2_2_eco_func,5_2_3_eco_func2,$(FUNC_SDC),taps design setup hold)
+	$(call ECO,5_2_2_eco_func,5_2_3_eco_func2,$(FUNC_SDC),taps near leads design setup hold)
 	$(call EXTRACT,5_2_3_eco_func2,$(FUNC_SDC),func)
 	$(call ECO,5_2_3_eco_func2,5_2_4_eco_func3,$(FUNC_SDC),design setup hold)
 	$(call EXTRACT,5_2_4_eco_func3,$(FUNC_SDC),func)

@@ -234,6 +234,38 @@ over the 0.23 ns clock-path limit, and the south sinks of
 ``clknet_6_47__leaf_clk_cap_regs`` still see 0.236 to 0.239 ns. The fix
 therefore needs more work before the rounds are run on it.
 
+First round with the late-branch step
+-------------------------------------
+
+The rounds were run from this clock session's database, with two changes
+to the first round (``flow/eco.tcl``, ``flow/flow.mk``):
+
+- A late-branch step. From each clk_cap register more than 0.2 ns after
+  the register mean (``ECO_LATE_BRANCH``, slow, extracted) it walks up the
+  tree to the nearest delay buffer of the tree builder, and takes that
+  buffer out where every register below it arrives after the mean; the
+  buffer's loads move to its input net.
+- The clock step once more, on the clock session's routes.
+
+The first round (from 15:32 UTC) logged::
+
+   eco late: delaybuf_17_clk_cap (sg13g2_buf_16) taken out, registers below it at 1.864 to 1.889 ns against a mean of 1.682 ns; clkbuf_leaf_41_clk_cap/A, clkbuf_leaf_36_clk_cap/A, clkbuf_leaf_35_clk_cap/A on clknet_4_5__leaf_clk_cap
+   eco late: delaybuf_9_clk_cap (sg13g2_buf_16) taken out, registers below it at 1.835 to 1.895 ns against a mean of 1.682 ns; clkbuf_leaf_18_clk_cap/A, clkbuf_leaf_16_clk_cap/A on clknet_4_11__leaf_clk_cap
+   eco late: delaybuf_18_clk_cap (sg13g2_buf_16) taken out, registers below it at 1.938 to 2.028 ns against a mean of 1.682 ns; u_drain.u_copy_gate.u_cell_clone3/CLK, u_crossbar.g_port\[0\].u_gate.u_cell_clone2/CLK on delaynet_19_clk_cap
+   eco late: delaybuf_15_clk_cap (sg13g2_buf_16) taken out, registers below it at 1.853 to 1.887 ns against a mean of 1.682 ns; u_crossbar.g_port\[0\].u_gate.u_cell_clone3/CLK on clknet_4_7__leaf_clk_cap
+   eco late: delaybuf_12_clk_cap (sg13g2_buf_16) taken out, registers below it at 1.906 to 1.916 ns against a mean of 1.682 ns; u_drain.u_copy_gate.u_cell_clone1/CLK on delaynet_13_clk_cap
+   eco clock: clock_repeater_7 (sg13g2_buf_16) repeats clknet_2_2_0_clk_cap at (381.6, 961.2), halfway along 569 um of route, for clkbuf_4_11__f_clk_cap 0.291, clkbuf_4_10__f_clk_cap 0.290
+   eco clock: dummy load clkload45 (slew 0.225 ns) from (941.8, 517.9) beside its driver clkbuf_6_47__f_clk_cap_regs
+   eco clock: clknet_6_47__leaf_clk_cap_regs far sinks lie 410 um of route from the driver, within 500 um
+
+The register arrivals here are the sign-off helper's (midway between early
+and late at slow), so they differ from the probe's by a few ps. In the
+slow SPEF the session's new route of ``clknet_2_2_0_clk_cap`` has 995 and
+1,022 ohm from the driver to ``clkbuf_4_11__f_clk_cap`` and
+``clkbuf_4_10__f_clk_cap``, where the detailed route had 611 and 407 ohm;
+its guides run west from the driver to x 353 um and north in short Metal4
+steps joined on Metal5 before they turn east again.
+
 What is left
 ------------
 
