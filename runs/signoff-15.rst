@@ -266,6 +266,50 @@ slow SPEF the session's new route of ``clknet_2_2_0_clk_cap`` has 995 and
 its guides run west from the driver to x 353 um and north in short Metal4
 steps joined on Metal5 before they turn east again.
 
+The first round ended at 16:57 UTC (1 h 25 min, two antenna passes). Its
+extraction reads setup -0.099 ns (TNS -0.1), hold +0.034 ns and 1 slew
+or capacitance violation. The own timing checks on it
+(``scripts/signoff_own.sh --only timing``) fail two items at slow in both
+modes: clk_cap skew 0.607 ns against 0.6, and clock-path slew 0.235 ns
+against 0.23 at ``clkbuf_leaf_246_clk_cap_regs/A``. The probe (slow, same
+SPEF) shows:
+
+- The late end is mended: the latest registers are the drain copy
+  clock's ``_clone3`` subtree at 1.895 to 1.902 ns (2.026 before), with
+  the register mean at 1.674 ns.
+- The early end moved. The drain lo macro's A_CLK is at 1.325 ns (1.420
+  after the clock session). Its tap lies below ``clock_repeater_2``, whose
+  input slew fell from 0.216 to 0.110 ns once this round's clock step took
+  the two north buffers off ``clknet_2_2_0_clk_cap``, and the subtree came
+  0.09 ns earlier. The leads step in the same session read that pin on
+  the net's old parasitics (lead 0.263 ns, under its 0.25 ns threshold
+  plus aim) and left it.
+- ``clknet_6_47__leaf_clk_cap_regs`` was routed again once ``clkload45``
+  moved beside its driver, and its three south leaf buffers see 0.235 to
+  0.240 ns; the clock step left them, as they lie 410 um of route from
+  the driver, within its reach.
+
+The second round, which had started, was stopped at 17:08 UTC. It now
+runs two more steps before its repair: the leads step again, on the first
+round's extraction, and a "near" clock step that puts a repeater on a net
+whose sinks are over the repeat slew at any reach. A run of the second
+round's steps alone on the first round's database (no route) logged::
+
+   eco clock: clock_repeater_8 (sg13g2_buf_16) repeats clknet_6_47__leaf_clk_cap_regs at (1017.0, 630.0), halfway along 796 um of route, for clkbuf_leaf_249_clk_cap_regs 0.232, clkbuf_leaf_246_clk_cap_regs 0.235, clkbuf_leaf_238_clk_cap_regs 0.231
+   eco leads: u_drain.u_sram_lo.u_macro/A_CLK lead 0.349 ns, clock_pin_delay_0_clock_pin_buffer_u_drain_u_sram_lo_u_macro_A_CLK (sg13g2_buf_1) before clock_pin_buffer_u_drain_u_sram_lo_u_macro_A_CLK, lead 0.223 ns estimated
+
+The rounds were started again from the first round's database at 17:10
+UTC.
+
+The second round ended at 17:47 UTC. Its extraction reads setup
+-0.150 ns (TNS -0.1), hold +0.020 ns and no slew or capacitance
+violation, and every own timing check passes on it (slow unless named):
+clk_cap skew 0.517 ns, clk_drn 0.386 ns, clk_cap to clk_drn 0.375 ns,
+worst clock-path slew 0.192 ns at ``clkbuf_0_clk_cap/A``, insertion delay
+1.999 ns (clk_cap) and 2.175 ns (clk_drn), scan capture hold +0.020 ns at
+fast, and hold buffers needed for 1.19% of the standard-cell area. The
+later rounds repair setup, hold and the electrical limits only.
+
 What is left
 ------------
 
