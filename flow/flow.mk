@@ -11,7 +11,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS)
 FLOW_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: synth floorplan place cts route eco eco-rounds eco-pins eco-leads finish flow-ci flow-report flow-early flow-check-test \
+.PHONY: synth floorplan place cts route eco eco-rounds eco-pins eco-last eco-leads finish flow-ci flow-report flow-early flow-check-test \
   stage-report route-report
 
 # Stages
@@ -127,8 +127,18 @@ eco-rounds:
 eco-pins:
 	$(call ECO,5_2_6_eco_shift,5_2_7_eco_pins,$(FUNC_SDC),pins)
 	$(call EXTRACT,5_2_7_eco_pins,$(FUNC_SDC),func)
-	$(call EXTRACT,5_2_7_eco_pins,$(SHIFT_SDC),shift)
-	cp $(FLOW_RESULTS)/5_2_7_eco_pins.odb $(FLOW_RESULTS)/5_2_route.odb
+	$(MAKE) eco-last
+
+# A last func round on the extraction of everything before: in release
+# 1.3.1 the fourth round estimated +0.104 ns of setup, and the extraction
+# after the shift session read -0.167 ns at u_drain.copy_record[16]
+# (place19180, sg13g2_buf_1, driving 0.278 pF at 1.75 ns of slew). A round
+# that finds setup, hold and the electrical limits met keeps its input.
+eco-last:
+	$(call ECO,5_2_7_eco_pins,5_2_8_eco_last,$(FUNC_SDC),design setup hold)
+	$(call EXTRACT,5_2_8_eco_last,$(FUNC_SDC),func)
+	$(call EXTRACT,5_2_8_eco_last,$(SHIFT_SDC),shift)
+	cp $(FLOW_RESULTS)/5_2_8_eco_last.odb $(FLOW_RESULTS)/5_2_route.odb
 
 # The leads step of flow/eco.tcl alone, in a session of its own on the
 # detailed route (5_2_1_drt.odb and its extraction, which make eco writes
