@@ -639,6 +639,34 @@ if {"near" in $::env(ECO_REPAIR)} {
   puts "eco near: $changes repeaters and dummy loads moved"
 }
 
+# Named sizes (step "sizes")
+# The last violations, mended by hand-picked sizes read from the extracted
+# paths. ECO_SIZES lists instance:from:to triples; an instance that is
+# missing or not of the cell named first stops the session, so that a
+# changed flow never sizes another cell. The new sizes are legalized and
+# their nets routed again below.
+if {"sizes" in $::env(ECO_REPAIR)} {
+  set db [ord::get_db]
+  foreach triple $::env(ECO_SIZES) {
+    lassign [split $triple :] name from to
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco sizes: no instance $name"
+    }
+    set master [[$inst getMaster] getName]
+    if {$master ne $from} {
+      error "eco sizes: $name is $master, not $from"
+    }
+    set new [$db findMaster $to]
+    if {$new eq "NULL"} {
+      error "eco sizes: no cell $to"
+    }
+    $inst swapMaster $new
+    lappend ::eco_moved_cells $name
+    puts "eco sizes: $name from $from to $to"
+  }
+}
+
 # Macro clock leads (step "leads")
 # The tap stage hangs each macro clock pin through a buffer of its own
 # (clock_pin_buffer_*) 0.3 ns ahead of its clock's mean register arrival,

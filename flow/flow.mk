@@ -129,13 +129,25 @@ eco-pins:
 	$(call EXTRACT,5_2_7_eco_pins,$(FUNC_SDC),func)
 	$(MAKE) eco-last
 
-# A last func round on the extraction of everything before: in release
-# 1.3.1 the fourth round estimated +0.104 ns of setup, and the extraction
-# after the shift session read -0.167 ns at u_drain.copy_record[16]
-# (place19180, sg13g2_buf_1, driving 0.278 pF at 1.75 ns of slew). A round
-# that finds setup, hold and the electrical limits met keeps its input.
+# The last violations, by named sizes (flow/eco.tcl, step "sizes"). In
+# release 1.3.1 the fourth round estimated +0.104 ns of setup, and the
+# extraction after the shift session read -0.167 ns at
+# u_drain.copy_record[16]: place19180 (sg13g2_buf_1) drove 0.278 pF at
+# 1.75 ns of slew into an a22oi_1 that took 2.0 ns. A further repair round
+# there (design, setup and hold) estimated +0.108 ns and read -0.569 ns.
+# The next paths, +0.051 ns into the gate of
+# g_ingress[13].u_ingress.g_entry[1], +0.071 ns into
+# u_crossbar.g_port[3].record_q[62] and +0.100 ns into
+# u_crossbar.g_port[5].record_q[34], run through buffers at 0.9 to 1.6 ns
+# of slew each (place16844, sg13g2_buf_2, drives 0.349 pF), so those
+# buffers are sized too.
+ECO_SIZES := place19180:sg13g2_buf_1:sg13g2_buf_4 place18409:sg13g2_buf_1:sg13g2_buf_2 \
+  fanout31817:sg13g2_buf_1:sg13g2_buf_2 fanout31869:sg13g2_buf_1:sg13g2_buf_2 \
+  fanout31890:sg13g2_buf_1:sg13g2_buf_2 fanout31898:sg13g2_buf_1:sg13g2_buf_4 \
+  place18482:sg13g2_buf_1:sg13g2_buf_2 place18479:sg13g2_buf_1:sg13g2_buf_2 \
+  place16844:sg13g2_buf_2:sg13g2_buf_4
 eco-last:
-	$(call ECO,5_2_7_eco_pins,5_2_8_eco_last,$(FUNC_SDC),design setup hold)
+	ECO_SIZES="$(ECO_SIZES)" $(call ECO,5_2_7_eco_pins,5_2_8_eco_last,$(FUNC_SDC),sizes)
 	$(call EXTRACT,5_2_8_eco_last,$(FUNC_SDC),func)
 	$(call EXTRACT,5_2_8_eco_last,$(SHIFT_SDC),shift)
 	cp $(FLOW_RESULTS)/5_2_8_eco_last.odb $(FLOW_RESULTS)/5_2_route.odb
