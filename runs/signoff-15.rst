@@ -310,6 +310,31 @@ worst clock-path slew 0.192 ns at ``clkbuf_0_clk_cap/A``, insertion delay
 fast, and hold buffers needed for 1.19% of the standard-cell area. The
 later rounds repair setup, hold and the electrical limits only.
 
+The later rounds read, on the flow's extraction in func (slow): -0.068 ns
+after the third round (18:18 UTC) and -0.167 ns (TNS -0.2), hold
++0.053 ns, after the fourth round and the shift session (18:48 UTC); the
+fourth round had estimated +0.104 ns. The pins session changed nothing.
+The one failing endpoint was ``u_drain.copy_record[16]``::
+
+   5    0.278    1.753    1.330    6.098 ^ place19180/X (sg13g2_buf_1)
+   1    0.126    1.446    2.018    8.116 v u_drain._2037_/Y (sg13g2_a22oi_1)
+   ...
+                                    -0.167   slack (VIOLATED)
+
+A further func round (design, setup and hold) on that database was tried
+at 18:52 UTC. Its design step left the gate enable of
+``g_ingress[13].u_ingress.g_entry[1]`` at -0.496 ns in its own estimate,
+the setup step estimated +0.108 ns, and the extraction read -0.569 ns
+(TNS -2.2) at that gate, behind four ``sg13g2_buf_1`` fanout buffers at
+0.9 to 1.1 ns of slew each. That round was stopped and replaced by named
+sizes (``make eco-last``, step "sizes"): nine buffers on the failing path
+and on the next three (+0.051, +0.071 and +0.100 ns), among them
+``place19180`` to ``sg13g2_buf_4``. That session (19:05 to 19:16 UTC)
+read setup +0.108 ns (TNS 0.0), hold +0.052 ns and no slew or capacitance
+violation, and every own timing check passes on it: clk_cap skew
+0.517 ns, clock-path slew 0.192 ns at slow, scan capture hold +0.052 ns
+at fast.
+
 What is left
 ------------
 
