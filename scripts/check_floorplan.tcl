@@ -433,8 +433,11 @@ proc lockup_latch {inst} {
   string equal sg13g2_dllrq_1 [[$inst getMaster] getName]
 }
 
+# A cell that passes its input on unchanged: a buffer, or a delay cell of
+# the hold repair (sg13g2_dlygate4sd3_1 on the chain after
+# g_bank[7].u_bank.rd_record[63] and on scan enable nets in release 1.3.1)
 proc buffer {inst} {
-  string match sg13g2_buf_* [[$inst getMaster] getName]
+  regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]
 }
 
 proc driver_of {net} {
@@ -640,8 +643,11 @@ if {[llength $unstitched] == 8} {
 }
 
 # Scan enable on flops and clock gates
+# The walk goes up to 64 cells deep, as the clock tree walk does: in
+# release 1.3.1 the routed ECO's repair left 17 buffers between scan_en and
+# the SCE pin of g_ingress[0].u_ingress.g_entry[0].u_gate.u_cell.
 proc from_scan_enable {net} {
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq "scan_en"} {
         return 1
