@@ -467,34 +467,34 @@ The chip's LVS must do the same or bring the kit's netlist of the macros.
 Open items
 ----------
 
-Release 1.3 (commit d634563, whose flow is c0b83d8's) passes every check
-of the sign-off: one ``make signoff`` of it from a clean checkout (run
-signoff-14) gave SIGNOFF PASS, and so did the release run on the same
-build, with 31 checks passed. Every own check passes too, two of them by a
-few picoseconds:
+Release 1.3.1 (the flow of ef01cc0, run signoff-15) passes every check of
+the sign-off: ``make signoff-run`` gave SIGNOFF PASS with 30 checks
+passed, the release run on the same build SIGNOFF PASS, 31 passed, and every own
+check passes. Two figures have little room:
 
 ============================  ==============================================================
-Item                          Release 1.3
+Item                          Release 1.3.1
 ============================  ==============================================================
-clk_cap skew                  0.594 ns at slow against 0.6 ns (own check)
-Clock-path slew               0.227 ns at slow (0.181 typical, 0.151 fast) against the
-                              constraints' 0.23 ns, at ``clkbuf_4_6__f_clk_cap/A`` (own check)
+Clock-pin slew at typical     144.57 ps against 150 ps, at ``u_port_west.mask_q[57]``
+Capacitance at slow           291 fF against 300 fF, at
+                              ``g_ingress[15].u_ingress.g_entry[1].record[11]``
 ============================  ==============================================================
 
-The clock trunks between the east channels, which go round a bank pair on
-Metal4 and Metal5, are cut by repeaters (``clock_repeater_*``) halfway
-along the detour (runs/clk-1.rst, runs/signoff-13.rst, runs/signoff-14.rst). The SRAM clock
-pins are clocked 0.16 to 0.26 ns ahead of the register mean by delay
-buffers that the routed ECO adds (``clock_pin_delay_*``). A chip-level ECO
-that touches those nets, or the trunks from the clk_cap port, changes the
-macros' lead and the skew, which has 6 ps to spare.
+The clk_cap skew is 0.517 ns and the clock-path slew 0.192 ns at slow,
+against 0.6 and 0.23 ns. The clock trunks between the east channels, which
+go round a bank pair on Metal4 and Metal5, are cut by repeaters
+(``clock_repeater_*``) (runs/clk-1.rst, runs/signoff-15.rst). The SRAM
+clock pins are clocked 0.18 to 0.26 ns ahead of the register mean, partly
+through delay buffers that the routed ECO adds (``clock_pin_delay_*``). A
+chip-level ECO that touches those nets, or the trunks from the clk_cap
+port, changes the macros' lead and the skew.
 
 Hold passes in both modes at every corner, and DRC, LVS, antennas, IR drop,
-the grid and the utilization of 50.99% pass (release 1.3). The capture
+the grid and the utilization of 51.37% pass (release 1.3.1). The capture
 cycles of a scan test (``test_mode`` high, ``scan_en`` low, 25 MHz) are
 timed by the own checks against ``flow/hornshark_fca_capture.sdc``, the
 shift constraints with ``scan_en`` low, in setup and hold at every corner:
-in release 1.3 hold is +0.070 ns at fast and setup +16.792 ns at slow. These are no
+in release 1.3.1 hold is +0.052 ns at fast and setup +16.409 ns at slow. These are no
 hand-off mode: the sign-off's modes are func and shift, and the chip's scan
 timing must use its own capture constraints. Static timing there also
 times the scan inputs of the scan flops, which capture does not use, so
@@ -505,12 +505,12 @@ with the chip's SDC, since the models count the drain arcs from
 
 Release 1.3.1 mends the register port at resets (hornshark-fca interface,
 sections Register port, Where requests meet and Resets). Its ports,
-register map and ID are release 1.3's. A transfer whose ``reg_ack`` rose
-before ``rst_cap_n`` fell is complete and is not performed again, a request
-whose ``reg_ack`` had not risen is performed once the reset has ended, and
-a ``reg_req`` still high when ``rst_reg_n`` ends starts a new transfer.
-Because the RTL changed, the block is laid out again from synthesis, so its
-views, scan chain lengths and timing arcs are new.
+register map, ID and LEF are release 1.3's. A transfer whose ``reg_ack``
+rose before ``rst_cap_n`` fell is complete and is not performed again, a
+request whose ``reg_ack`` had not risen is performed once the reset has
+ended, and a ``reg_req`` still high when ``rst_reg_n`` ends starts a new
+transfer. The block was laid out again from synthesis, so its scan chain
+lengths and timing arcs are new; the LEF's pins are release 1.3's.
 
 The PEAK register of release 1.4 is described in the interface but is not
 in release 1.3 or 1.3.1. ID reads 0x4643_0001 in both.

@@ -7,6 +7,68 @@ through a release run (``signoff run signoff/hornshark_fca.toml
 figure below names the run that made it, and each run has its record in
 this folder.
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 is the flow of ef01cc0, with its Liberty models and
+``runs/signoff.csv`` committed with it. It mends the register port at
+both resets (design review P1 to P3); ports, register map, ID and LEF are
+release 1.3's. The block was laid out again from synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - Verdict
+   * - signoff-15 (`record <signoff-15.rst>`__)
+     - ``make signoff-run`` SIGNOFF PASS, 30 passed (lock, frozen, levels and record apply to release runs only), and every own check passed. The release run gave SIGNOFF PASS hornshark_fca, 31 passed (lock, frozen and levels not applicable).
+
+signoff-15 built the layout stage by stage on one build over several
+sessions, each stage with the code that ef01cc0 holds for it, and was not
+repeated as one ``make signoff`` from a clean checkout. The floorplan
+check of the side checks failed on the final database on two faults of
+the check itself and passed there once they were mended (ef01cc0).
+
+============================================  ==============================
+Figure                                        Release 1.3.1 (signoff-15)
+============================================  ==============================
+Setup, func, slow                             +0.108 ns
+Hold, worst                                   +0.052 ns (func and shift, fast)
+Slew, capacitance, fanout                     no miss
+Clock-pin slew, typical                       144.57 ps
+DRC, LVS, antennas                            pass
+Static IR drop                                0.217% (VDD), 0.340% (VSS)
+Utilization of the free area                  51.37%
+Power                                         43.63 mW
+clk_cap skew, slow (own check)                0.517 ns
+clk_drn skew, slow (own check)                0.386 ns
+Crossing skew, slow (own check)               0.375 ns (0.381 in shift)
+Clock-path slew, slow (own check)             0.192 ns
+Scan capture hold, fast (own check)           +0.052 ns
+============================================  ==============================
+
+Changes since release 1.3:
+
+- The register port (``rtl/fca_reg_port.sv``, ``rtl/fca_sync_reset.sv``)
+  and its crossing reason, with the bench's directed runs and the forced
+  runs of ``tests/reg_port_force.sh``.
+- The CTS tap script stops on a clock loop and no longer takes a level-6
+  buffer that shares its net with a register for a leaf.
+- The routed ECO's clock session leaves a far sink on its driver when the
+  repeater's point is no nearer it by route (763287f). The first round
+  takes out delay buffers of the tree above late branches and runs the
+  clock step again (1f8a26e); the second round puts repeaters on clock
+  nets over the repeat slew at any reach and runs the macro lead step
+  again (d0e8326). The ECO ends with named buffer sizes (``make
+  eco-last``, fed9b08).
+- The flow runs on 12 threads.
+- The floorplan check passes hold delay cells on scan chains and follows
+  scan enable trees up to 64 cells deep (ef01cc0).
+
+Two figures are thin: the clock-pin slew at typical (5.4 ps under 150 ps)
+and the worst capacitance at slow (291 fF against 300 fF).
+
 Release 1.3
 -----------
 

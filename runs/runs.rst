@@ -560,12 +560,12 @@ of the run's last stage. Runs up to signoff-3 are on 8 threads, later ones on 7 
      - \-
      - `eco1-2 <eco1-2.rst>`_
    * - signoff-15
-     - 206e219 (12 threads), clock session again at 763287f
-     - release 1.3.1 from synthesis, fourth attempt: detailed route, clock session and the routed ECO's first round; own checks fail clk_cap skew 0.681 ns and clock-path slew 0.234 ns; stopped in the second round
-     - +0.051 (first round, flow's extraction)
+     - 206e219 to ef01cc0 (12 threads), stage by stage on one build
+     - release 1.3.1 from synthesis: detailed route, routed ECO (clock session, late-branch and near-repeater steps, named sizes), make signoff-run SIGNOFF PASS 30 passed, release run SIGNOFF PASS, 31 passed; every own check passes; the floorplan check's two faults mended
+     - +0.108
      - 0.0
-     - +0.050
+     - +0.052
      - 0
-     - 0 router violations
-     - 908,920
+     - 0 router violations (kit DRC passes)
+     - 908,519
      - `signoff-15 <signoff-15.rst>`_

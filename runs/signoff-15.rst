@@ -335,16 +335,49 @@ violation, and every own timing check passes on it: clk_cap skew
 0.517 ns, clock-path slew 0.192 ns at slow, scan capture hold +0.052 ns
 at fast.
 
-What is left
-------------
+Finish and sign-off
+-------------------
 
-- The clock session's result: the clk_cap arrivals below
-  ``clkbuf_4_11__f_clk_cap`` on its extraction. Even with that subtree
-  0.25 ns earlier, the next-latest subtree (the drain copy clock's
-  ``_clone3``, 2.03 ns, behind ``clock_repeater_1`` and two delay buffers
-  of the tree) and the drain lo macro pin (1.437 ns) span 0.594 ns on the
-  first run's figures, against 0.6 ns.
-- The clock-path slew on ``clknet_6_47__leaf_clk_cap_regs`` after its
-  route is made again.
-- The routed ECO's rounds, fill, the views, ``make signoff`` with every own
-  check, the committed views, ``runs/signoff.csv`` and the release run.
+``make finish`` (19:17 UTC), ``make handoff-views`` (19:19) and ``make -k
+-j2 signoff-run side-checks`` (19:28 to 19:55) ran on the same build with
+the flow of fed9b08:
+
+- ``signoff run signoff/hornshark_fca.toml --record``: SIGNOFF PASS
+  hornshark_fca, 30 passed; lock, frozen, levels and record apply to
+  release runs only. Setup at func slow +0.108 ns, shift slow
+  +16.409 ns; hold +0.052 ns at fast in both modes; clock-pin slew
+  144.57 ps at typical (``u_port_west.mask_q[57]``); worst slew 0.534 ns
+  against 0.5952 and worst capacitance 291 fF against 300 at slow; IR drop
+  0.217% (VDD) and 0.340% (VSS); power 43.63 mW; DRC, LVS and antennas
+  pass; mutants 27 of 30 (20 of 20 in control logic); coverage 100%.
+- Own checks (``make signoff-own``): 0 failed. clk_cap skew 0.517 ns,
+  clk_drn 0.386 ns, crossing 0.375 ns (0.381 in shift), clock-path slew
+  0.192 ns at slow, insertion 1.999 ns (clk_cap) and 2.174 ns (clk_drn),
+  scan capture hold +0.052 ns at fast and setup +16.409 ns at slow, hold
+  buffers 1.18%, utilization 51.37%, no notch.
+- Side checks: the scan flush (eight chains, 810, 809 and 305 flops), both
+  four-state runs, the hand-off fault tests and the view comparison
+  passed; the LEF's 319 pins are release 1.3's. The floorplan check on
+  the final database failed::
+
+     FAIL chain 1 ends at g_bank\[7\].u_bank.rd_record\[63\]$_DFF_P_ after 30 elements without reaching scan_out[1]
+     FAIL 32 SCE pins not driven from scan_en: g_ingress\[0\].u_ingress.g_entry\[0\].u_gate.u_cell/SCE, ...
+
+  The chain after ``rd_record[63]`` runs through ``hold30148``
+  (``sg13g2_dlygate4sd3_1``), which the check did not pass on, and the
+  SCE pin sits 17 buffers below ``scan_en``, where the check stopped at 16.
+  Both are faults of the check (the scan flush shifts every chain at full
+  length); ef01cc0 mends them, and the check then passed on the same
+  database.
+
+The clock probe on the last session's extraction puts the SRAM clk_cap
+pins 0.179 to 0.264 ns ahead of the register mean (1.674 ns at slow).
+
+The release run (``signoff run signoff/hornshark_fca.toml --release``,
+from 19:55 UTC on the same build) gave SIGNOFF PASS hornshark_fca, 31 passed (lock, frozen and levels not applicable).
+
+Not done: ``make signoff`` of the final commit from a clean checkout in
+one run. The stages above ran one after another on one build, stopped and
+started again at stage boundaries, each with the code that ef01cc0 holds
+for it; the flow is fixed at 12 threads, so such a run is expected to make
+the same databases, but that has not been shown.
