@@ -376,6 +376,12 @@ pins 0.179 to 0.264 ns ahead of the register mean (1.674 ns at slow).
 The release run (``signoff run signoff/hornshark_fca.toml --release``,
 from 19:55 UTC on the same build) gave SIGNOFF PASS hornshark_fca, 31 passed (lock, frozen and levels not applicable).
 
+The release run was repeated on the same build with the checkout at
+10c2735, which commits the views and ``runs/signoff.csv`` of this run
+(20:08 UTC): SIGNOFF PASS hornshark_fca, 31 passed; lock, frozen and
+levels not applicable. ``make ci`` on a clean clone of 10c2735 with an
+empty HOME: 9 passed, 0 failed.
+
 Not done: ``make signoff`` of the final commit from a clean checkout in
 one run. The stages above ran one after another on one build, stopped and
 started again at stage boundaries, each with the code that ef01cc0 holds
