@@ -467,10 +467,12 @@ The chip's LVS must do the same or bring the kit's netlist of the macros.
 Open items
 ----------
 
-Release 1.3.1 (the flow of ef01cc0, run signoff-15) passes every check of
-the sign-off: ``make signoff-run`` gave SIGNOFF PASS with 30 checks
-passed, the release run on the same build SIGNOFF PASS, 31 passed, and every own
-check passes. Two figures have little room:
+Release 1.3.1 (the flow of ef01cc0, run signoff-15) passed every check of
+the sign-off on a build made stage by stage: ``make signoff-run`` gave
+SIGNOFF PASS with 30 checks passed, the release run on the same build
+SIGNOFF PASS, 31 passed, and every own check passed. It is not signed off
+until one ``make signoff`` from a clean checkout of its commit passes. Two
+figures have little room:
 
 ============================  ==============================================================
 Item                          Release 1.3.1

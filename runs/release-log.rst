@@ -24,11 +24,15 @@ release 1.3's. The block was laid out again from synthesis.
    * - signoff-15 (`record <signoff-15.rst>`__)
      - ``make signoff-run`` SIGNOFF PASS, 30 passed (lock, frozen, levels and record apply to release runs only), and every own check passed. The release run gave SIGNOFF PASS hornshark_fca, 31 passed (lock, frozen and levels not applicable).
 
-signoff-15 built the layout stage by stage on one build over several
-sessions, each stage with the code that ef01cc0 holds for it, and was not
-repeated as one ``make signoff`` from a clean checkout. The floorplan
-check of the side checks failed on the final database on two faults of
-the check itself and passed there once they were mended (ef01cc0).
+Release 1.3.1 passed the ``signoff`` command and every own check on a
+build made stage by stage: signoff-15 ran the stages on one build over
+several sessions, each with the code that ef01cc0 holds for it. It is
+not signed off until one ``make signoff`` from a clean checkout of its
+commit gives SIGNOFF PASS with the own scripts passing, as the
+requirements define sign-off, so it falls short of this log's definition
+of a release. The floorplan check of the side checks failed on the final
+database on two faults of the check itself and passed there once they
+were mended (ef01cc0).
 
 ============================================  ==============================
 Figure                                        Release 1.3.1 (signoff-15)

@@ -20,14 +20,16 @@ register port had two faults at `rst_cap_n` and a third at `rst_reg_n`
 1.3's. Because the RTL changed, the block was laid out again from
 synthesis (run signoff-15, on 12 threads).
 
-Release 1.3.1 is signed off by the `signoff` command and by every own
-check. Earlier releases and the changes between them are kept in the
+Release 1.3.1 passed the `signoff` command and every own check on a
+build made stage by stage (signoff-15). It is not signed off until one
+`make signoff` from a clean checkout of its commit gives SIGNOFF PASS
+with the own scripts passing, as the requirements define sign-off. Earlier releases and the changes between them are kept in the
 [release log](runs/release-log.rst).
 
 | | |
 |---|---|
 | Flow | the flow of ef01cc0; its views and `runs/signoff.csv` are committed with the release |
-| Run | signoff-15 (runs/signoff-15.rst). The stages ran one after another on one build, stopped and started again at stage boundaries across sessions, with the flow of 206e219 through the detailed route and the routed ECO's steps as ef01cc0 holds them. Then `make finish`, `make handoff-views`, `make signoff-run side-checks` and `signoff run signoff/hornshark_fca.toml --release` on that build. It has not been repeated as one `make signoff` from a clean checkout. |
+| Run | signoff-15 (runs/signoff-15.rst). The stages ran one after another on one build, stopped and started again at stage boundaries across sessions, with the flow of 206e219 through the detailed route and the routed ECO's steps as ef01cc0 holds them. Then `make finish`, `make handoff-views`, `make signoff-run side-checks` and `signoff run signoff/hornshark_fca.toml --release` on that build. |
 | Verdict of `make signoff-run` | SIGNOFF PASS hornshark_fca, 30 passed (lock, frozen, levels and record apply to release runs only), and every own check passed |
 | Verdict of the release run | SIGNOFF PASS hornshark_fca, 31 passed (lock, frozen and levels not applicable) |
 | Side checks | the scan flush, both four-state runs, the hand-off fault tests and the view comparison passed; the floorplan check on the final database failed on two faults of its own (a hold delay cell on a scan chain, and a scan enable tree 17 buffers deep), was mended in ef01cc0 and then passed on the same database |
