@@ -30,9 +30,11 @@ several sessions, each with the code that ef01cc0 holds for it. It is
 not signed off until one ``make signoff`` from a clean checkout of its
 commit gives SIGNOFF PASS with the own scripts passing, as the
 requirements define sign-off, so it falls short of this log's definition
-of a release. The floorplan check of the side checks failed on the final
-database on two faults of the check itself and passed there once they
-were mended (ef01cc0).
+of a release. signoff-16, one such run, reproduced signoff-15's final
+database byte for byte and was stopped before its checks had run. The
+floorplan check of the side checks failed on the final database on two
+faults of the check itself and passed there once they were mended
+(ef01cc0).
 
 ============================================  ==============================
 Figure                                        Release 1.3.1 (signoff-15)

@@ -569,3 +569,13 @@ of the run's last stage. Runs up to signoff-3 are on 8 threads, later ones on 7 
      - 0 router violations (kit DRC passes)
      - 908,519
      - `signoff-15 <signoff-15.rst>`_
+   * - signoff-16
+     - 10c2735 (12 threads), one make signoff from a clean checkout
+     - release 1.3.1 from synthesis to the final database in 5 h 30 min, every stage database signoff-15's byte for byte (global route aside); stopped at the end of the session before the hand-off views, the sign-off and the own scripts ended, so no verdict
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `signoff-16 <signoff-16.rst>`_

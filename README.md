@@ -23,7 +23,11 @@ synthesis (run signoff-15, on 12 threads).
 Release 1.3.1 passed the `signoff` command and every own check on a
 build made stage by stage (signoff-15). It is not signed off until one
 `make signoff` from a clean checkout of its commit gives SIGNOFF PASS
-with the own scripts passing, as the requirements define sign-off. Earlier releases and the changes between them are kept in the
+with the own scripts passing, as the requirements define sign-off.
+signoff-16, such a run of 10c2735 on 12 threads, wrote a final database
+that is signoff-15's byte for byte after 5 h 30 min, and was stopped at
+the end of its session before the sign-off and the own scripts had run
+(runs/signoff-16.rst). Earlier releases and the changes between them are kept in the
 [release log](runs/release-log.rst).
 
 | | |
@@ -67,7 +71,7 @@ start with the folder empty. HOME may be empty, as it was in signoff-14.
 | `make bench` | the testbench on the RTL | `build/signoff/bench` |
 | `make mutants` | the testbench with the mutants | `build/signoff/mutants` |
 | `make coverage` | line and branch coverage | `build/signoff/coverage` |
-| `make signoff` | The whole flow from a clean build to GDS, the hand-off views (`make handoff`), `signoff run signoff/hornshark_fca.toml --record` and the own checks, the floorplan and scan check on the final database, the scan flush, the four-state runs, the fault tests of the hand-off checks, and the comparison of the built views with release 1.3's (`make compare-views`). Every step runs, and the target fails if any of them failed. Release 1.3 took about 5 h 50 min on 7 threads (signoff-14). | `build/signoff/full` for the sign-off report, `build/checks` for the own checks, `build/handoff` for the views |
+| `make signoff` | The whole flow from a clean build to GDS, the hand-off views (`make handoff`), `signoff run signoff/hornshark_fca.toml --record` and the own checks, the floorplan and scan check on the final database, the scan flush, the four-state runs, the fault tests of the hand-off checks, and the comparison of the built views with release 1.3's (`make compare-views`). Every step runs, and the target fails if any of them failed. Release 1.3 took about 5 h 50 min on 7 threads (signoff-14); release 1.3.1's flow reached the final database after 5 h 30 min on 12 threads, with the hand-off views, the sign-off and the side checks still to run (signoff-16). | `build/signoff/full` for the sign-off report, `build/checks` for the own checks, `build/handoff` for the views |
 | `make signoff-part1`, `make signoff-part2` | `make signoff` in two parts: the flow through the routed ECO's first round, then the rest. Both parts must run from one commit with `build/` kept. | as for `make signoff` |
 | `make handoff` | the hand-off views from the final database, with the LEF and model checks | `build/handoff`, `build/checks/model` |
 | `make handoff-views` | `make handoff`, then a copy of the built LEF and Liberty models into `handoff/` | `handoff/` |
