@@ -7,11 +7,12 @@ whose flow is ef01cc0's) from synthesis, in a clean clone with
 (``FLOW_THREADS=12``), with an empty ``HOME``, started at 20:33 UTC. It
 was stopped at 02:24 UTC, at the end of the working session, after the
 hand-off views and their LEF and model checks, the floorplan check on
-the final database, the scan flush, both four-state runs and the hand-
-off fault tests had passed, and while ``signoff run --record`` was still
+the final database, the scan flush, both four-state runs and the hand-off
+fault tests had passed, and while ``signoff run --record`` was still
 running (27 of its checks had passed, among them rebuilt, slack,
 electrical, routing, lvs and ir; drc and the rest had not ended) and the
-own scripts had not started. No check failed up to then; the run gives
+own scripts had not started. The view comparison's verdict
+was not read. No check failed up to then; the run gives
 no verdict, and release 1.3.1 stays not signed off.
 
 Repeatability
