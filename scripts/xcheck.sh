@@ -1,5 +1,6 @@
 #!/bin/bash
-# Four-state reset check in Icarus, on the RTL or on a netlist
+# Four-state reset check in Icarus, on the RTL or on a netlist; on the RTL
+# it also holds scan_out low
 # usage: scripts/xcheck.sh [--rtl DIR] [--out DIR] [NETLIST.v|DATABASE.odb]
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -41,6 +42,11 @@ models=$(scripts/cell_models.sh "$out")
 iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -o "$out/xcheck.vvp" -s xcheck_tb \
   tests/xcheck_tb.sv $models $sources \
   > "$out/compile.log" 2>&1 || { tail -n 20 "$out/compile.log"; echo "XCHECK FAIL: compile"; exit 1; }
-vvp -n "$out/xcheck.vvp" > "$out/xcheck.log" 2>&1 || true
+# the RTL's scan outputs are also held low (tests/xcheck_tb.sv)
+plusargs=""
+if [ -z "$design" ]; then
+  plusargs=+rtl
+fi
+vvp -n "$out/xcheck.vvp" $plusargs > "$out/xcheck.log" 2>&1 || true
 cat "$out/xcheck.log"
 grep -q '^XCHECK PASS$' "$out/xcheck.log" && ! grep -q 'XCHECK FAIL' "$out/xcheck.log"

@@ -1,4 +1,7 @@
-// Four-state reset check: no control output is unknown once reset has acted
+// Four-state reset check: no control output is unknown once reset has acted.
+// With +rtl, the run also holds the RTL's scan outputs, which are low until
+// the chains are stitched after placement (interface: scan_out), at 0 in
+// every sample from the first.
 `timescale 1ns/1ps
 module xcheck_tb;
 
@@ -112,13 +115,23 @@ module xcheck_tb;
   int unknown_valid;
   int unknown_ack;
   int unknown_clock;
+  int scan_not_low;
+  bit rtl;
 
   initial begin
     unknown_stop = 0;
     unknown_valid = 0;
     unknown_ack = 0;
     unknown_clock = 0;
-    #50;
+    scan_not_low = 0;
+    rtl = $test$plusargs("rtl");
+    while ($realtime < 50.0) begin
+      #0.5;
+      if (rtl && scan_out !== 8'h00) begin
+        if (scan_not_low == 0) $display("scan_out %b at %0.1f ns", scan_out, $realtime);
+        scan_not_low++;
+      end
+    end
     $display("before reset: fail_stop %b, drn_valid %b, reg_ack %b, clk_drn %b",
              fail_stop, drn_valid, reg_ack, clk_drn);
     #10;
@@ -140,10 +153,17 @@ module xcheck_tb;
         if (unknown_ack == 0) $display("reg_ack %b at %0.1f ns", reg_ack, $realtime);
         unknown_ack++;
       end
+      if (rtl && scan_out !== 8'h00) begin
+        if (scan_not_low == 0) $display("scan_out %b at %0.1f ns", scan_out, $realtime);
+        scan_not_low++;
+      end
     end
     $display("unknown samples: fail_stop %0d, drn_valid %0d, reg_ack %0d, clk_drn %0d",
              unknown_stop, unknown_valid, unknown_ack, unknown_clock);
-    if (unknown_stop + unknown_valid + unknown_ack + unknown_clock == 0) begin
+    if (rtl) begin
+      $display("RTL scan_out samples not low: %0d", scan_not_low);
+    end
+    if (unknown_stop + unknown_valid + unknown_ack + unknown_clock + scan_not_low == 0) begin
       $display("XCHECK PASS");
     end else begin
       $display("XCHECK FAIL");
