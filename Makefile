@@ -34,12 +34,13 @@ include flow/flow.mk
 include scripts/signoff_own.mk
 
 # Whole sign-off from a clean build: the flow to GDS, the hand-off views,
-# the signoff command and the own checks. The views come first because
+# the signoff command and the own checks, among them the strict antenna
+# check on the GDS (scripts/antenna_gds.sh). The views come first because
 # sign-off compares the committed ones with them. Every step runs, and the
 # target fails if any of them failed. The signoff command and the own checks
 # that read its extraction run beside the checks that need only the
 # database and the views.
-.PHONY: signoff-run side-checks compare-views signoff-part1 signoff-part2
+.PHONY: signoff-run side-checks compare-views signoff-part1 signoff-part2 antenna-gds
 signoff: | $(FLOW_RESULTS)/6_final.odb
 	status=0; \
 	$(MAKE) handoff || status=1; \
@@ -58,12 +59,17 @@ side-checks:
 	bash scripts/scan_flush.sh $(FLOW_RESULTS)/6_final.odb $(FLOW_REPORTS)/scan_chains.rpt $(BUILD)/checks/scan_flush || status=1; \
 	bash scripts/xcheck.sh --out $(BUILD)/checks/xcheck_rtl || status=1; \
 	bash scripts/xcheck.sh --out $(BUILD)/checks/xcheck_final $(FLOW_RESULTS)/6_final.odb || status=1; \
+	bash scripts/antenna_gds.sh --odb $(FLOW_RESULTS)/6_final.odb --threads 4 $(FLOW_RESULTS)/6_final.gds $(BUILD)/checks/antenna_gds || status=1; \
 	$(MAKE) handoff-fault || status=1; \
 	$(MAKE) compare-views || status=1; \
 	exit $$status
 
 $(FLOW_RESULTS)/6_final.odb:
 	$(MAKE) finish
+
+# The strict antenna check on the final GDS alone
+antenna-gds: | $(FLOW_RESULTS)/6_final.odb
+	bash scripts/antenna_gds.sh --odb $(FLOW_RESULTS)/6_final.odb --threads 4 $(FLOW_RESULTS)/6_final.gds $(BUILD)/checks/antenna_gds
 
 # The built views against release 1.3's: no LEF pin may move and no
 # Liberty arc may appear or disappear

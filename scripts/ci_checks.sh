@@ -1,7 +1,8 @@
 #!/bin/bash
 # checks run at every landing: lock, bench, mutants and coverage, flow to global placement,
-# early sign-off on the placed database, floorplan targets, own checks' fault tests, and the
-# register port's forced cases on the RTL and on release 1.3's port
+# early sign-off on the placed database, floorplan targets, own checks' fault tests, the
+# register port's forced cases on the RTL and on release 1.3's port, the four-state run
+# on the RTL with its planted faults, and the strict antenna check on planted layouts
 set -u
 cd "$(dirname "$0")/.."
 
@@ -60,6 +61,8 @@ step floorplan_fault make flow-check-test
 step layer_rc_fault bash tests/layer_rc_fault.sh build/checks/layer_rc_fault
 step compare_views_fault bash tests/compare_views_fault.sh build/checks/compare_views_fault
 step reg_port_force bash tests/reg_port_force_fault.sh
+step xcheck_fault bash tests/xcheck_fault.sh rtl build/checks/xcheck_fault
+step antenna_gds_fault bash tests/antenna_gds_fault.sh build/checks/antenna_gds_fault
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
