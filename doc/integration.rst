@@ -491,8 +491,17 @@ through delay buffers that the routed ECO adds (``clock_pin_delay_*``). A
 chip-level ECO that touches those nets, or the trunks from the clk_cap
 port, changes the macros' lead and the skew.
 
-Hold passes in both modes at every corner, and DRC, LVS, antennas, IR drop,
-the grid and the utilization of 51.37% pass (release 1.3.1). The capture
+Hold passes in both modes at every corner, and DRC, LVS, IR drop, the grid
+and the utilization of 51.37% pass (release 1.3.1). Antennas pass the
+``signoff`` command's check, which reads each SRAM pin's gate area from
+the LEF, but not the kit's rules as the GDS reads them, with the metal
+inside the SRAMs counted and each driver and diode counted only from the
+metal that joins it: a strict reading of the final GDS of a clean build
+of release 1.3.1's flow finds ``u_drain.u_sram_hi.u_macro/B_ADDR[7]`` at
+258 on Metal3 against 200. That reading is not one of the project's runs,
+and the project's own strict check (``make antenna-gds``) has not run on
+release 1.3.1. The flow's routed ECO now ends with antenna diodes at the
+SRAM pins (``make eco-diodes``); no released layout has them yet. The capture
 cycles of a scan test (``test_mode`` high, ``scan_en`` low, 25 MHz) are
 timed by the own checks against ``flow/hornshark_fca_capture.sdc``, the
 shift constraints with ``scan_en`` low, in setup and hold at every corner:

@@ -916,6 +916,135 @@ if {"pins" in $::env(ECO_REPAIR)} {
   puts "eco pins: [macro_pin_buffers $block] macro pin buffers added"
 }
 
+# Diodes at the SRAMs (step "diodes")
+# check_antennas reads a macro pin's gate area from the LEF, but not the
+# metal inside the macro that joins the pin to its gates. The kit's antenna
+# rules count that metal, and count a driver's or a diode's diffusion only
+# from the layer whose metal joins it to the gate (scripts/antenna_gds.sh
+# checks them so on the GDS). An SRAM input's own wire takes up to 41% of
+# the ratio limit of 200 (the two-port macro's ADDR[7], ANTENNAMAXAREACAR
+# 82.4 in its LEF), so a route that reaches its driver only through Metal4
+# or Metal5 may leave the Metal2 and Metal3 that hang on the pin over the
+# limit. The step therefore puts a sg13g2_antennanp beside each SRAM input
+# and beside each gate that an SRAM output drives, so that the diode, and
+# not the far end of the route, discharges the gate from the lowest routed
+# layers. A diode stands
+# just outside the macro's halo at the edge nearest the input pin, or on
+# the load itself, and the legalization below puts it on the nearest free
+# site. An input that a tie cell drives gets none: its driver's diffusion
+# stands 12 to 53 um away, outside the halo, and joins it through Metal1
+# and Metal2. A pin whose net already has a diode within ECO_DIODE_REACH um of
+# the pin gets none either.
+proc diode_spot_at_macro {block iterm} {
+  set dbu [$block getDbUnitsPerMicron]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set mbox [[$iterm getInst] getBBox]
+  set offset [expr {$::env(MACRO_HALO) + 1.0}]
+  set edges [list \
+    [list [expr {abs($x - [$mbox xMin] / double($dbu))}] [expr {[$mbox xMin] / double($dbu) - $offset - 1.44}] $y] \
+    [list [expr {abs($x - [$mbox xMax] / double($dbu))}] [expr {[$mbox xMax] / double($dbu) + $offset}] $y] \
+    [list [expr {abs($y - [$mbox yMin] / double($dbu))}] $x [expr {[$mbox yMin] / double($dbu) - $offset - 3.78}]] \
+    [list [expr {abs($y - [$mbox yMax] / double($dbu))}] $x [expr {[$mbox yMax] / double($dbu) + $offset}]]]
+  lassign [lindex [lsort -real -index 0 $edges] 0] distance bx by
+  set core [$block getCoreArea]
+  set bx [expr {min(max($bx, [$core xMin] / double($dbu) + 2.0), [$core xMax] / double($dbu) - 4.0)}]
+  set by [expr {min(max($by, [$core yMin] / double($dbu) + 2.0), [$core yMax] / double($dbu) - 4.0)}]
+  return [list [expr {round($bx * $dbu)}] [expr {round($by * $dbu)}]]
+}
+
+proc net_has_diode_near {net iterm reach} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$iterm getBBox]
+  foreach other [$net getITerms] {
+    if {[[[$other getInst] getMaster] getType] ne "CORE_ANTENNACELL"} continue
+    set obox [[$other getInst] getBBox]
+    set dx [expr {max(0, max([$obox xMin] - [$box xMax], [$box xMin] - [$obox xMax]))}]
+    set dy [expr {max(0, max([$obox yMin] - [$box yMax], [$box yMin] - [$obox yMax]))}]
+    if {$dx + $dy <= $reach * $dbu} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc driven_by_tie {net} {
+  # the platform's tie cells, as "cell port"
+  set ties [list [lindex $::env(TIEHI_CELL_AND_PORT) 0] [lindex $::env(TIELO_CELL_AND_PORT) 0]]
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] in $ties} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc macro_diodes {block} {
+  set master [[ord::get_db] findMaster $::env(ECO_DIODE_CELL)]
+  if {$master eq "NULL"} {
+    error "eco diodes: no cell $::env(ECO_DIODE_CELL)"
+  }
+  set diode_pin [lindex [$master getMTerms] 0]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      set diode_pin $mterm
+    }
+  }
+  set reach $::env(ECO_DIODE_REACH)
+  # pins and the spots of their diodes
+  set targets {}
+  set tied 0
+  set covered 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[$iterm isInputSignal]} {
+        if {[driven_by_tie $net]} {
+          incr tied
+          continue
+        }
+        lappend targets [list $iterm $net [diode_spot_at_macro $block $iterm]]
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {$load eq $iterm || ![$load isInputSignal]} continue
+          set load_inst [$load getInst]
+          if {[[$load_inst getMaster] getType] eq "CORE_ANTENNACELL"} continue
+          if {[[$load_inst getMaster] isBlock]} {
+            lappend targets [list $load $net [diode_spot_at_macro $block $load]]
+          } else {
+            lappend targets [list $load $net [$load_inst getLocation]]
+          }
+        }
+      }
+    }
+  }
+  set added 0
+  foreach target $targets {
+    lassign $target iterm net spot
+    if {[net_has_diode_near $net $iterm $reach]} {
+      incr covered
+      continue
+    }
+    set name "macro_diode_[incr ::macro_diode_count]"
+    set diode [odb::dbInst_create $block $master $name]
+    [$diode findITerm [$diode_pin getName]] connect $net
+    $diode setLocation {*}$spot
+    $diode setPlacementStatus PLACED
+    lappend ::eco_moved_cells $name
+    incr added
+  }
+  puts [format "eco diodes: %d pins, %d diodes added, %d pins with a diode within %s um, %d tied inputs left alone" \
+    [llength $targets] $added $covered $reach $tied]
+  return $added
+}
+set ::macro_diode_count 0
+if {"diodes" in $::env(ECO_REPAIR)} {
+  macro_diodes $block
+}
+
 # A clean input
 # With a setup margin every round finds paths to work on, so an input that
 # meets setup, hold and the electrical limits is kept as it is.

@@ -11,7 +11,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS)
 FLOW_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: synth floorplan place cts route eco eco-rounds eco-pins eco-last eco-leads finish flow-ci flow-report flow-early flow-check-test \
+.PHONY: synth floorplan place cts route eco eco-rounds eco-pins eco-last eco-diodes eco-leads finish flow-ci flow-report flow-early flow-check-test \
   stage-report route-report
 
 # Stages
@@ -149,8 +149,22 @@ ECO_SIZES := place19180:sg13g2_buf_1:sg13g2_buf_4 place18409:sg13g2_buf_1:sg13g2
 eco-last:
 	ECO_SIZES="$(ECO_SIZES)" $(call ECO,5_2_7_eco_pins,5_2_8_eco_last,$(FUNC_SDC),sizes)
 	$(call EXTRACT,5_2_8_eco_last,$(FUNC_SDC),func)
-	$(call EXTRACT,5_2_8_eco_last,$(SHIFT_SDC),shift)
-	cp $(FLOW_RESULTS)/5_2_8_eco_last.odb $(FLOW_RESULTS)/5_2_route.odb
+	$(MAKE) eco-diodes
+
+# Antenna diodes at the SRAMs, a target of its own so that a run can resume
+# there: a diode beside each SRAM input that no tie cell drives and beside
+# each gate that an SRAM output drives (flow/eco.tcl, step "diodes"), for
+# the kit's antenna rules as the GDS check reads them (make antenna-gds),
+# which count the metal inside the macros and each driver and diode only
+# from the metal that joins it.
+ECO_DIODE_CELL := sg13g2_antennanp
+ECO_DIODE_REACH := 20
+eco-diodes:
+	ECO_DIODE_CELL=$(ECO_DIODE_CELL) ECO_DIODE_REACH=$(ECO_DIODE_REACH) \
+	  $(call ECO,5_2_8_eco_last,5_2_9_eco_diodes,$(FUNC_SDC),diodes)
+	$(call EXTRACT,5_2_9_eco_diodes,$(FUNC_SDC),func)
+	$(call EXTRACT,5_2_9_eco_diodes,$(SHIFT_SDC),shift)
+	cp $(FLOW_RESULTS)/5_2_9_eco_diodes.odb $(FLOW_RESULTS)/5_2_route.odb
 
 # The leads step of flow/eco.tcl alone, in a session of its own on the
 # detailed route (5_2_1_drt.odb and its extraction, which make eco writes

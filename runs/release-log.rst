@@ -43,7 +43,9 @@ Setup, func, slow                             +0.108 ns
 Hold, worst                                   +0.052 ns (func and shift, fast)
 Slew, capacitance, fanout                     no miss
 Clock-pin slew, typical                       144.57 ps
-DRC, LVS, antennas                            pass
+DRC, LVS                                      pass
+Antennas, signoff command                     pass
+Antennas, strict on the GDS                   not run in the project; 1 net over (see below)
 Static IR drop                                0.217% (VDD), 0.340% (VSS)
 Utilization of the free area                  51.37%
 Power                                         43.63 mW
@@ -53,6 +55,17 @@ Crossing skew, slow (own check)               0.375 ns (0.381 in shift)
 Clock-path slew, slow (own check)             0.192 ns
 Scan capture hold, fast (own check)           +0.052 ns
 ============================================  ==============================
+
+The ``signoff`` command's antenna check reads each SRAM pin's gate area
+from the LEF and not the metal inside the macro. A strict reading of the
+final GDS of a clean build of e1bec2f (release 1.3.1's flow), with that
+metal counted and each driver and diode counted only from the metal that
+joins it, finds one net over the limit of 200:
+``u_drain.u_sram_hi.u_macro/B_ADDR[7]`` (net19333), 258 on Metal3. That
+reading is not one of the project's runs; the project's strict check
+(``make antenna-gds``) came after release 1.3.1 and has not run on it.
+"Antennas pass" in the tables of earlier releases is the ``signoff``
+command's check alone: no earlier release was read with the strict check.
 
 Changes since release 1.3:
 

@@ -20,8 +20,11 @@ register port had two faults at `rst_cap_n` and a third at `rst_reg_n`
 1.3's. Because the RTL changed, the block was laid out again from
 synthesis (run signoff-15, on 12 threads).
 
-Release 1.3.1 passed the `signoff` command and every own check on a
-build made stage by stage (signoff-15). It is not signed off until one
+Release 1.3.1 passed the `signoff` command and every own check of that
+time on a build made stage by stage (signoff-15). The strict antenna check
+on the GDS (`make antenna-gds`) came later and has not run on it; a strict
+reading of its GDS from a clean build finds one net over the antenna limit
+(Targets and results, Antennas). It is not signed off until one
 `make signoff` from a clean checkout of its commit gives SIGNOFF PASS
 with the own scripts passing, as the requirements define sign-off.
 signoff-16, such a run of 10c2735 on 12 threads, wrote a final database
@@ -57,7 +60,9 @@ The project builds from its own checkout and these installed tools:
 - Verilator and Icarus Verilog
 - KLayout
 - the IHP SG13G2 kit at `$PDK_ROOT`
-- Python 3 (standard library only) for the reference model and the clock probe
+- Python 3 for the reference model and the clock probe (standard library
+  only), and with KLayout's `klayout` module for the planted layouts of the
+  antenna check's fault test
 - Debian's `rumur` package, for `make model` only
 
 Before the first run, `build/` must be made by hand as a link to an empty
@@ -67,16 +72,17 @@ start with the folder empty. HOME may be empty, as it was in signoff-14.
 
 | Target | What it runs | Results |
 |---|---|---|
-| `make ci` | The test command, which `.ci/run` calls at every landing. It runs `signoff lock`, the reference model's self-test, the testbench with mutants and coverage (`signoff run --only lock,design,bench,mutants,coverage`), and beside it the flow through global placement with the constraint and floorplan checks. Then come `signoff run --early` on the placed database, the fault tests of the floorplan check, of the layer RC settings and of the view comparison, and the register port's forced runs (`tests/reg_port_force_fault.sh`), which must pass on the RTL and fail on release 1.3's port. It takes about 4 minutes. | `build/ci`, one log per step |
+| `make ci` | The test command, which `.ci/run` calls at every landing. It runs `signoff lock`, the reference model's self-test, the testbench with mutants and coverage (`signoff run --only lock,design,bench,mutants,coverage`), and beside it the flow through global placement with the constraint and floorplan checks. Then come `signoff run --early` on the placed database, the fault tests of the floorplan check, of the layer RC settings and of the view comparison, the register port's forced runs (`tests/reg_port_force_fault.sh`), which must pass on the RTL and fail on release 1.3's port, the four-state run on the RTL and on two planted faults, a lost stop reset and `scan_out` tied high (`tests/xcheck_fault.sh`), and the strict antenna check on three planted layouts (`tests/antenna_gds_fault.sh`). It takes about 5 minutes. | `build/ci`, one log per step |
 | `make bench` | the testbench on the RTL | `build/signoff/bench` |
 | `make mutants` | the testbench with the mutants | `build/signoff/mutants` |
 | `make coverage` | line and branch coverage | `build/signoff/coverage` |
-| `make signoff` | The whole flow from a clean build to GDS, the hand-off views (`make handoff`), `signoff run signoff/hornshark_fca.toml --record` and the own checks, the floorplan and scan check on the final database, the scan flush, the four-state runs, the fault tests of the hand-off checks, and the comparison of the built views with release 1.3's (`make compare-views`). Every step runs, and the target fails if any of them failed. Release 1.3 took about 5 h 50 min on 7 threads (signoff-14); release 1.3.1's flow reached the final database after 5 h 30 min on 12 threads, with the hand-off views, the sign-off and the side checks still to run (signoff-16). | `build/signoff/full` for the sign-off report, `build/checks` for the own checks, `build/handoff` for the views |
+| `make signoff` | The whole flow from a clean build to GDS, the hand-off views (`make handoff`), `signoff run signoff/hornshark_fca.toml --record` and the own checks, the floorplan and scan check on the final database, the scan flush, the four-state runs, the strict antenna check on the GDS (`make antenna-gds`, `scripts/antenna_gds.sh`), the fault tests of the hand-off checks, and the comparison of the built views with release 1.3's (`make compare-views`). Every step runs, and the target fails if any of them failed. Release 1.3 took about 5 h 50 min on 7 threads (signoff-14); release 1.3.1's flow reached the final database after 5 h 30 min on 12 threads, with the hand-off views, the sign-off and the side checks still to run (signoff-16). | `build/signoff/full` for the sign-off report, `build/checks` for the own checks, `build/handoff` for the views |
 | `make signoff-part1`, `make signoff-part2` | `make signoff` in two parts: the flow through the routed ECO's first round, then the rest. Both parts must run from one commit with `build/` kept. | as for `make signoff` |
 | `make handoff` | the hand-off views from the final database, with the LEF and model checks | `build/handoff`, `build/checks/model` |
 | `make handoff-views` | `make handoff`, then a copy of the built LEF and Liberty models into `handoff/` | `handoff/` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | one stage of the flow each (`cts` includes hold repair in shift, `route` global and detailed routing and the routed ECO, `finish` fill and GDS) | `build/flow/results/ihp-sg13g2/hornshark_fca/base`, with reports and logs in `build/flow/reports/...` and `build/flow/logs/...` under the same path |
-| `make eco`, `eco-rounds`, `eco-pins`, `eco-last` | the routed ECO from the detailed route, from its second round, from its pins session, or its last session alone (named buffer sizes) | as for the stages |
+| `make eco`, `eco-rounds`, `eco-pins`, `eco-last`, `eco-diodes` | the routed ECO from the detailed route, from its second round, from its pins session or from its named buffer sizes, or its last session alone (antenna diodes at the SRAMs) | as for the stages |
+| `make antenna-gds` | the strict antenna check on the final GDS alone: a copy of the kit's KLayout antenna deck, written at run time, that counts the metal inside the macros and each driver and diode only from the metal that joins it, against the limit of 200 | `build/checks/antenna_gds` |
 | `make model` | the Murphi ordering models, outside CI | `build/model` |
 
 A stage target restarts from the last saved database of the stage before
@@ -107,7 +113,7 @@ in the [release log](runs/release-log.rst).
 | Scan capture (own check) | setup and hold >= 0, test_mode high, scan_en low | passes; hold +0.052 ns at fast, setup +16.409 ns at slow |
 | Global route overflow | none before detailed routing | 0 |
 | Detailed route, DRC, LVS | clean | 0 router violations, DRC and LVS pass |
-| Antennas | ratio <= 200 | passes |
+| Antennas | ratio <= 200 | Missed on the GDS. The `signoff` command's check passes, but it reads each SRAM pin's gate area from the LEF and not the metal inside the macro. Counted with that metal, and with each driver and diode counted only from the metal that joins it (`make antenna-gds`), one net is over: `u_drain.u_sram_hi.u_macro/B_ADDR[7]` (net19333), 258 on Metal3. This figure is from a strict reading of the final GDS of a clean build of e1bec2f, which is not one of the project's runs; the check has not run on release 1.3.1's GDS in the project |
 | Slew, capacitance, fanout | Liberty and SDC limits | pass at every corner; worst slew at slow 0.534 ns against 0.5952 (`g_bank[6]` A_REN); worst capacitance 291 fF against 300 at slow |
 | Clock-pin slew at typical | <= 150 ps | 144.57 ps, at `u_port_west.mask_q[57]` |
 | Clock-path slew, every tree pin | <= 0.23 ns (derived from 150 ps at typical) | 0.192 ns at slow (0.146 typical, 0.126 fast), at `clkbuf_0_clk_cap/A` |
@@ -162,6 +168,16 @@ extraction (runs/signoff-15.rst). The names belong to this layout: a new
 synthesis or placement makes new ones, and the session then stops at the
 first name that is missing or of another size, so that list has to be
 made again from that layout's paths.
+
+Release 1.3.1 misses the kit's antenna rules as its GDS reads them
+(Targets and results, Antennas). The flow now ends the routed ECO with a
+session of its own (`make eco-diodes`, `flow/eco.tcl` step "diodes") that
+puts a `sg13g2_antennanp` beside each SRAM input that no tie cell drives
+and beside each gate that an SRAM output drives, unless the net already
+has a diode within 20 um of the pin, and then routes the touched nets
+again. No full build of the flow with that session has run, so no
+layout of the current flow has been checked or signed off, and its
+timing and utilization after the diodes are not known.
 
 The routed ECO's first round names its electrical report after the clock
 steps `5_2_2_eco_func_clock_steps_electrical.rpt` from release 1.3.1 on
