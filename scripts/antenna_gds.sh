@@ -33,7 +33,7 @@ gds=$(realpath "$1")
 out=$2
 mkdir -p "$out"
 out=$(realpath "$out")
-rm -f "$out"/antenna.lyrdb "$out"/antenna.log "$out"/centres.txt "$out"/places.txt
+rm -f "$out"/antenna.lyrdb "$out"/antenna.log "$out"/centres.txt "$out"/places.txt "$out"/nets.txt
 if [ ! -r "$gds" ]; then
   echo "ANTENNA FAIL: missing input $gds"
   exit 1
@@ -75,12 +75,18 @@ if [ $status -eq 2 ]; then
   exit 1
 fi
 if [ $status -eq 1 ] && [ -n "$odb" ]; then
-  ANTENNA_ODB=$odb ANTENNA_CENTRES=$out/centres.txt ANTENNA_PLACES=$out/places.txt \
+  ANTENNA_ODB=$odb ANTENNA_CENTRES=$out/centres.txt ANTENNA_PLACES=$out/places.txt ANTENNA_NETS=$out/nets.txt \
     openroad -no_init -exit -threads 1 scripts/antenna_gds_place.tcl > "$out/places.log" 2>&1 \
     || { tail -n 20 "$out/places.log"; echo "ANTENNA FAIL: the markers could not be placed"; exit 1; }
   python3 scripts/antenna_gds.py "$out/antenna.lyrdb" --places "$out/places.txt" > "$out/markers.txt" || true
 fi
 cat "$out/markers.txt"
+if [ -s "$out/nets.txt" ]; then
+  # marked nets, by whether they join an SRAM pin (nets.txt: x y instance net class)
+  awk '{ key = $4 " " $5; if (!(key in seen)) { seen[key] = 1; count[$5]++ } }
+    END { printf "antenna: marked nets: %d at an SRAM pin, %d between standard cells only, %d not placed\n",
+          count["sram"] + 0, count["cell"] + 0, count["none"] + 0 }' "$out/nets.txt"
+fi
 if [ $status -eq 0 ]; then
   echo "ANTENNA PASS"
 else
