@@ -579,3 +579,13 @@ of the run's last stage. Runs up to signoff-3 are on 8 threads, later ones on 7 
      - \-
      - \-
      - `signoff-16 <signoff-16.rst>`_
+   * - antenna-1
+     - 2ad8b31 base (12 threads), diodes session of 5519e09 (8 threads)
+     - release 1.3.1's detailed route (981111c05c86), finished with and without the SRAM diodes session, strict antenna check on each GDS
+     - -0.525 (detailed route)
+     - -10.0
+     - +0.037
+     - 0
+     - 0 router violations; strict antenna check on the GDS: control 71 nets (2 at SRAM pins), trial none (diodes session: setup -0.575, 36 slew and capacitance misses)
+     - \-
+     - `antenna-1 <antenna-1.rst>`_

@@ -175,9 +175,16 @@ session of its own (`make eco-diodes`, `flow/eco.tcl` step "diodes") that
 puts a `sg13g2_antennanp` beside each SRAM input that no tie cell drives
 and beside each gate that an SRAM output drives, unless the net already
 has a diode within 20 um of the pin, and then routes the touched nets
-again. No full build of the flow with that session has run, so no
-layout of the current flow has been checked or signed off, and its
-timing and utilization after the diodes are not known.
+again, with its antenna loop. In trial antenna-1, on release 1.3.1's
+detailed route, the session added 1,296 diodes, and the strict check
+marked no gate on the trial's GDS against 71 nets (2 at SRAM pins) on the
+same route finished without it; setup at slow fell from -0.525 to
+-0.575 ns and the slew and capacitance misses rose from 29 to 36, which
+the session does not repair (runs/antenna-1.rst). No full build of the
+flow with that session has run, so no layout of the current flow has
+been checked or signed off, and its timing and utilization are not
+known; the added area would put release 1.3.1 at about 51.80% of the
+free area against 52%, an estimate from antenna-1.
 
 The routed ECO's first round names its electrical report after the clock
 steps `5_2_2_eco_func_clock_steps_electrical.rpt` from release 1.3.1 on
