@@ -11,7 +11,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS)
 FLOW_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: synth floorplan place cts route eco eco-rounds eco-pins eco-last eco-diodes eco-leads finish flow-ci flow-report flow-early flow-check-test \
+.PHONY: synth floorplan place cts route eco eco-rounds eco-pins eco-last eco-diodes eco-close eco-leads finish flow-ci flow-report flow-early flow-check-test \
   stage-report route-report
 
 # Stages
@@ -156,15 +156,34 @@ eco-last:
 # each gate that an SRAM output drives (flow/eco.tcl, step "diodes"), for
 # the kit's antenna rules as the GDS check reads them (make antenna-gds),
 # which count the metal inside the macros and each driver and diode only
-# from the metal that joins it.
+# from the metal that joins it. On release 1.3.1's detailed route the
+# session added 1,296 diodes, routed 1,292 nets again, and moved setup at
+# slow from -0.525 to -0.575 ns and the slew and capacitance misses from 29
+# to 36 (antenna-1), so a closing repair follows it.
 ECO_DIODE_CELL := sg13g2_antennanp
 ECO_DIODE_REACH := 20
 eco-diodes:
 	ECO_DIODE_CELL=$(ECO_DIODE_CELL) ECO_DIODE_REACH=$(ECO_DIODE_REACH) \
 	  $(call ECO,5_2_8_eco_last,5_2_9_eco_diodes,$(FUNC_SDC),diodes)
 	$(call EXTRACT,5_2_9_eco_diodes,$(FUNC_SDC),func)
-	$(call EXTRACT,5_2_9_eco_diodes,$(SHIFT_SDC),shift)
-	cp $(FLOW_RESULTS)/5_2_9_eco_diodes.odb $(FLOW_RESULTS)/5_2_route.odb
+	$(MAKE) eco-close
+
+# The closing repair after the diodes, a target of its own so that a run can
+# resume there: slew, capacitance, setup and hold in func, then hold in
+# shift, each a session that copies its input where the input meets them;
+# then the diodes step again for any SRAM pin or SRAM-driven gate that the
+# repair gave a new net, which copies its input where every such pin has a
+# diode within ECO_DIODE_REACH um. Its result becomes 5_2_route.odb.
+eco-close:
+	$(call ECO,5_2_9_eco_diodes,5_2_10_eco_close,$(FUNC_SDC),design setup hold)
+	$(call EXTRACT,5_2_10_eco_close,$(SHIFT_SDC),shift)
+	$(call ECO,5_2_10_eco_close,5_2_11_eco_shift,$(SHIFT_SDC),hold)
+	$(call EXTRACT,5_2_11_eco_shift,$(FUNC_SDC),func)
+	ECO_DIODE_CELL=$(ECO_DIODE_CELL) ECO_DIODE_REACH=$(ECO_DIODE_REACH) \
+	  $(call ECO,5_2_11_eco_shift,5_2_12_eco_diodes,$(FUNC_SDC),diodes)
+	$(call EXTRACT,5_2_12_eco_diodes,$(FUNC_SDC),func)
+	$(call EXTRACT,5_2_12_eco_diodes,$(SHIFT_SDC),shift)
+	cp $(FLOW_RESULTS)/5_2_12_eco_diodes.odb $(FLOW_RESULTS)/5_2_route.odb
 
 # The leads step of flow/eco.tcl alone, in a session of its own on the
 # detailed route (5_2_1_drt.odb and its extraction, which make eco writes
