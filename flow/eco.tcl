@@ -1070,6 +1070,31 @@ foreach net [$block getNets] {
 # keeps the setup slack that it finds. ECO_SETUP_MOVES, if set, limits the setup moves (a -sequence list).
 # Hold buffers drive short nets beside their loads.
 set steps $::env(ECO_REPAIR)
+# With ECO_AS_NEEDED=1 a step runs only where its input misses what it
+# repairs, read just before the step: design where a slew or capacitance
+# limit is missed, setup where setup slack is negative, hold where hold
+# slack is. The closing session after the diodes (make eco-close) uses it:
+# with its setup margin a round always finds paths to resize, and in
+# release 1.3.1 a further full round after the shift session estimated
+# +0.108 ns of setup where its extraction read -0.569 ns.
+proc step_needed {step} {
+  if {![info exists ::env(ECO_AS_NEEDED)] || $::env(ECO_AS_NEEDED) ne "1"} {
+    return 1
+  }
+  switch $step {
+    design { set needed [expr {$::violations_before > 0}] }
+    setup { set needed [expr {[sta::worst_slack -max] < 0}] }
+    hold { set needed [expr {[sta::worst_slack -min] < 0}] }
+    default { set needed 1 }
+  }
+  if {!$needed} {
+    puts "eco: step $step not needed"
+  }
+  return $needed
+}
+if {"design" in $steps && ![step_needed design]} {
+  set steps [lsearch -all -inline -not -exact $steps design]
+}
 if {"design" in $steps} {
   repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
   slack_line "design"
@@ -1112,7 +1137,7 @@ if {"design" in $steps} {
       [expr {double($old_x) / $dbu}] [expr {double($old_y) / $dbu}] $name]
   }
 }
-if {"setup" in $steps} {
+if {"setup" in $steps && [step_needed setup]} {
   set moves {}
   if {[info exists ::env(ECO_SETUP_MOVES)] && $::env(ECO_SETUP_MOVES) ne ""} {
     set moves [list -sequence $::env(ECO_SETUP_MOVES)]
@@ -1120,7 +1145,7 @@ if {"setup" in $steps} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp {*}$moves
   slack_line "setup"
 }
-if {"hold" in $steps} {
+if {"hold" in $steps && [step_needed hold]} {
   repair_timing -hold -hold_margin 0.05
 }
 foreach object $frozen {

@@ -170,14 +170,15 @@ eco-diodes:
 
 # The closing repair after the diodes, a target of its own so that a run can
 # resume there: slew, capacitance, setup and hold in func, then hold in
-# shift, each a session that copies its input where the input meets them;
+# shift, each a session that runs only the steps whose limits its input
+# misses (ECO_AS_NEEDED, flow/eco.tcl) and copies its input where it meets them;
 # then the diodes step again for any SRAM pin or SRAM-driven gate that the
 # repair gave a new net, which copies its input where every such pin has a
 # diode within ECO_DIODE_REACH um. Its result becomes 5_2_route.odb.
 eco-close:
-	$(call ECO,5_2_9_eco_diodes,5_2_10_eco_close,$(FUNC_SDC),design setup hold)
+	ECO_AS_NEEDED=1 $(call ECO,5_2_9_eco_diodes,5_2_10_eco_close,$(FUNC_SDC),design setup hold)
 	$(call EXTRACT,5_2_10_eco_close,$(SHIFT_SDC),shift)
-	$(call ECO,5_2_10_eco_close,5_2_11_eco_shift,$(SHIFT_SDC),hold)
+	ECO_AS_NEEDED=1 $(call ECO,5_2_10_eco_close,5_2_11_eco_shift,$(SHIFT_SDC),hold)
 	$(call EXTRACT,5_2_11_eco_shift,$(FUNC_SDC),func)
 	ECO_DIODE_CELL=$(ECO_DIODE_CELL) ECO_DIODE_REACH=$(ECO_DIODE_REACH) \
 	  $(call ECO,5_2_11_eco_shift,5_2_12_eco_diodes,$(FUNC_SDC),diodes)
