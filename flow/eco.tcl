@@ -934,7 +934,10 @@ if {"pins" in $::env(ECO_REPAIR)} {
 # site. An input that a tie cell drives gets none: its driver's diffusion
 # stands 12 to 53 um away, outside the halo, and joins it through Metal1
 # and Metal2. A pin whose net already has a diode within ECO_DIODE_REACH um of
-# the pin gets none either.
+# the pin gets none either, nor does one whose net has a diode from an
+# earlier diodes session, wherever the legalization put it (up to 59.5 um
+# from its spot in antenna-1), so that the session after the closing
+# repair adds diodes only on the nets that the repair made.
 proc diode_spot_at_macro {block iterm} {
   set dbu [$block getDbUnitsPerMicron]
   set box [$iterm getBBox]
@@ -954,11 +957,14 @@ proc diode_spot_at_macro {block iterm} {
   return [list [expr {round($bx * $dbu)}] [expr {round($by * $dbu)}]]
 }
 
-proc net_has_diode_near {net iterm reach} {
+proc net_has_diode_near {net iterm reach earlier} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set box [$iterm getBBox]
   foreach other [$net getITerms] {
     if {[[[$other getInst] getMaster] getType] ne "CORE_ANTENNACELL"} continue
+    if {[dict exists $earlier [[$other getInst] getName]]} {
+      return 1
+    }
     set obox [[$other getInst] getBBox]
     set dx [expr {max(0, max([$obox xMin] - [$box xMax], [$box xMin] - [$obox xMax]))}]
     set dy [expr {max(0, max([$obox yMin] - [$box yMax], [$box yMin] - [$obox yMax]))}]
@@ -1021,14 +1027,25 @@ proc macro_diodes {block} {
       }
     }
   }
+  # diodes of an earlier diodes session
+  set earlier [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match macro_diode_* [$inst getName]]} {
+      dict set earlier [$inst getName] 1
+    }
+  }
   set added 0
   foreach target $targets {
     lassign $target iterm net spot
-    if {[net_has_diode_near $net $iterm $reach]} {
+    if {[net_has_diode_near $net $iterm $reach $earlier]} {
       incr covered
       continue
     }
+    # a later diodes session finds the names of the earlier one taken
     set name "macro_diode_[incr ::macro_diode_count]"
+    while {[$block findInst $name] ne "NULL"} {
+      set name "macro_diode_[incr ::macro_diode_count]"
+    }
     set diode [odb::dbInst_create $block $master $name]
     [$diode findITerm [$diode_pin getName]] connect $net
     $diode setLocation {*}$spot
@@ -1036,7 +1053,7 @@ proc macro_diodes {block} {
     lappend ::eco_moved_cells $name
     incr added
   }
-  puts [format "eco diodes: %d pins, %d diodes added, %d pins with a diode within %s um, %d tied inputs left alone" \
+  puts [format "eco diodes: %d pins, %d diodes added, %d pins with a diode within %s um or on a net with an earlier session's diode, %d tied inputs left alone" \
     [llength $targets] $added $covered $reach $tied]
   return $added
 }

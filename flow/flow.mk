@@ -11,7 +11,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS)
 FLOW_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: synth floorplan place cts route eco eco-rounds eco-pins eco-last eco-diodes eco-close eco-leads finish flow-ci flow-report flow-early flow-check-test \
+.PHONY: synth floorplan place cts route eco eco-rounds eco-pins eco-last eco-diodes eco-close eco-close2 eco-leads finish flow-ci flow-report flow-early flow-check-test \
   stage-report route-report
 
 # Stages
@@ -168,23 +168,31 @@ eco-diodes:
 	$(call EXTRACT,5_2_9_eco_diodes,$(FUNC_SDC),func)
 	$(MAKE) eco-close
 
-# The closing repair after the diodes, a target of its own so that a run can
-# resume there: slew, capacitance, setup and hold in func, then hold in
-# shift, each a session that runs only the steps whose limits its input
-# misses (ECO_AS_NEEDED, flow/eco.tcl) and copies its input where it meets them;
-# then the diodes step again for any SRAM pin or SRAM-driven gate that the
-# repair gave a new net, which copies its input where every such pin has a
+# The closing repair after the diodes, in targets of their own so that a
+# run can resume there: two rounds of slew, capacitance, setup and hold in
+# func, each on the extraction of the one before, then hold in shift. Each
+# session runs only the steps whose limits its input misses (ECO_AS_NEEDED,
+# flow/eco.tcl) and copies its input where it meets them. On antenna-1's
+# diodes database one round went from -0.575 ns and 36 slew and
+# capacitance misses to -0.033 ns and one miss, extracted (close-1). Then
+# the diodes step runs again for any SRAM pin or SRAM-driven gate that the
+# repair gave a new net, and copies its input where every such pin has a
 # diode within ECO_DIODE_REACH um. Its result becomes 5_2_route.odb.
 eco-close:
 	ECO_AS_NEEDED=1 $(call ECO,5_2_9_eco_diodes,5_2_10_eco_close,$(FUNC_SDC),design setup hold)
-	$(call EXTRACT,5_2_10_eco_close,$(SHIFT_SDC),shift)
-	ECO_AS_NEEDED=1 $(call ECO,5_2_10_eco_close,5_2_11_eco_shift,$(SHIFT_SDC),hold)
-	$(call EXTRACT,5_2_11_eco_shift,$(FUNC_SDC),func)
+	$(call EXTRACT,5_2_10_eco_close,$(FUNC_SDC),func)
+	$(MAKE) eco-close2
+
+eco-close2:
+	ECO_AS_NEEDED=1 $(call ECO,5_2_10_eco_close,5_2_11_eco_close2,$(FUNC_SDC),design setup hold)
+	$(call EXTRACT,5_2_11_eco_close2,$(SHIFT_SDC),shift)
+	ECO_AS_NEEDED=1 $(call ECO,5_2_11_eco_close2,5_2_12_eco_shift,$(SHIFT_SDC),hold)
+	$(call EXTRACT,5_2_12_eco_shift,$(FUNC_SDC),func)
 	ECO_DIODE_CELL=$(ECO_DIODE_CELL) ECO_DIODE_REACH=$(ECO_DIODE_REACH) \
-	  $(call ECO,5_2_11_eco_shift,5_2_12_eco_diodes,$(FUNC_SDC),diodes)
-	$(call EXTRACT,5_2_12_eco_diodes,$(FUNC_SDC),func)
-	$(call EXTRACT,5_2_12_eco_diodes,$(SHIFT_SDC),shift)
-	cp $(FLOW_RESULTS)/5_2_12_eco_diodes.odb $(FLOW_RESULTS)/5_2_route.odb
+	  $(call ECO,5_2_12_eco_shift,5_2_13_eco_diodes,$(FUNC_SDC),diodes)
+	$(call EXTRACT,5_2_13_eco_diodes,$(FUNC_SDC),func)
+	$(call EXTRACT,5_2_13_eco_diodes,$(SHIFT_SDC),shift)
+	cp $(FLOW_RESULTS)/5_2_13_eco_diodes.odb $(FLOW_RESULTS)/5_2_route.odb
 
 # The leads step of flow/eco.tcl alone, in a session of its own on the
 # detailed route (5_2_1_drt.odb and its extraction, which make eco writes
