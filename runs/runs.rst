@@ -589,3 +589,13 @@ of the run's last stage. Runs up to signoff-3 are on 8 threads, later ones on 7 
      - 0 router violations; strict antenna check on the GDS: control 71 nets (2 at SRAM pins), trial none (diodes session: setup -0.575, 36 slew and capacitance misses)
      - \-
      - `antenna-1 <antenna-1.rst>`_
+   * - close-1
+     - 1bc5538 (4 threads)
+     - the closing round after the diodes on antenna-1's diodes database (setup -0.575, 36 slew and capacitance misses), then the shift session; the diodes session after them stopped on a taken instance name
+     - -0.033
+     - -0.0
+     - +0.056
+     - \-
+     - 1 capacitance miss
+     - \-
+     - `close-1 <close-1.rst>`_

@@ -81,7 +81,7 @@ start with the folder empty. HOME may be empty, as it was in signoff-14.
 | `make handoff` | the hand-off views from the final database, with the LEF and model checks | `build/handoff`, `build/checks/model` |
 | `make handoff-views` | `make handoff`, then a copy of the built LEF and Liberty models into `handoff/` | `handoff/` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | one stage of the flow each (`cts` includes hold repair in shift, `route` global and detailed routing and the routed ECO, `finish` fill and GDS) | `build/flow/results/ihp-sg13g2/hornshark_fca/base`, with reports and logs in `build/flow/reports/...` and `build/flow/logs/...` under the same path |
-| `make eco`, `eco-rounds`, `eco-pins`, `eco-last`, `eco-diodes` | the routed ECO from the detailed route, from its second round, from its pins session or from its named buffer sizes, or its last session alone (antenna diodes at the SRAMs) | as for the stages |
+| `make eco`, `eco-rounds`, `eco-pins`, `eco-last`, `eco-diodes`, `eco-close`, `eco-close2` | the routed ECO from the detailed route, or resumed from its second round, its pins session, its named buffer sizes, its antenna diodes at the SRAMs, or the first or second closing round after the diodes | as for the stages |
 | `make antenna-gds` | the strict antenna check on the final GDS alone: a copy of the kit's KLayout antenna deck, written at run time, that counts the metal inside the macros and each driver and diode only from the metal that joins it, against the limit of 200 | `build/checks/antenna_gds` |
 | `make model` | the Murphi ordering models, outside CI | `build/model` |
 
@@ -170,21 +170,26 @@ first name that is missing or of another size, so that list has to be
 made again from that layout's paths.
 
 Release 1.3.1 misses the kit's antenna rules as its GDS reads them
-(Targets and results, Antennas). The flow now ends the routed ECO with a
-session of its own (`make eco-diodes`, `flow/eco.tcl` step "diodes") that
-puts a `sg13g2_antennanp` beside each SRAM input that no tie cell drives
-and beside each gate that an SRAM output drives, unless the net already
-has a diode within 20 um of the pin, and then routes the touched nets
-again, with its antenna loop. In trial antenna-1, on release 1.3.1's
-detailed route, the session added 1,296 diodes, and the strict check
-marked no gate on the trial's GDS against 71 nets (2 at SRAM pins) on the
-same route finished without it; setup at slow fell from -0.525 to
--0.575 ns and the slew and capacitance misses rose from 29 to 36, which
-the session does not repair (runs/antenna-1.rst). No full build of the
-flow with that session has run, so no layout of the current flow has
-been checked or signed off, and its timing and utilization are not
-known; the added area would put release 1.3.1 at about 51.80% of the
-free area against 52%, an estimate from antenna-1.
+(Targets and results, Antennas). The flow now ends the routed ECO with
+three parts of its own. The diodes session (`make eco-diodes`,
+`flow/eco.tcl` step "diodes") puts a `sg13g2_antennanp` beside each SRAM
+input that no tie cell drives and beside each gate that an SRAM output
+drives, unless the net already has a diode within 20 um of the pin, and
+routes the touched nets again with its antenna loop. Two closing rounds
+in func and a shift session (`make eco-close`, `make eco-close2`) then
+repair slew, capacitance, setup and hold, each running only the steps
+whose limits its input misses. Last, the diodes step runs again for any
+net that the repair made. In trial antenna-1, on release 1.3.1's
+detailed route, the diodes session added 1,296 diodes, and the strict
+check marked no gate on the trial's GDS against 71 nets (2 at SRAM pins)
+on the same route finished without it; setup at slow fell from -0.525 to
+-0.575 ns and the slew and capacitance misses rose from 29 to 36
+(runs/antenna-1.rst). One closing round on that database left -0.033 ns
+and one miss (runs/close-1.rst). No full build of the flow with these
+sessions has ended, so no layout of the current flow has been checked
+or signed off, and its timing and utilization are not known. The added
+area would put release 1.3.1 at about 51.80% of the free area against
+52%, an estimate from antenna-1.
 
 The routed ECO's first round names its electrical report after the clock
 steps `5_2_2_eco_func_clock_steps_electrical.rpt` from release 1.3.1 on
