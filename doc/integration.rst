@@ -501,7 +501,8 @@ of release 1.3.1's flow finds ``u_drain.u_sram_hi.u_macro/B_ADDR[7]`` at
 258 on Metal3 against 200. That reading is not one of the project's runs,
 and the project's own strict check (``make antenna-gds``) has not run on
 release 1.3.1. The flow's routed ECO now ends with antenna diodes at the
-SRAM pins (``make eco-diodes``); no released layout has them yet. The capture
+SRAM pins and a closing repair of the timing they cost (``make
+eco-diodes``, ``make eco-close``); no released layout has them yet. The capture
 cycles of a scan test (``test_mode`` high, ``scan_en`` low, 25 MHz) are
 timed by the own checks against ``flow/hornshark_fca_capture.sdc``, the
 shift constraints with ``scan_en`` low, in setup and hold at every corner:
