@@ -599,3 +599,13 @@ of the run's last stage. Runs up to signoff-3 are on 8 threads, later ones on 7 
      - 1 capacitance miss
      - \-
      - `close-1 <close-1.rst>`_
+   * - close-2
+     - bbb4252 (4 threads)
+     - the second closing round, the shift session and the diodes session after them on close-1's database (14 diodes added)
+     - -0.074
+     - -0.1
+     - +0.055
+     - \-
+     - no slew or capacitance miss
+     - \-
+     - `close-2 <close-2.rst>`_

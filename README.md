@@ -146,8 +146,10 @@ The RTL last changed at a20c08a, for the register port faults of design
 review P1 to P3. Any further RTL change needs a reason from a report, a
 review or a failing test, named in its commit.
 
-The only entry left in `signoff/pending` is an own figure, the macro clock
-lead. In release 1.3.1 (signoff-15's clock probe on the extraction of the
+Two entries stand in `signoff/pending`, both own checks. The strict
+antenna check on the GDS fails on release 1.3.1 (Targets and results,
+Antennas), so the block is not signed off. The other is a figure, the
+macro clock lead. In release 1.3.1 (signoff-15's clock probe on the extraction of the
 last ECO session) the SRAM clk_cap pins lead the clk_cap register mean by
 0.179 to 0.264 ns at slow. Banks 2, 6 and 7 and the drain hi macro
 (0.179 to 0.186 ns) lie under the plan's 0.2 to 0.4 ns, which costs no
@@ -184,8 +186,11 @@ detailed route, the diodes session added 1,296 diodes, and the strict
 check marked no gate on the trial's GDS against 71 nets (2 at SRAM pins)
 on the same route finished without it; setup at slow fell from -0.525 to
 -0.575 ns and the slew and capacitance misses rose from 29 to 36
-(runs/antenna-1.rst). One closing round on that database left -0.033 ns
-and one miss (runs/close-1.rst). No full build of the flow with these
+(runs/antenna-1.rst). On that database, which has not had the routed
+ECO's rounds or named sizes, one closing round left -0.033 ns and one
+miss (runs/close-1.rst), and the second left -0.074 ns and none, on a
+crossbar path that the named sizes take in release 1.3.1
+(runs/close-2.rst). No full build of the flow with these
 sessions has ended, so no layout of the current flow has been checked
 or signed off, and its timing and utilization are not known. The added
 area would put release 1.3.1 at about 51.80% of the free area against
