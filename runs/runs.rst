@@ -609,3 +609,13 @@ of the run's last stage. Runs up to signoff-3 are on 8 threads, later ones on 7 
      - no slew or capacitance miss
      - \-
      - `close-2 <close-2.rst>`_
+   * - signoff-17
+     - 9f12aba to bbb4252 (12 threads), from antenna-1's detailed route
+     - routed ECO with the SRAM diodes and closing repair, then make signoff; every stage database written so far is signoff-16's byte for byte; still in the routed ECO's rounds when recorded
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `signoff-17 <signoff-17.rst>`_
