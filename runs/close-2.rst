@@ -57,3 +57,34 @@ the session ran::
 
    eco diodes: 1298 pins, 14 diodes added, 1284 pins with a diode within 20 um or on a net with an earlier session's diode, 2160 tied inputs left alone
    eco: 14 cells added or resized, 0 removed, 14 cells moved or changed, 14 nets to route
+
+Its antenna loop found no net, and the extractions read::
+
+   extracted 5_2_13_eco_diodes.odb, hornshark_fca.sdc: setup -0.043 ns (TNS -0.0), hold 0.055 ns (TNS 0.00), 0 slew and capacitance violations
+   extracted 5_2_13_eco_diodes.odb, hornshark_fca_shift.sdc: setup 16.531 ns (TNS 0.0), hold 0.046 ns (TNS 0.00), 0 slew and capacitance violations
+
+The whole ``make eco-close2`` took 2 h 20 min on 4 threads, most of it
+in the detailed route of the second round's 26 nets.
+
+Finish and the strict antenna check
+-----------------------------------
+
+``make finish`` wrote the GDS in 3 minutes, and
+``scripts/antenna_gds.sh`` read it on 4 threads::
+
+   antenna: deck ran in 988 s on 4 threads
+   antenna: 0 gates marked by the strict antenna rules
+   ANTENNA PASS
+
+The final database's cell report counts 1,680 antenna cells
+(9,144.58 um2): the SRAM diodes of both diodes sessions and those of the
+antenna loops.
+
+Result
+------
+
+On this trial the diodes, the closing repair and the diodes session
+after it leave the GDS clean under the strict reading, with no slew or
+capacitance miss and hold met in both modes, and setup at slow in func
+at -0.043 ns on the crossbar path above. The ``signoff`` command did not
+run on this database, which is not a release candidate.

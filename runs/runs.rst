@@ -601,12 +601,12 @@ of the run's last stage. Runs up to signoff-3 are on 8 threads, later ones on 7 
      - `close-1 <close-1.rst>`_
    * - close-2
      - bbb4252 (4 threads)
-     - the second closing round, the shift session and the diodes session after them on close-1's database (14 diodes added)
-     - -0.074
-     - -0.1
+     - the second closing round, the shift session and the diodes session after them on close-1's database (14 diodes added), make finish, strict antenna check ANTENNA PASS
+     - -0.043
+     - -0.0
      - +0.055
      - \-
-     - no slew or capacitance miss
+     - no slew or capacitance miss; strict antenna check: no gate marked
      - \-
      - `close-2 <close-2.rst>`_
    * - signoff-17

@@ -189,8 +189,9 @@ on the same route finished without it; setup at slow fell from -0.525 to
 (runs/antenna-1.rst). On that database, which has not had the routed
 ECO's rounds or named sizes, one closing round left -0.033 ns and one
 miss (runs/close-1.rst), and the second left -0.074 ns and none, on a
-crossbar path that the named sizes take in release 1.3.1
-(runs/close-2.rst). No full build of the flow with these
+crossbar path that the named sizes take in release 1.3.1. After the
+diodes session that follows them (14 diodes), setup read -0.043 ns, and
+the strict check marked no gate on the trial's GDS (runs/close-2.rst). No full build of the flow with these
 sessions has ended, so no layout of the current flow has been checked
 or signed off, and its timing and utilization are not known. The added
 area would put release 1.3.1 at about 51.80% of the free area against
