@@ -76,7 +76,8 @@ Finish and the strict antenna check
    antenna: 0 gates marked by the strict antenna rules
    ANTENNA PASS
 
-The final database's cell report counts 1,680 antenna cells
+The routed layout of the trial is ``runs/close-2-route.png``. The final
+database's cell report counts 1,680 antenna cells
 (9,144.58 um2): the SRAM diodes of both diodes sessions and those of the
 antenna loops.
 
